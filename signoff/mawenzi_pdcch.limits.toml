@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# mawenzi_pdcch.limits.toml  -  specification limits of the PDCCH demodulator
+# ----------------------------------------------------------------------------
+kind  = "block"
+kit   = "asap7"
+cells = 100000                  # twice the planned 50,000 placed cells
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# Functional mode: core clock 1.0 GHz at SS, ring clock 100 MHz, asynchronous.
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = ["ring_clk"]
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# Scan shift runs both clocks at 100 MHz.
+[[timing.clock]]
+name           = ["clk", "ring_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# FFT stream, west edge.
+[[timing.port]]
+name      = ["fft_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# LLR read port and candidate interface, east edge.
+[[timing.port]]
+name      = ["llr_*", "cand_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.40]
+
+# Register ring, north edge.
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Every port in scan shift, against the 10 ns shift clock.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads in every mode. The ring runs between blocks, so its
+# outputs see a longer wire.
+[[timing.port]]
+name   = ["clk", "ring_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["ring_*"]
+load_ff = 10.0
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Power, drop and layers
+# ----------------------------------------------------------------------------
+# The RE and LLR buffers share one macro master, so all nine are held to the
+# RE buffer's 4 mW. That is 2 mW more in total than the 3 mW per LLR buffer.
+[power]
+macro_mw = { fakeram_256x128 = 4.0 }
+
+[limits]
+ir_drop_pct = 3.0
+
+# Signals on M1 to M7, supply straps on M8 and M9.
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Worst-case slot: 24,000 antenna-RE cycles shared by the lanes, plus at most
+# 256 cycles of pipeline fill, counted from the last CORESET RE accepted.
+[[goal]]
+figure = "slot_lane_cycles"
+value  = "(bench_slot_cycles - 256) * bench_lanes"
+max    = 24000
