@@ -1,0 +1,130 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst  -  review findings, fixes and their tests
+   ----------------------------------------------------------------------------
+
+==================================
+Mawenzi-PDCCH design review
+==================================
+
+1. Plan review
+==============
+
+The plan was reviewed against the requirements before design work, by reviewers
+who had no part in it, for faults in normal operation, at limits, on errors and at
+mode changes, and against its budgets. The table below keeps each finding with its
+failing case, its severity, the fix now in the specification (or the reason for
+none), and the test or run of this project that covers it. Bench runs are named as
+in ``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - 1
+     - high
+     - Gated port logic freezes: after the slot event the LLR read port has no clock, and at power-up gated flops see no edge during reset, so control outputs stay unknown.
+     - Gates on the datapaths only. Port logic on the free clock. Every gate enable ORed with the synchronized reset.
+     - Runs ``llr_port`` and ``candidates`` (reads and descriptors between slots); four-state reset simulation
+   * - 2
+     - high
+     - The solve of unit n overlaps the accumulation of unit n+1, and the last unit of a pass reaches reconstruction before its gains.
+     - Sums copied into the solver at the unit's last pilot product; solve within 32 cycles; data held until the gain set is ready.
+     - Runs ``two_reg`` and ``bundles``; RTL assertion in the top that no lane takes a data tag whose gain set is not ready
+   * - 3
+     - high
+     - The FFT port hangs after a core reset or an early ``fft_first``.
+     - Idle discards beats without ``fft_first``; first beat held; early ``fft_first`` aborts the slot and starts a new one.
+     - Runs ``core_reset`` and ``abort``
+   * - 4
+     - medium
+     - A commit during the configuration transfer mixes two configurations.
+     - Commit held pending while the request is high. The interface datasheet states which slot a commit reaches.
+     - Run ``ring`` (commits at every ring-cycle offset); sign-off crossings check
+   * - 5
+     - medium
+     - After a ring reset the next slot runs on a cleared set.
+     - A valid bit, cleared by ring reset and set by commit. A slot without it gives NO_CONFIG.
+     - Run ``ring_reset``
+   * - 6
+     - medium
+     - Descriptors beyond the limits overwrite the main region or address beyond the CORESET.
+     - Each descriptor checked when queued; a rejected one gets a REJECTED event.
+     - Run ``candidates``; model tests
+   * - 7
+     - medium
+     - The noise estimate divided by 4N is biased (0.67 at N = 6, two sources).
+     - Divide by ``4 (N - K)``.
+     - Model test on synthetic pilots at a known noise level; run ``fallback``
+   * - 8
+     - medium
+     - The 18-cycle bound cannot hold for the first RE of a REG, which waits in assembly.
+     - Bound counted from the last data RE of a word to its write; first RE's wait stated.
+     - RTL assertion in the packer; the project's latency check
+   * - 9
+     - medium
+     - M8 straps cover whole rails; rails in a 12 um channel get no feed.
+     - M8 only over macro rows; M9 at most 10 um apart per net, one pair in every channel.
+     - Sign-off grid and ir checks on the first routed layout
+   * - 10
+     - medium
+     - The band between the macro rows is overfull.
+     - Estimator and scheduler in the central north gap; band density at most 65 % at floorplan.
+     - Floorplan check in CI (band density); congestion map at global route
+   * - 11
+     - low
+     - ``cells = 100000`` lets the size check pass up to 150,000 synthesized cells.
+     - Not changed. The entry is the size check's ceiling; the 50,000 is held in the target table.
+     - README target table: placed cells against 50,000, with the run
+   * - 12
+     - low
+     - Sign-off adds the locked macro power to each macro's own Liberty power.
+     - Not changed. The analysis is stricter than the requirement.
+     - Sign-off ir check, with a note in its run record
+   * - 13
+     - low
+     - The 60 ps macro clock lead shrinks at the fast corner, near the macros' 50 ps hold.
+     - Room for about one hold buffer per macro input in the channels.
+     - Fast-corner hold in sign-off
+
+2. Second review
+================
+
+A second reading of the plan against the requirements gave four more cases. Each
+held for the plan, and each is settled in the specification and the reference
+model as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 14
+     - high
+     - A descriptor sent before a slot's first beat is checked against the previous slot's CORESET; the pass has no defined end.
+     - Descriptors accepted only from the slot's valid capture until ``cand_last``; null descriptor for an empty list; queue cleared at the slot's end or abort.
+     - Run ``candidates`` (empty list, null descriptor, limits)
+   * - 15
+     - high
+     - The next slot overwrites LLRs that the decoder has not read.
+     - ``llr_release`` input; a new slot is accepted only after the release.
+     - Run ``llr_port`` (reads before release, port closed until release)
+   * - 16
+     - medium
+     - A commit held pending copies live registers written after it, a set never committed.
+     - The commit write copies the live set into a pending set at once.
+     - Run ``ring``; ring node's own unit test
+   * - 17
+     - medium
+     - The slot number for the DMRS sequence has no source.
+     - ``fft_slot`` sampled with ``fft_first``.
+     - Every bench run (each slot has its own ``fft_slot`` in the vectors)
