@@ -310,6 +310,14 @@ The steps below are carried out for each unit.
 The gain set of the unit holds ``g0`` and ``g1`` for the four antennas, ``R_s``,
 ``e_s`` and the fallback bit.
 
+Note that the residual test compares fits with different numbers of free
+parameters. With one source absent, ``res2 / res1`` is about ``(N - 2) / (N - 1)``,
+so ``THR_RES`` near 0.9 makes 2-REG bundles keep two sources while candidates of
+aggregation level 2 or more fall back. ``THR_RES = 0`` (the reset value) makes
+every unit fall back. The intermediate widths are ``D`` below 2^29, ``n0`` and
+``n1`` below 2^33 in magnitude and ``noise`` below 2^28. The model stops with a
+message if any stated width is exceeded.
+
 6.7 Data REs
 ------------
 
