@@ -253,8 +253,9 @@ module mz_ingest (
           state <= IDLE;
         end
       endcase
-      // A release during processing is ignored
-      if (llr_release && state != DRAIN && state != PROCESS) begin
+      // Outside idle the flag is already set or must stay clear, so a release
+      // there is ignored, also in the cycle that takes the last RE.
+      if (llr_release && state == IDLE) begin
         released <= 1'b1;
       end
     end
