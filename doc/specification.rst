@@ -408,8 +408,8 @@ a four-phase request or acknowledge, with the data held stable from request to
 acknowledge and sampled only when the synchronized handshake says so. There are two
 handshakes. The configuration transfer carries the committed set from the ring node
 to the core at each slot start. The status mirror repeatedly carries the core's busy
-bit and slot count to the ring node's STATUS register, so a ring read of status is
-at most a few microseconds old. A commit that arrives while the core's request is
+bit and slot count to the ring node's STATUS register (its age is given in the
+interface datasheet). A commit that arrives while the core's request is
 high is copied at once into a pending set and moved to the committed set only when
 the handshake has returned to idle, so the set never changes under a transfer and
 never mixes two commits.
