@@ -34,7 +34,7 @@ in ``tb/README.rst``.
    * - 2
      - high
      - The solve of unit n overlaps the accumulation of unit n+1, and the last unit of a pass reaches reconstruction before its gains.
-     - Sums copied into the solver at the unit's last pilot product; solve within 32 cycles; data held until the gain set is ready.
+     - Each unit's sums in their own bank, handed to the solver at the unit's last pilot product. Data held until the gain set is ready. The solve bound is now 64 cycles from its start at one lane (row 18).
      - Runs ``two_reg`` and ``bundles``; RTL assertion in the top that no lane takes a data tag whose gain set is not ready
    * - 3
      - high

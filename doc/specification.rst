@@ -36,7 +36,7 @@ Unit           Function                                                         
 Ingest         CORESET capture, DMRS Gold sequences, pilot descrambling, writes   2,500
 RE buffer      seven macros, word address 0 to 1791, 7:1 read select              2,000
 Scheduler      bundle and candidate passes, interleaver, reads, descriptor queue  2,500
-Lane (x2)      phase ramps, reconstruction, MRC, LLR scaling, pilot products      16,000 each
+Lane (x LANES) phase ramps, reconstruction, MRC, LLR scaling, pilot products      16,000 each
 Estimator      sums, 2x2 solve, composite fallback, noise, gain sets              8,000
 Packer         LLR word assembly, two LLR macros, read port, events               1,500
 Ring node      frame forwarding, live, pending and committed sets, mirror         2,500
@@ -162,19 +162,35 @@ Every antenna-RE, pilot or data, costs one lane-cycle. The lanes together take
 ``4 / LANES`` cycles and lane ``i`` takes every ``LANES``-th word. Each lane works
 through the four antennas of its word in four cycles.
 
-At a unit's last pilot product the estimator copies its sums into the solver, and
-the next unit accumulates at once. The solve ends within 32 cycles of the copy and
-writes the next of two gain sets while the lanes use the current one. The scheduler
-holds the first data read of a unit until its gain set is ready. This stalls only
-where no pilot phase separates two data phases, that is at the last unit of a pass.
+The block is built with ``LANES = 1`` (section 10), so one RE word is issued every
+four cycles.
+
+The estimator keeps two banks of sums, one for each gain set. The beats of a unit
+go to its own bank, so the next unit accumulates at once. At a unit's last pilot
+product the bank is handed to the solver, which takes one unit at a time and ends
+each solve within 64 cycles of its start. A unit whose pilots complete while the
+solver is busy waits in its bank and is solved next. The solve writes the next of
+two gain sets while the lanes use the current one. The scheduler holds the first
+data read of a unit until its gain set is ready.
+
+At one lane the solve is hidden everywhere except at the first unit of a slot. For
+a middle unit ``k`` the data phase of unit ``k - 1`` and the pilot phase of unit
+``k + 1`` (at least 9L + 3L = 24 words, 96 cycles) lie between its last pilot and its
+first data read. The first unit waits for its solve behind only the second unit's
+pilots (3L words, at least 24 cycles), so it stalls for at most about 40 cycles, once
+a slot. The last unit of the bundle pass is covered by the data phase before it,
+and, with wideband granularity, the first candidate's pilots are read before the
+last bundle's data.
 
 The worst-case slot has 48 RBs by three symbols, wideband granularity and 56
 candidate CCEs. The bundle pass reads 1,728 x 4 = 6,912 antenna-REs and the
 candidate pass 56 x 72 x 4 = 16,128, in all 23,040 against the 24,000 of the
-requirements. At two lanes that is 11,520 cycles. The pipeline fill (the first two
+requirements. At one lane that is 23,040 cycles. The pipeline fill (the first two
 units' pilots, one solve and the lane pipeline) is allowed 256 cycles. The goal is
 ``(slot_cycles - 256) * lanes <= 24000``, where ``slot_cycles`` counts from the cycle
-in which the last CORESET RE is accepted to the cycle of the SLOT event.
+in which the last CORESET RE is accepted to the cycle of the SLOT event. Note that
+two lanes would halve the data time but need a solve of at most 32 cycles from the
+copy, which the estimator is not sized for.
 
 4. Lane pipeline
 ================
@@ -183,8 +199,8 @@ A data RE's LLRs are written at most 18 cycles after its read. Because one LLR w
 holds a whole REG and the macro has no write mask, each word is written once,
 complete. The bound is therefore counted from the cycle in which the address of the
 last data RE of a word reaches the macro to the cycle in which the word is written.
-The earlier REs of a REG wait in assembly, up to 32 cycles at two lanes and 48 at
-one. The following table gives the stages of the path, which leave one cycle spare.
+The earlier REs of a REG wait in assembly, up to 48 cycles at one lane (32 at
+two). The following table gives the stages of the path, which leave one cycle spare.
 
 ====== ================================================================
 Cycles Stage
@@ -477,6 +493,20 @@ chain, a four-state reset simulation, and the 18-cycle lane latency.
 10. Sizing and freeze
 =====================
 
-``LANES`` is set in ``rtl/mz_pkg.sv`` to the value, 1 or 2, whose placed cell count
-comes nearest 50,000. The figures of the first synthesis and the decision are
-recorded here once measured.
+``LANES`` is set in ``rtl/mz_pkg.sv`` to the value, 1 or 2, whose cell count comes
+nearest 50,000. The first synthesis of the whole block at SS gave the figures in the
+following table (synthesis run ``syn-1``, recorded in ``runs/``).
+
+=========== ========= =========== ================== ================================
+``LANES``   Cells     Registers   Area (um^2)        Note
+=========== ========= =========== ================== ================================
+2           88,738    13,025      23,348             macros 12,640 of the area
+1           69,494    11,055      21,103             macros 12,640 of the area
+=========== ========= =========== ================== ================================
+
+A lane came to about 17,300 cells, near its estimate, but the first estimator came
+to about 37,900 against 8,000. It solved every unit within 32 cycles of its copy,
+even two copies back to back, with a datapath for each antenna. ``LANES`` is
+therefore 1, and the estimator was reworked to one solve at a time within 64 cycles
+of its start (section 3.2), which one lane allows. The figures after the rework are
+recorded in ``runs/`` and in the README's target table.
