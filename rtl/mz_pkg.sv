@@ -4,7 +4,7 @@
 package mz_pkg;
 
   // Sizing
-  parameter int LANES = 2;
+  parameter int LANES = 1;
 
   // Fixed latencies, in clk cycles after the issue cycle of a read
   localparam int READ_LAT     = 2;
