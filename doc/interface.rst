@@ -211,7 +211,10 @@ Every output is driven directly by a register.
 
 The FFT, descriptor and LLR request ports are valid and ready pairs. A transfer
 takes place at a rising edge of ``clk`` at which both are high. The source holds
-its data and valid until the transfer, and may raise valid at any time. The block
+its data and valid until the transfer, and may raise valid at any time. The one
+exception is a descriptor of a slot that has ended: once the SLOT event of its slot
+has been given (normal, ABORTED or NO_CONFIG), the search-space unit lowers
+``cand_valid`` without a transfer and drops the rest of that slot's list. The block
 may lower ready in any cycle, so a source must not rely on ready staying high. No
 ready is high while the logic behind it is in reset.
 
@@ -521,7 +524,7 @@ accepts the beat with ``fft_first``. It raises a request, which reaches the ring
 node through a two-flop synchronizer. The ring node acknowledges, holding the
 committed set still while it sees the request or its own acknowledge high. The core
 captures the set when it sees the acknowledge, drops the request, and waits for the
-acknowledge to fall before the slot goes on. The transfer takes five to seven
+acknowledge to fall before the slot goes on. The transfer takes five to eight
 ``ring_clk`` cycles. A commit that becomes pending during it is applied in the
 first idle cycle after it, before any later request can be seen, so it always
 reaches the next slot. Section 5.2 gives the slot that a commit reaches.
@@ -587,6 +590,12 @@ Descriptors are taken only while ``cand_ready`` is high. A slot that ends with
 NO_CONFIG never opens the window, and an aborted slot closes it, so the source must
 drop the rest of that slot's list when it sees the SLOT event. The next window
 belongs to the next slot.
+
+An abort discards the whole list of the aborted slot. This includes a descriptor
+accepted in the cycle of the aborting beat or in the cycle after it, and a REJECTED
+event that has not been given by then. The ABORTED SLOT event is the only answer to
+those descriptors, and the bench accepts either outcome for a REJECTED event due
+within two cycles of the aborting beat.
 
 5.4 First beat inside a CORESET
 -------------------------------
@@ -659,11 +668,14 @@ time, in either domain alone. The effect of each is given in the following table
      - The slot in progress is abandoned and no event is given. ``fft_ready``,
        ``cand_ready``, ``llr_req_ready``, ``llr_rsp_valid`` and ``llr_evt_valid``
        are low, and a response or event still in flight is lost. The descriptor
-       queue is cleared and the release flag is set. Within 120 ns the STATUS
-       mirror reads busy 0 and slot count 0. The ring keeps forwarding, and the
+       queue is cleared and the release flag is set. The STATUS mirror keeps its last
+       value during the reset and reads busy 0 and slot count 0 within 120 ns after
+       the reset ends. The ring keeps forwarding, and the
        live, pending and committed sets are kept. A configuration transfer in
        progress is dropped on the core side, and the ring node returns to idle
-       when it sees the request fall.
+       when it sees the request fall. After the reset the core raises no new
+       request for 48 ``clk`` cycles (more than four ``ring_clk`` cycles), so that
+       the ring node never acknowledges a request that the reset has ended.
    * - ``ring_rst_n``
      - Forwarding stops (``ring_out_valid`` low) and incoming frames are lost. The
        live, pending and committed sets, the valid bit and the STATUS mirror are

@@ -177,8 +177,9 @@ At one lane the solve is hidden everywhere except at the first unit of a slot. F
 a middle unit ``k`` the data phase of unit ``k - 1`` and the pilot phase of unit
 ``k + 1`` (at least 9L + 3L = 24 words, 96 cycles) lie between its last pilot and its
 first data read. The first unit waits for its solve behind only the second unit's
-pilots (3L words, at least 24 cycles), so it stalls for at most about 40 cycles, once
-a slot. The last unit of the bundle pass is covered by the data phase before it,
+pilots (3L words, at least 24 cycles), so it stalls for about 50 cycles, once a
+slot. A slot of a single bundle, or a last bundle of three REGs' cover, can stall
+for up to one solve as well, well within the fill allowance. The last unit of the bundle pass is covered by the data phase before it,
 and, with wideband granularity, the first candidate's pilots are read before the
 last bundle's data.
 
@@ -188,7 +189,13 @@ candidate pass 56 x 72 x 4 = 16,128, in all 23,040 against the 24,000 of the
 requirements. At one lane that is 23,040 cycles. The pipeline fill (the first two
 units' pilots, one solve and the lane pipeline) is allowed 256 cycles. The goal is
 ``(slot_cycles - 256) * lanes <= 24000``, where ``slot_cycles`` counts from the cycle
-in which the last CORESET RE is accepted to the cycle of the SLOT event. Note that
+in which the last CORESET RE is accepted to the cycle of the SLOT event. The goal
+holds when the whole descriptor list, ``cand_last`` included, has been accepted
+before the bundle pass reads its last bundle's pilots, as the search-space unit
+does when it sends the list during ingest. When the queue is empty at the point
+where the next unit's pilots are due, the scheduler reads the current unit's data
+first and reads a candidate's pilots once it is queued, so a late list costs up to
+one solve (about 74 cycles) for each late candidate. Note that
 two lanes would halve the data time but need a solve of at most 32 cycles from the
 copy, which the estimator is not sized for.
 
@@ -376,14 +383,17 @@ RE5 west of a central gap of about 45 um, and RE6 and LLR1 east of it. Within ea
 row the RE buffers face each other in pairs across 12 um channels, which hold the
 local read select and hold buffers.
 
-The logic lives in the band of about 50 um between the rows, in the north gap and in
+The logic lives in the band of about 60 um between the rows, in the north gap and in
 the channels. The ingest sits at the west end of the band, next to the FFT pins,
-the read register at its centre, lane 0 west and lane 1 east of the centre, the
-estimator and scheduler in the north gap above the read register, and the packer at
-the east end between LLR0 and LLR1, next to the decoder's pins. The ring node sits
-at the top of the north gap, below the ring pins. The band's cell density at
-floorplan is held to at most 65 %, because scan, the clock tree, hold buffers and
-repair add 8 to 24 % later.
+the read register at its centre, the lane west of the centre, the estimator east of
+it, and the packer at the east end between LLR0 and LLR1, next to the decoder's
+pins. The scheduler sits in the north gap above the read register, and the ring
+node at the top of the gap, below the ring pins. With one lane the estimator moves
+from the gap into the band's east half, which the second lane would have taken,
+because the gap alone (45 um by 84 um) would be filled to about 75 % at floorplan.
+The cell density of every region (band, gap and each channel) at floorplan is held
+to at most 65 %, because scan, the clock tree, hold buffers and repair add 8 to
+24 % later.
 
 7.3 Pins
 --------

@@ -28,6 +28,7 @@ module mz_cfg_core (
   logic         capture;
   logic         st_ack_sync;
   logic         st_load;
+  logic [5:0]   holdoff;
 
   // Configuration handshake, core side
   mz_sync #(
@@ -37,6 +38,17 @@ module mz_cfg_core (
     .d   (cfg_ack_async),
     .q   (cfg_ack_sync)
   );
+
+  // A request cut short by a core reset can still sit in the ring node's
+  // synchronizer, so no request is raised for more than four ring cycles
+  // after reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holdoff <= 6'd48;
+    end else if (holdoff != 6'd0) begin
+      holdoff <= holdoff - 6'd1;
+    end
+  end
 
   // SETTLE waits for an acknowledge left high by a transfer that a core
   // reset cut short, so that a new request never meets a stale acknowledge.
@@ -55,7 +67,7 @@ module mz_cfg_core (
           end
         end
         SETTLE: begin
-          if (!cfg_ack_sync) begin
+          if (!cfg_ack_sync && holdoff == 6'd0) begin
             cfg_req <= 1'b1;
             state   <= REQUEST;
           end
