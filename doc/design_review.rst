@@ -128,3 +128,57 @@ model as the table shows.
      - The slot number for the DMRS sequence has no source.
      - ``fft_slot`` sampled with ``fft_first``.
      - Every bench run (each slot has its own ``fft_slot`` in the vectors)
+
+3. Review of the one-lane change
+================================
+
+The change to one lane and to a solve of 64 cycles from its start (specification
+sections 3.2 and 10) was reviewed in the same way, against the requirements and the
+changed specification only. The worst-case slot was found to take about 23,110
+cycles against the goal's 24,256, with the descriptor list sent early. The table
+below keeps the faults found and their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 18
+     - medium
+     - With one lane the estimator, scheduler and ring node in the north gap fill it to about 75 % at floorplan, while the band's density is held and checked alone.
+     - The estimator moves into the band's east half. The 65 % limit applies to every region.
+     - Floorplan check in CI, per region
+   * - 19
+     - medium
+     - The throughput goal rests on the descriptor list arriving early. A list of 36 descriptors each arriving just late adds one solve per candidate, about 2,700 cycles.
+     - The condition of the goal and the empty-queue behaviour are stated. The workload sends its list during ingest.
+     - Run ``workload`` (its figure); run ``stalls`` (descriptor gaps, every word and event checked)
+   * - 20
+     - medium
+     - The hold rule of a valid and ready source conflicts with dropping a list when its slot has ended, so a held descriptor joins the next slot's list.
+     - A descriptor of an ended slot may be withdrawn without a transfer.
+     - Run ``abort``
+   * - 21
+     - medium
+     - A descriptor accepted in the cycle of an aborting beat has no defined outcome.
+     - An abort discards its slot's whole list, including descriptors accepted in that cycle and the next and REJECTED events not yet given.
+     - Run ``abort``
+   * - 22
+     - low
+     - During a long core reset STATUS keeps the value from before the reset.
+     - The interface datasheet now gives STATUS as valid within 120 ns after the reset ends.
+     - Run ``core_reset`` (STATUS read after the reset)
+   * - 23
+     - low
+     - A core reset pulse shorter than a ring cycle leaves the old request in the ring node's synchronizer, which then acknowledges the next slot's request with a stale set.
+     - The core raises no request for 48 cycles after a reset.
+     - Not covered by a bench run yet; listed as open in ``signoff/pending``
+   * - 24
+     - low
+     - The configuration transfer takes up to eight ring cycles, not seven.
+     - The interface datasheet says five to eight.
+     - Run ``ring`` (commit offsets)
