@@ -72,7 +72,7 @@ module mz_events
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     count + arrivals - 3'(pop) <= 3'(DEPTH));
 
 endmodule

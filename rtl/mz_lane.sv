@@ -378,10 +378,10 @@ module mz_lane #(
     end
   end
 
-  llr_latency : assert property (@(posedge clk) disable iff (rst)
+  llr_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     llr.valid == data_tag_history_q[mz_pkg::LANE_LLR_LAT-1]);
 
-  tag_spacing : assert property (@(posedge clk) disable iff (rst)
+  tag_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     tag_valid |-> !$past(tag_valid, 1) && !$past(tag_valid, 2) && !$past(tag_valid, 3));
 
 endmodule

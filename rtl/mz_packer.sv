@@ -181,13 +181,13 @@ module mz_packer
     end
   end
 
-  one_beat_per_cycle: assert property (@(posedge gclk) disable iff (rst)
+  one_beat_per_cycle: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     $onehot0(beat_valids));
 
-  word_written_in_time: assert property (@(posedge gclk) disable iff (rst)
+  word_written_in_time: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     $past(word_end, 2) |-> write_valid && write_addr == $past(end_addr, 2));
 
-  no_read_on_write: assert property (@(posedge clk) disable iff (rst)
+  no_read_on_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(write_valid && read_valid && write_addr[8] == read_addr[8]));
 
 endmodule
