@@ -77,7 +77,8 @@
       "+test=abort",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=stalls +seed=1"
+      "+test=stalls +seed=1",
+      "+test=slot_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -161,22 +161,22 @@ below keeps the faults found and their fixes.
      - medium
      - The hold rule of a valid and ready source conflicts with dropping a list when its slot has ended, so a held descriptor joins the next slot's list.
      - A descriptor of an ended slot may be withdrawn without a transfer.
-     - Run ``abort``
+     - Run ``slot_end`` (descriptors held across NO_CONFIG and aborted slots, then withdrawn)
    * - 21
      - medium
      - A descriptor accepted in the cycle of an aborting beat has no defined outcome.
      - An abort discards its slot's whole list, including descriptors accepted in that cycle and the next and REJECTED events not yet given.
-     - Run ``abort``
+     - Run ``slot_end`` (descriptors taken in the cycle of the aborting beat and the next)
    * - 22
      - low
      - During a long core reset STATUS keeps the value from before the reset.
      - The interface datasheet now gives STATUS as valid within 120 ns after the reset ends.
-     - Run ``core_reset`` (STATUS read after the reset)
+     - Run ``core_reset`` (STATUS read during and 120 ns after a long core reset)
    * - 23
      - low
      - A core reset pulse shorter than a ring cycle leaves the old request in the ring node's synchronizer, which then acknowledges the next slot's request with a stale set.
      - The core raises no request for 48 cycles after a reset.
-     - Not covered by a bench run yet; listed as open in ``signoff/pending``
+     - Run ``core_reset`` (core reset pulses of 6 cycles around the request, COMMIT at each of the 2nd to 9th ring edges after them)
    * - 24
      - low
      - The configuration transfer takes up to eight ring cycles, not seven.

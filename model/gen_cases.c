@@ -12,11 +12,11 @@
 #include <string.h>
 #include <sys/stat.h>
 
-// Every run.hex holds two lines, the slot count and a 0. Runs carry no further
-// parameters.
+// Every run.hex holds three lines: the slot count, a 0, and the number of times
+// the testbench sends slot 0 before the others.
 
 #define MAX_SLOTS 8
-#define MAX_DESC  48
+#define MAX_DESC  256
 
 // ----------------------------------------------------------------------------
 // Random numbers
@@ -60,12 +60,17 @@ typedef struct {
     int       amplitude[2];     // gain amplitude of each transmission point, 0 when absent
     int       sigma;            // noise, per component
     int       alt;              // results with the previous committed set as well
+    int       list_lead;        // beats left to send when the list starts, 0 from the first
+    int       list_split;       // descriptors sent before the BUNDLE event, 0 for all
+    int       split_delay;      // cycles from the BUNDLE event to the rest of the list
+    int       tail_period;      // cycles between descriptors of the rest of the list
     int       n_desc;
     mz_desc_t desc[MAX_DESC];
 } slot_spec_t;
 
 typedef struct {
     const char *name;
+    int         first_repeats;
     int         n_slots;
     slot_spec_t slots[MAX_SLOTS];
 } run_t;
@@ -328,6 +333,16 @@ static void build_core_reset(run_t *run)
         add_desc(s, 2, 2, 2);
         close_list(s);
     }
+
+    // Short core resets around the request, either set may be taken
+    slot_spec_t *s = add_slot(run, coreset(12, 2, 1, 6, 2, 1), 203);
+    s->cfg.n_id = 612;
+    s->cfg.phase[0] = 20000;
+    s->cfg.delay[1] = 2200;
+    s->alt = 1;
+    add_desc(s, 2, 0, 3);
+    add_desc(s, 1, 3, 4);
+    close_list(s);
 }
 
 static void build_ring_reset(run_t *run)
@@ -346,6 +361,51 @@ static void build_ring_reset(run_t *run)
     s = add_slot(run, coreset(12, 2, 1, 6, 2, 1), 222);
     add_desc(s, 1, 1, 2);
     close_list(s);
+}
+
+static void build_slot_end(run_t *run)
+{
+    slot_spec_t *s;
+
+    // Before any commit, with one descriptor that is never taken
+    s = add_slot(run, coreset(12, 2, 1, 6, 2, 1), 250);
+    s->write_cfg = 0;
+    s->commit = 0;
+    s->beats = 1;
+    add_desc(s, 1, 0, 1);
+    close_list(s);
+    run->first_repeats = 40;
+
+    // Cut short while the list is sent, the list starting 1, 3 and 5 beats
+    // before the end. The descriptor with an invalid AL is taken close to the
+    // aborting beat.
+    for (int k = 0; k < 3; k++) {
+        s = add_slot(run, coreset(12, 2, 1, 6, 2, 1), 251 + k);
+        s->write_cfg = k == 0;
+        s->commit = k == 0;
+        s->beats = 100;
+        s->list_lead = 1 + 2 * k;
+        for (int i = 0; i < 8; i++)
+            add_desc(s, i == k ? 3 : 1, i % 4, 10 * (k + 1) + i);
+        close_list(s);
+    }
+
+    // One candidate early, then from the BUNDLE event on a rejected descriptor
+    // every third cycle past that candidate's event, and a last candidate. The
+    // three slots shift the rejections by one cycle each.
+    for (int k = 0; k < 3; k++) {
+        s = add_slot(run, coreset(12, 2, 1, 6, 2, 1), 254 + k);
+        s->write_cfg = 0;
+        s->commit = 0;
+        s->list_split = 1;
+        s->split_delay = k;
+        s->tail_period = 3;
+        add_desc(s, 2, 0, 1);
+        for (int i = 0; i < 200; i++)
+            add_desc(s, 3, 0, 2 + i % 60);
+        add_desc(s, 1, 3, 63);
+        close_list(s);
+    }
 }
 
 static void build_stalls(run_t *run)
@@ -466,18 +526,25 @@ static void close_case(FILE *f)
     }
 }
 
+static void write_event(FILE *f, const mz_event_t *e)
+{
+    fprintf(f, "%06x\n", e->kind << 21 | e->id << 13 | e->addr << 4 | e->flags);
+}
+
 static void write_results(const char *dir, const char *run, const char *prefix,
                           const slot_spec_t *spec, int n_re, int n_writes,
-                          int no_config, int alt, const mz_result_t *result)
+                          int no_config, int alt, int n_optional,
+                          const mz_result_t *result)
 {
     char name[64];
 
     snprintf(name, sizeof name, "%s_info.hex", prefix);
     FILE *f = open_case(dir, run, name);
     int beats = spec->beats ? spec->beats : n_re;
-    int info[9] = { spec->fft_slot, n_re, beats, no_config ? 0 : spec->n_desc,
-                    result->n_words, result->n_events, n_writes, no_config, alt };
-    for (int i = 0; i < 9; i++)
+    int info[14] = { spec->fft_slot, n_re, beats, spec->n_desc, result->n_words,
+                     result->n_events, n_writes, no_config, alt, spec->list_lead,
+                     spec->list_split, spec->split_delay, spec->tail_period, n_optional };
+    for (int i = 0; i < 14; i++)
         fprintf(f, "%08x\n", info[i]);
     close_case(f);
 
@@ -494,11 +561,34 @@ static void write_results(const char *dir, const char *run, const char *prefix,
 
     snprintf(name, sizeof name, "%s_evt.hex", prefix);
     f = open_case(dir, run, name);
-    for (int i = 0; i < result->n_events; i++) {
-        const mz_event_t *e = &result->events[i];
-        fprintf(f, "%06x\n", e->kind << 21 | e->id << 13 | e->addr << 4 | e->flags);
+    for (int i = 0; i < result->n_events; i++)
+        write_event(f, &result->events[i]);
+    close_case(f);
+}
+
+// REJECTED events that the list of a cut-short slot would give in a complete
+// slot. An abort may drop them, so each one may or may not arrive.
+static int write_optional(const char *dir, const char *run, const char *prefix,
+                          const mz_cfg_t *committed, const slot_spec_t *spec,
+                          const mz_beat_t *re, int n_re)
+{
+    static mz_result_t full;
+    char name[64];
+    int count = 0;
+
+    if (!spec->beats || !mz_cfg_usable(committed) || spec->n_desc == 0)
+        return 0;
+    mz_slot(committed, spec->fft_slot, re, n_re, spec->desc, spec->n_desc, &full);
+    snprintf(name, sizeof name, "%s_opt.hex", prefix);
+    FILE *f = open_case(dir, run, name);
+    for (int i = 0; i < full.n_events; i++) {
+        if (full.events[i].flags & MZ_FLAG_REJECTED) {
+            write_event(f, &full.events[i]);
+            count++;
+        }
     }
     close_case(f);
+    return count;
 }
 
 static void write_run(const char *dir, run_t *run, uint64_t seed)
@@ -511,7 +601,8 @@ static void write_run(const char *dir, run_t *run, uint64_t seed)
     }
 
     FILE *f = open_case(dir, run->name, "run.hex");
-    fprintf(f, "%08x\n%08x\n", run->n_slots, 0);
+    fprintf(f, "%08x\n%08x\n%08x\n", run->n_slots, 0,
+            run->first_repeats ? run->first_repeats : 1);
     close_case(f);
 
     static mz_beat_t re[MZ_MAX_RE];
@@ -559,9 +650,10 @@ static void write_run(const char *dir, run_t *run, uint64_t seed)
         }
         close_case(f);
 
+        // The model takes no descriptors for a slot that ends before processing,
+        // but the testbench still offers them
         int no_config = !mz_cfg_usable(&committed);
-        if (no_config || spec->beats)
-            spec->n_desc = 0;
+        int model_desc = no_config || spec->beats ? 0 : spec->n_desc;
         snprintf(path, sizeof path, "%s_cand.hex", prefix);
         f = open_case(dir, run->name, path);
         for (int i = 0; i < spec->n_desc; i++) {
@@ -572,10 +664,12 @@ static void write_run(const char *dir, run_t *run, uint64_t seed)
         close_case(f);
 
         // Expected results
+        int n_optional = write_optional(dir, run->name, prefix, &committed, spec,
+                                        (const mz_beat_t *)re, n_re);
         mz_slot(&committed, spec->fft_slot, (const mz_beat_t *)re, beats, spec->desc,
-                spec->n_desc, &result);
+                model_desc, &result);
         write_results(dir, run->name, prefix, spec, n_re, n_writes, no_config, spec->alt,
-                      &result);
+                      n_optional, &result);
         printf("%-12s s%d: %3d RB x %d sym, %4d beats, %2d descriptors, %3d words, "
                "%2d events, fallback %d bundles %d candidates\n",
                run->name, k, spec->cfg.n_rb, spec->cfg.n_sym, beats, spec->n_desc,
@@ -586,9 +680,9 @@ static void write_run(const char *dir, run_t *run, uint64_t seed)
             assert(mz_n_re(&previous) == n_re);
             snprintf(prefix, sizeof prefix, "s%d_alt", k);
             mz_slot(&previous, spec->fft_slot, (const mz_beat_t *)re, beats, spec->desc,
-                    spec->n_desc, &result);
+                    spec->beats ? 0 : spec->n_desc, &result);
             write_results(dir, run->name, prefix, spec, n_re, n_writes,
-                          !mz_cfg_usable(&previous), 1, &result);
+                          !mz_cfg_usable(&previous), 1, 0, &result);
         }
     }
 }
@@ -612,6 +706,7 @@ int main(int argc, char **argv)
         { "core_reset", build_core_reset },
         { "ring_reset", build_ring_reset },
         { "stalls",     build_stalls },
+        { "slot_end",   build_slot_end },
     };
 
     if (mkdir(argv[1], 0777) != 0 && errno != EEXIST) {

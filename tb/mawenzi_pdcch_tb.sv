@@ -12,7 +12,7 @@ module mawenzi_pdcch_tb;
   localparam int INFO_FIELDS     = 16;
   localparam int MAX_WRITES      = 64;
   localparam int MAX_BEATS       = 1728;
-  localparam int MAX_DESCRIPTORS = 128;
+  localparam int MAX_DESCRIPTORS = 256;
   localparam int MAX_WORDS       = 512;
   localparam int MAX_EVENTS      = 256;
   localparam int CAND_BASE       = 144;
@@ -20,6 +20,7 @@ module mawenzi_pdcch_tb;
   localparam int CYCLE_LIMIT     = 400000;
   localparam int WAIT_LIMIT      = 100000;
   localparam int LLR_LATENCY     = 3;
+  localparam int ABORT_REJECT_CYCLES = 4;
 
   localparam logic [1:0] OP_NOP      = 2'd0;
   localparam logic [1:0] OP_WRITE    = 2'd1;
@@ -48,6 +49,11 @@ module mawenzi_pdcch_tb;
   localparam int INFO_WRITES      = 6;
   localparam int INFO_NO_CONFIG   = 7;
   localparam int INFO_ALTERNATIVE = 8;
+  localparam int INFO_LIST_LEAD   = 9;
+  localparam int INFO_LIST_SPLIT  = 10;
+  localparam int INFO_SPLIT_DELAY = 11;
+  localparam int INFO_TAIL_PERIOD = 12;
+  localparam int INFO_OPTIONAL    = 13;
 
   // Ring frame modes around a ring reset
   localparam int RING_FORWARD   = 0;
@@ -61,6 +67,16 @@ module mawenzi_pdcch_tb;
   localparam int OFFSET_COUNT         = 12;
   localparam int COMMIT_OFFSETS [OFFSET_COUNT] = '{-2, -1, 0, 1, 2, 3, 4, 5, 6, 8,
                                                    COMMIT_AFTER_CAPTURE, COMMIT_NONE};
+
+  // Short core resets: start in core cycles from the first beat, and the ring
+  // edges after the pulse at which the COMMIT is taken
+  localparam int PULSE_CYCLES        = 6;
+  localparam int REQUEST_QUIET       = 48;
+  localparam int PULSE_OFFSET_COUNT  = 5;
+  localparam int PULSE_OFFSETS [PULSE_OFFSET_COUNT] = '{0, 3, 10, 25, 45};
+  localparam int COMMIT_EDGE_FIRST   = 2;
+  localparam int COMMIT_EDGE_LAST    = 9;
+  localparam real STATUS_AGE_NS      = 120.0;
 
   typedef struct packed {
     logic [1:0] kind;
@@ -172,6 +188,7 @@ module mawenzi_pdcch_tb;
   // ==========================================================================
   string test_name = "workload";
   int    slot_count = 0;
+  int    first_repeats = 1;
   int    seed_state = 1;
   bit    stalls_on = 1'b0;
 
@@ -185,6 +202,7 @@ module mawenzi_pdcch_tb;
   logic [119:0] alt_llr_mem   [0:MAX_SLOTS*MAX_WORDS-1];
   logic [23:0]  evt_mem       [0:MAX_SLOTS*MAX_EVENTS-1];
   logic [23:0]  alt_evt_mem   [0:MAX_SLOTS*MAX_EVENTS-1];
+  logic [23:0]  opt_evt_mem   [0:MAX_SLOTS*MAX_EVENTS-1];
 
   function automatic int info(int k, int field);
     return int'(info_mem[k*INFO_FIELDS + field]);
@@ -258,6 +276,9 @@ module mawenzi_pdcch_tb;
     slot_count = int'(run_info[0]);
     if (slot_count < 1 || slot_count > MAX_SLOTS)
       fail($sformatf("%s gives %0d slots", run_file, slot_count));
+    first_repeats = int'(run_info[2]);
+    if ($isunknown(run_info[2]) || first_repeats < 1 || first_repeats > 255)
+      fail($sformatf("%s gives %0d repeats of slot 0", run_file, first_repeats));
 
     foreach (info_mem[i]) info_mem[i] = '1;
     foreach (alt_info_mem[i]) alt_info_mem[i] = '1;
@@ -268,10 +289,11 @@ module mawenzi_pdcch_tb;
     foreach (alt_llr_mem[i]) alt_llr_mem[i] = '1;
     foreach (evt_mem[i]) evt_mem[i] = '1;
     foreach (alt_evt_mem[i]) alt_evt_mem[i] = '1;
+    foreach (opt_evt_mem[i]) opt_evt_mem[i] = '1;
 
     for (k = 0; k < slot_count; k++) begin
       $readmemh(case_file(k, "info"), info_mem, k*INFO_FIELDS);
-      for (int field = 0; field <= INFO_ALTERNATIVE; field++)
+      for (int field = 0; field <= INFO_OPTIONAL; field++)
         if ($isunknown(info_mem[k*INFO_FIELDS + field]) || info_mem[k*INFO_FIELDS + field] == '1)
           fail({"cannot read ", case_file(k, "info")});
       load_list("cfg", k, info(k, INFO_WRITES), MAX_WRITES);
@@ -279,6 +301,7 @@ module mawenzi_pdcch_tb;
       load_list("cand", k, info(k, INFO_DESCRIPTORS), MAX_DESCRIPTORS);
       load_list("llr", k, info(k, INFO_WORDS), MAX_WORDS);
       load_list("evt", k, info(k, INFO_EVENTS), MAX_EVENTS);
+      load_list("opt", k, info(k, INFO_OPTIONAL), MAX_EVENTS);
       if (info(k, INFO_BEATS) > info(k, INFO_N_RE) || info(k, INFO_BEATS) < 1)
         fail($sformatf("slot %0d sends %0d of %0d beats", k, info(k, INFO_BEATS),
                        info(k, INFO_N_RE)));
@@ -292,6 +315,8 @@ module mawenzi_pdcch_tb;
         $readmemh(case_file(k, "llr"), llr_mem, k*MAX_WORDS);
       if (info(k, INFO_EVENTS) > 0)
         $readmemh(case_file(k, "evt"), evt_mem, k*MAX_EVENTS);
+      if (info(k, INFO_OPTIONAL) > 0)
+        $readmemh(case_file(k, "opt"), opt_evt_mem, k*MAX_EVENTS);
 
       for (int i = 0; i < info(k, INFO_WRITES); i++)
         if (cfg_mem[k*MAX_WRITES + i] == '1) fail({"short file ", case_file(k, "cfg")});
@@ -303,6 +328,8 @@ module mawenzi_pdcch_tb;
         if (llr_mem[k*MAX_WORDS + i] == '1) fail({"short file ", case_file(k, "llr")});
       for (int i = 0; i < info(k, INFO_EVENTS); i++)
         if (evt_mem[k*MAX_EVENTS + i] == '1) fail({"short file ", case_file(k, "evt")});
+      for (int i = 0; i < info(k, INFO_OPTIONAL); i++)
+        if (opt_evt_mem[k*MAX_EVENTS + i] == '1) fail({"short file ", case_file(k, "opt")});
 
       if (has_alternative(k)) begin
         $readmemh(case_file(k, "alt_info"), alt_info_mem, k*INFO_FIELDS);
@@ -371,6 +398,9 @@ module mawenzi_pdcch_tb;
   int  first_beat_cycle [MAX_SLOTS];
   int  last_re_cycle    [MAX_SLOTS];
   int  slot_cycles_max  = 0;
+  int  abort_beat_cycle = -1;
+  int  slot_ends        = 0;
+  int  slot_end_cycle   [0:255];
 
   received_t received [$];
 
@@ -394,6 +424,7 @@ module mawenzi_pdcch_tb;
     foreach (pipe_valid[i]) pipe_valid[i] = 1'b0;
     foreach (first_beat_cycle[i]) first_beat_cycle[i] = -1;
     foreach (last_re_cycle[i]) last_re_cycle[i] = -1;
+    foreach (slot_end_cycle[i]) slot_end_cycle[i] = -1;
   end
 
   function automatic string event_text(event_t e);
@@ -463,6 +494,7 @@ module mawenzi_pdcch_tb;
       processing      = 1'b0;
       window_allowed  = 1'b0;
       beat_slot       = -1;
+      slot_ends       = 0;
     end
 
     // FFT port
@@ -470,6 +502,8 @@ module mawenzi_pdcch_tb;
       fail("fft_ready high before the LLR buffers were released");
     if (fft_valid && fft_ready) begin
       if (fft_first && drive_slot >= 0) begin
+        if (beat_slot >= 0)
+          abort_beat_cycle = cycle;
         beat_slot  = drive_slot;
         beat_count = 1;
         first_beat_cycle[drive_slot] = cycle;
@@ -514,6 +548,8 @@ module mawenzi_pdcch_tb;
         if (!observed.flags[FLAG_ABORTED])
           window_allowed = 1'b0;
         queued_slot_ends++;
+        slot_ends = (slot_ends + 1) % 256;
+        slot_end_cycle[observed.id] = cycle;
       end
     end
 
@@ -576,6 +612,7 @@ module mawenzi_pdcch_tb;
 
   logic [31:0] ring_live [0:11];
   bit          committed_model = 1'b0;
+  real         commit_taken_ns = 0.0;
   int          ring_low_run    = 0;
   int          ring_high_run   = 0;
   bit          ring_settled    = 1'b0;
@@ -705,8 +742,10 @@ module mawenzi_pdcch_tb;
         if (mode == RING_FORWARD) begin
           if (address <= REG_LAST)
             ring_live[address] = data & register_mask(address);
-          if (address == REG_COMMIT)
+          if (address == REG_COMMIT) begin
             committed_model = 1'b1;
+            commit_taken_ns = $realtime;
+          end
         end
       end
     end
@@ -719,6 +758,8 @@ module mawenzi_pdcch_tb;
   // Stimulus tasks
   // ==========================================================================
   int  cand_owner = -1;
+  int  list_owner = -1;
+  int  beats_accepted = 0;
   bit  commit_outstanding = 1'b0;
   bit  configured  [MAX_SLOTS];
   bit  config_started [MAX_SLOTS];
@@ -802,53 +843,96 @@ module mawenzi_pdcch_tb;
     end
   endtask
 
-  task automatic offer_descriptors(int k);
+  // A slot's list is dropped once its SLOT event has been seen, or when the
+  // testbench takes the port back (core reset, end of the slot's checks)
+  function automatic bit list_dropped(int k, int start);
+    return cand_owner < 0 || slot_end_cycle[info(k, INFO_FFT_SLOT)] >= start;
+  endfunction
+
+  // Descriptors of slot k. The list may start a number of beats before the
+  // slot's last beat, and its tail may wait for the BUNDLE event and follow at
+  // a fixed period. A descriptor still offered when the slot ends is withdrawn
+  // without a transfer.
+  task automatic offer_descriptors(int k, int start);
     logic [19:0] line;
     int          gap;
+    int          bundles_before;
+    int          taken;
+    int          last_taken;
+    bit          held;
 
+    bundles_before = bundle_events;
+    taken = 0;
+    last_taken = -1;
+    held = 1'b0;
     @(posedge clk);
-    for (int i = 0; i < info(k, INFO_DESCRIPTORS); i++) begin
+    while (list_owner >= 0) begin
+      if (list_dropped(k, start))
+        return;
+      @(posedge clk);
+    end
+    list_owner = k;
+
+    while (!list_dropped(k, start) && info(k, INFO_LIST_LEAD) > 0
+           && beats_accepted < info(k, INFO_BEATS) - info(k, INFO_LIST_LEAD))
+      @(posedge clk);
+
+    for (int i = 0; i < info(k, INFO_DESCRIPTORS) && !list_dropped(k, start); i++) begin
+      if (i > 0 && i == info(k, INFO_LIST_SPLIT)) begin
+        #(input_delay);
+        cand_valid = 1'b0;
+        while (bundle_events == bundles_before && !list_dropped(k, start))
+          @(posedge clk);
+        repeat (info(k, INFO_SPLIT_DELAY)) @(posedge clk);
+      end
       gap = stall_gap();
+      if (info(k, INFO_LIST_SPLIT) > 0 && i > info(k, INFO_LIST_SPLIT))
+        gap += info(k, INFO_TAIL_PERIOD) - 1;
       #(input_delay);
       if (gap > 0) begin
         cand_valid = 1'b0;
         repeat (gap) @(posedge clk);
         #(input_delay);
       end
-      if (cand_owner != k) begin
-        if (cand_owner < 0)
-          cand_valid = 1'b0;
-        return;
-      end
+      if (list_dropped(k, start))
+        break;
       line = cand_mem[k*MAX_DESCRIPTORS + i];
       cand_valid = 1'b1;
       cand_data  = line[16:0];
       cand_last  = line[17];
       forever begin
         @(posedge clk);
-        if (cand_valid && cand_ready === 1'b1)
+        if (cand_valid && cand_ready === 1'b1) begin
+          taken++;
+          last_taken = cycle;
           break;
-        if (cand_owner != k) begin
-          #(input_delay);
-          if (cand_owner < 0)
-            cand_valid = 1'b0;
-          return;
+        end
+        if (list_dropped(k, start)) begin
+          held = 1'b1;
+          break;
         end
       end
     end
+
     #(input_delay);
-    if (cand_owner == k) begin
-      cand_valid = 1'b0;
-      cand_last  = 1'b0;
-    end
+    cand_valid = 1'b0;
+    cand_last  = 1'b0;
+    list_owner = -1;
+    if (held)
+      $display("slot %0d: descriptor %0d withdrawn without a transfer", k, taken);
+    if (ends_aborted(k) && taken > 0)
+      $display("slot %0d: %0d descriptors taken, the last %0d cycles after the aborting beat",
+               k, taken, last_taken - abort_beat_cycle);
   endtask
 
   // Beats of a slot. fft_slot carries a different value off the first beat
   // because it must be sampled with fft_first only.
   task automatic drive_beats(int k, int count);
     int gap;
+    int start;
     drive_slot = k;
     beats_done = 1'b0;
+    beats_accepted = 0;
     for (int b = 0; b < count; b++) begin
       gap = stall_gap();
       #(input_delay);
@@ -862,10 +946,12 @@ module mawenzi_pdcch_tb;
       fft_first = b == 0;
       fft_slot  = b == 0 ? info(k, INFO_FFT_SLOT) : ~info(k, INFO_FFT_SLOT);
       wait_accepted(PORT_FFT, $sformatf("beat %0d of slot %0d", b, k));
+      beats_accepted = b + 1;
       if (b == 0) begin
         cand_owner = k;
+        start = cycle;
         fork
-          offer_descriptors(k);
+          offer_descriptors(k, start);
         join_none
       end
     end
@@ -944,11 +1030,13 @@ module mawenzi_pdcch_tb;
       end
   endtask
 
-  // REJECTED events may stand anywhere among the others, which keep their order
+  // REJECTED events may stand anywhere among the others, which keep their order.
+  // The optional ones of a cut-short slot may each arrive once or not at all.
   function automatic bit events_match(int k, int option, bit rejected_only,
                                       received_t taken [$], output string why);
     event_t ordered  [$];
     event_t rejected [$];
+    event_t optional [$];
     event_t e;
     int     position;
     int     found;
@@ -960,6 +1048,9 @@ module mawenzi_pdcch_tb;
       else if (!rejected_only)
         ordered.push_back(e);
     end
+    if (option == 0)
+      for (int i = 0; i < info(k, INFO_OPTIONAL); i++)
+        optional.push_back(event_t'(opt_evt_mem[k*MAX_EVENTS + i][22:0]));
 
     position = 0;
     foreach (taken[i]) begin
@@ -969,11 +1060,18 @@ module mawenzi_pdcch_tb;
         foreach (rejected[j])
           if (found < 0 && rejected[j] == e)
             found = j;
-        if (found < 0) begin
-          why = $sformatf("unexpected event %s at cycle %0d", event_text(e), taken[i].cycle);
-          return 1'b0;
+        if (found >= 0)
+          rejected.delete(found);
+        else begin
+          foreach (optional[j])
+            if (found < 0 && optional[j] == e)
+              found = j;
+          if (found < 0) begin
+            why = $sformatf("unexpected event %s at cycle %0d", event_text(e), taken[i].cycle);
+            return 1'b0;
+          end
+          optional.delete(found);
         end
-        rejected.delete(found);
       end else begin
         if (position >= ordered.size()) begin
           why = $sformatf("unexpected event %s at cycle %0d", event_text(e), taken[i].cycle);
@@ -1002,7 +1100,15 @@ module mawenzi_pdcch_tb;
   task automatic check_slot_events(int k);
     received_t taken [$];
     string     why;
+    int        end_cycle;
     take_events(k, 1'b1, taken);
+
+    // A REJECTED event that arises with the ABORTED event follows it
+    end_cycle = taken[$].cycle;
+    while (info(k, INFO_OPTIONAL) > 0 && received.size() > 0
+           && received[0].value.flags[FLAG_REJECTED]
+           && received[0].cycle <= end_cycle + ABORT_REJECT_CYCLES)
+      taken.push_back(received.pop_front());
     if (!events_match(k, 0, 1'b0, taken, why))
       fail($sformatf("slot %0d: %s", k, why));
     $display("slot %0d: %0d events as expected", k, taken.size());
@@ -1184,19 +1290,61 @@ module mawenzi_pdcch_tb;
     return $sformatf("at ring cycle %0d from the first beat", offset);
   endfunction
 
-  // Slot k with its COMMIT placed at an offset in ring cycles from its first beat.
-  // Slot previous holds the set that was committed before; it is committed again
-  // first so that every offset starts from the same state.
-  task automatic commit_at_offset(int k, int previous, int offset);
+  // Events and words of slot k against the new set (option 0) and the previous
+  // set (option 1). Every event and word must match one allowed set.
+  task automatic check_either_set(int k, bit allow_new, bit allow_previous, string label);
     received_t taken [$];
     string     why [2];
     bit        events_ok [2];
     bit        words_ok [2];
     bit        allowed [2];
-    string     taken_set;
-    int        anchor;
-    int        start;
     logic [119:0] word;
+
+    take_events(k, 1'b1, taken);
+    cand_owner = -1;
+    for (int option = 0; option < 2; option++)
+      events_ok[option] = events_match(k, option, 1'b0, taken, why[option]);
+
+    // Read the union of both word lists, then compare the captured words
+    foreach (capture_valid[i]) capture_valid[i] = 1'b0;
+    reading_slot = k;
+    for (int option = 0; option < 2; option++)
+      for (int i = 0; i < option_info(k, option, INFO_WORDS); i++) begin
+        word = expected_word(k, option, i);
+        if (!capture_valid[word[116:108]])
+          request_word(word[116:108]);
+      end
+    repeat (LLR_LATENCY + 2) @(posedge clk);
+    for (int option = 0; option < 2; option++) begin
+      words_ok[option] = 1'b1;
+      for (int i = 0; i < option_info(k, option, INFO_WORDS); i++) begin
+        word = expected_word(k, option, i);
+        if (words_ok[option] && capture_data[word[116:108]] !== word[107:0]) begin
+          words_ok[option] = 1'b0;
+          if (events_ok[option])
+            why[option] = $sformatf("LLR word %0d read %h, expected %h", word[116:108],
+                                    capture_data[word[116:108]], word[107:0]);
+        end
+      end
+    end
+
+    allowed[0] = allow_new;
+    allowed[1] = allow_previous;
+    if (!((allowed[0] && events_ok[0] && words_ok[0]) || (allowed[1] && events_ok[1] && words_ok[1])))
+      fail($sformatf("slot %0d, %s: new set: %s; previous set: %s", k, label,
+                     allowed[0] ? why[0] : "not allowed", allowed[1] ? why[1] : "not allowed"));
+    $display("slot %0d, %s: the slot took the %s set", k, label,
+             events_ok[0] && words_ok[0] ? "new" : "previous");
+    if (processes(k))
+      pulse_release();
+  endtask
+
+  // Slot k with its COMMIT placed at an offset in ring cycles from its first beat.
+  // Slot previous holds the set that was committed before; it is committed again
+  // first so that every offset starts from the same state.
+  task automatic commit_at_offset(int k, int previous, int offset);
+    int anchor;
+    int start;
 
     if (offset == COMMIT_NONE) begin
       if (commit_outstanding) begin
@@ -1231,43 +1379,84 @@ module mawenzi_pdcch_tb;
     if (offset != COMMIT_NONE)
       commit_outstanding = 1'b1;
 
-    take_events(k, 1'b1, taken);
+    check_either_set(k, offset != COMMIT_AFTER_CAPTURE, offset >= 0 && offset != COMMIT_NONE,
+                     {"commit ", offset_text(offset)});
+  endtask
+
+  // Core reset pulse shorter than a ring cycle, placed a number of core cycles
+  // after slot k's first beat, with the COMMIT of the new set taken at a given
+  // ring edge after the pulse. The slot is then sent again whole. A COMMIT
+  // taken before the core may raise its next request must reach the slot.
+  task automatic short_reset_at(int k, int previous, int offset, int commit_edge);
+    real rise_ns;
+    bit  early;
+
+    configure_slot(previous, 1'b0);
+    configure_slot(k, 1'b1);
+    while (fft_ready !== 1'b1)
+      @(posedge clk);
+
+    drive_beats(k, 1);
+    repeat (offset) @(posedge clk);
+    #(input_delay);
+    rst_n = 1'b0;
     cand_owner = -1;
-    for (int option = 0; option < 2; option++)
-      events_ok[option] = events_match(k, option, 1'b0, taken, why[option]);
+    repeat (PULSE_CYCLES) @(posedge clk);
+    #(input_delay);
+    rst_n = 1'b1;
+    rise_ns = $realtime;
+    ring_send(OP_WRITE, 6'd0, REG_COMMIT, 32'h0, ring_cycle + commit_edge - COMMIT_EDGE_FIRST);
+    commit_outstanding = 1'b1;
 
-    // Read the union of both word lists, then compare the captured words
-    foreach (capture_valid[i]) capture_valid[i] = 1'b0;
-    reading_slot = k;
-    for (int option = 0; option < 2; option++)
-      for (int i = 0; i < option_info(k, option, INFO_WORDS); i++) begin
-        word = expected_word(k, option, i);
-        if (!capture_valid[word[116:108]])
-          request_word(word[116:108]);
-      end
-    repeat (LLR_LATENCY + 2) @(posedge clk);
-    for (int option = 0; option < 2; option++) begin
-      words_ok[option] = 1'b1;
-      for (int i = 0; i < option_info(k, option, INFO_WORDS); i++) begin
-        word = expected_word(k, option, i);
-        if (words_ok[option] && capture_data[word[116:108]] !== word[107:0]) begin
-          words_ok[option] = 1'b0;
-          if (events_ok[option])
-            why[option] = $sformatf("LLR word %0d read %h, expected %h", word[116:108],
-                                    capture_data[word[116:108]], word[107:0]);
-        end
-      end
-    end
+    drive_beats(k, info(k, INFO_BEATS));
+    wait (ring_queue.size() == 0);
+    repeat (2) @(posedge ring_clk);
+    early = commit_taken_ns < rise_ns + REQUEST_QUIET * period_ns;
+    check_either_set(k, 1'b1, !early,
+                     $sformatf("reset %0d cycles after the first beat, commit %0.1f ns after it",
+                               offset, commit_taken_ns - rise_ns));
+    check_status_after_slot($sformatf("slot %0d after a short core reset", k));
+  endtask
 
-    allowed[0] = offset != COMMIT_AFTER_CAPTURE;
-    allowed[1] = offset >= 0 && offset != COMMIT_NONE;
-    if (!((allowed[0] && events_ok[0] && words_ok[0]) || (allowed[1] && events_ok[1] && words_ok[1])))
-      fail($sformatf("slot %0d, commit %s: new set: %s; previous set: %s", k, offset_text(offset),
-                     allowed[0] ? why[0] : "not allowed", allowed[1] ? why[1] : "not allowed"));
-    taken_set = events_ok[0] && words_ok[0] ? "new" : "previous";
-    $display("slot %0d, commit %s: the slot took the %s set", k, offset_text(offset), taken_set);
-    if (processes(k))
-      pulse_release();
+  // STATUS slot count against the SLOT events seen since the last core reset
+  task automatic check_status(string where, int busy_expected, int count_expected);
+    logic [31:0] status;
+    read_status(status);
+    if (status[15:8] != count_expected[7:0])
+      fail($sformatf("STATUS %h %s: slot count %0d, expected %0d", status, where, status[15:8],
+                     count_expected[7:0]));
+    if (busy_expected >= 0 && status[2] != busy_expected[0])
+      fail($sformatf("STATUS %h %s: busy %b, expected %0d", status, where, status[2],
+                     busy_expected));
+  endtask
+
+  // The mirror may be up to 12 ring cycles old, so the read waits 20
+  task automatic check_status_after_slot(string where);
+    repeat (20) @(posedge ring_clk);
+    check_status(where, 0, slot_ends);
+  endtask
+
+  // A long core reset between slots: STATUS keeps its value during the reset
+  // and reads busy 0 and slot count 0 once the mirror has had 120 ns
+  task automatic status_across_reset();
+    int  count_before;
+    real rise_ns;
+
+    check_status_after_slot("before a long core reset");
+    count_before = slot_ends;
+    @(posedge clk);
+    #(input_delay);
+    rst_n = 1'b0;
+    repeat (30) @(posedge ring_clk);
+    check_status("during a long core reset", 0, count_before);
+    @(posedge clk);
+    #(input_delay);
+    rst_n = 1'b1;
+    rise_ns = $realtime;
+    while ($realtime < rise_ns + STATUS_AGE_NS)
+      @(posedge ring_clk);
+    check_status("120 ns after a long core reset", 0, 0);
+    $display("STATUS slot count %0d before and during a core reset, 0 after it", count_before);
   endtask
 
   // Status mirror of the core, read while slot k is in its processing phase
@@ -1284,98 +1473,106 @@ module mawenzi_pdcch_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
+  // One slot, with the stimulus and checks that its run asks for
+  task automatic run_slot(int k, ref int previous_commit, input bit status_checked);
+    bit defer;
+
+    if (test_name == "ring" && k == 1)
+      ring_register_test();
+    if (test_name == "ring_reset" && k > 0)
+      wait (ring_reset_done);
+
+    // Commit placed around the slot start, once for every offset
+    if (has_alternative(k) && test_name == "ring") begin
+      for (int i = 0; i < OFFSET_COUNT; i++)
+        commit_at_offset(k, i == 0 ? -1 : previous_commit, COMMIT_OFFSETS[i]);
+      previous_commit = k;
+      return;
+    end
+
+    // Short core resets around the request, each with a COMMIT at every edge after it
+    if (has_alternative(k) && test_name == "core_reset") begin
+      status_across_reset();
+      for (int i = 0; i < PULSE_OFFSET_COUNT; i++)
+        for (int commit_edge = COMMIT_EDGE_FIRST; commit_edge <= COMMIT_EDGE_LAST; commit_edge++)
+          short_reset_at(k, previous_commit, PULSE_OFFSETS[i], commit_edge);
+      previous_commit = k;
+      return;
+    end
+
+    if (config_started[k])
+      wait (configured[k]);
+    else
+      configure_slot(k, 1'b0);
+    if (info(k, INFO_WRITES) > 0 && cfg_mem[k*MAX_WRITES + info(k, INFO_WRITES) - 1][39:32] == REG_COMMIT)
+      previous_commit = k;
+
+    if (test_name == "ring_reset" && k == 0) begin
+      ring_reset_done = 1'b0;
+      fork
+        ring_reset_during(0);
+      join_none
+    end
+
+    // A slot that is aborted has the next slot's configuration written after its capture
+    if (ends_aborted(k) && k + 1 < slot_count && info(k + 1, INFO_WRITES) > 0) begin
+      config_started[k+1] = 1'b1;
+      fork
+        begin
+          automatic int following = k + 1;
+          automatic int start = window_openings;
+          wait (window_openings > start);
+          configure_slot(following, 1'b0);
+          configured[following] = 1'b1;
+        end
+      join_none
+    end
+
+    if (test_name == "llr_port" && k > 0 && processes(k - 1))
+      overlap_release(k);
+    else if (test_name == "core_reset" && k == 0)
+      drive_beats(k, info(k, INFO_BEATS) < info(k, INFO_N_RE) ? info(k, INFO_BEATS)
+                                                               : info(k, INFO_N_RE) / 2);
+    else
+      drive_beats(k, info(k, INFO_BEATS));
+
+    if (ends_aborted(k)) begin
+      aborted_unchecked.push_back(k);
+      return;
+    end
+
+    // Core reset in mid-CORESET (slot 0) and in mid-processing (slot 1)
+    if (test_name == "core_reset" && k < 2 && k + 1 < slot_count) begin
+      if (k == 1)
+        repeat (20) @(posedge clk);
+      abandon_with_core_reset(k);
+      return;
+    end
+
+    defer = test_name == "llr_port" && k + 1 < slot_count;
+    if (test_name == "workload")
+      fork
+        check_busy_mirror(k);
+        finish_slot(k, defer);
+      join
+    else
+      finish_slot(k, defer);
+
+    if (status_checked)
+      check_status_after_slot($sformatf("after slot %0d", k));
+  endtask
+
   task automatic run_slots();
-    int          previous_commit;
-    bit          defer;
-    logic [31:0] status;
-    logic [31:0] status_before;
+    int previous_commit;
+    bit status_checked;
 
     previous_commit = -1;
-    if (test_name == "workload")
-      read_status(status_before);
-    for (int k = 0; k < slot_count; k++) begin
-      if (test_name == "ring" && k == 1)
-        ring_register_test();
-      if (test_name == "ring_reset" && k > 0)
-        wait (ring_reset_done);
-
-      // Commit placed around the slot start, once for every offset
-      if (has_alternative(k)) begin
-        for (int i = 0; i < OFFSET_COUNT; i++)
-          commit_at_offset(k, i == 0 ? -1 : previous_commit, COMMIT_OFFSETS[i]);
-        previous_commit = k;
-        continue;
-      end
-
-      if (config_started[k])
-        wait (configured[k]);
-      else
-        configure_slot(k, 1'b0);
-      if (info(k, INFO_WRITES) > 0 && cfg_mem[k*MAX_WRITES + info(k, INFO_WRITES) - 1][39:32] == REG_COMMIT)
-        previous_commit = k;
-
-      if (test_name == "ring_reset" && k == 0) begin
-        ring_reset_done = 1'b0;
-        fork
-          ring_reset_during(0);
-        join_none
-      end
-
-      // A slot that is aborted has the next slot's configuration written after its capture
-      if (ends_aborted(k) && k + 1 < slot_count && info(k + 1, INFO_WRITES) > 0) begin
-        config_started[k+1] = 1'b1;
-        fork
-          begin
-            automatic int following = k + 1;
-            automatic int start = window_openings;
-            wait (window_openings > start);
-            configure_slot(following, 1'b0);
-            configured[following] = 1'b1;
-          end
-        join_none
-      end
-
-      if (test_name == "llr_port" && k > 0 && processes(k - 1))
-        overlap_release(k);
-      else if (test_name == "core_reset" && k == 0)
-        drive_beats(k, info(k, INFO_BEATS) < info(k, INFO_N_RE) ? info(k, INFO_BEATS)
-                                                                 : info(k, INFO_N_RE) / 2);
-      else
-        drive_beats(k, info(k, INFO_BEATS));
-
-      if (ends_aborted(k)) begin
-        aborted_unchecked.push_back(k);
-        continue;
-      end
-
-      // Core reset in mid-CORESET (slot 0) and in mid-processing (slot 1)
-      if (test_name == "core_reset" && k < 2 && k + 1 < slot_count) begin
-        if (k == 1)
-          repeat (20) @(posedge clk);
-        abandon_with_core_reset(k);
-        continue;
-      end
-
-      defer = test_name == "llr_port" && k + 1 < slot_count;
-      if (test_name == "workload")
-        fork
-          check_busy_mirror(k);
-          finish_slot(k, defer);
-        join
-      else
-        finish_slot(k, defer);
-
-      if (test_name == "workload") begin
-        repeat (20) @(posedge ring_clk);
-        read_status(status);
-        if (status[2])
-          fail($sformatf("STATUS %h shows the core busy after slot %0d", status, k));
-        if (status[15:8] != status_before[15:8] + 8'd1)
-          fail($sformatf("STATUS %h after slot %0d, slot count %0d before it", status, k,
-                         status_before[15:8]));
-        status_before = status;
-      end
-    end
+    status_checked = test_name == "workload" || test_name == "slot_end";
+    if (status_checked)
+      check_status("before the first slot", 0, 0);
+    for (int k = 0; k < slot_count; k++)
+      for (int pass = 0; pass < (k == 0 ? first_repeats : 1); pass++)
+        run_slot(k, previous_commit, status_checked);
     wait (!core_reset_active);
   endtask
 
