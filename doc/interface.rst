@@ -262,9 +262,9 @@ of section 5.4.
 
 ``cand_ready`` is high from the valid capture of a slot's configuration until the
 descriptor with ``cand_last`` has been accepted. It is low at every other time, in
-reset, and while the event of a rejected descriptor waits for the event port. As
-built, at most one descriptor is accepted every other cycle. Every descriptor
-accepted in the window belongs to that slot.
+reset, and while the events of two rejected descriptors wait for the event port.
+Descriptors can be accepted in consecutive cycles. Every descriptor accepted in the
+window belongs to that slot.
 
 A descriptor with ``al = 0`` is a null descriptor. It gives no event and no
 candidate, and its other fields are ignored. It serves to carry ``cand_last`` for
