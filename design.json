@@ -26,7 +26,6 @@
     "rtl/mz_scheduler.sv",
     "rtl/mz_sine_lookup.sv",
     "rtl/mz_solver.sv",
-    "rtl/mz_solver_antenna.sv",
     "rtl/mz_sram_256x128.sv",
     "rtl/mz_sync.sv"
   ],

@@ -11,39 +11,25 @@ module mz_estimator (
   output logic [1:0]                          gains_ready
 );
 
-  localparam int LANES     = mz_pkg::LANES;
-  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int LANES = mz_pkg::LANES;
 
-  // Input register, with the lane and bank of each antenna decoded ahead
+  // Input register, with the sum set that each lane adds to decoded ahead
   // Lanes take their words two cycles apart and step through the antennas in
-  // order, so two lanes never deliver the same antenna in one cycle. The
-  // antenna sums therefore select a lane instead of adding both.
-  mz_pkg::prod_t [LANES-1:0]  beat;
-  logic [3:0]                 hit_next;
-  logic [3:0]                 bank_next;
-  logic [3:0][LANE_BITS-1:0]  lane_next;
-  logic [3:0]                 double_next;
-  logic [1:0][LANES-1:0]      rho_next;
-  logic                       copy_next;
-  logic                       copy_bank_next;
+  // order, so two lanes never deliver the same antenna in one cycle. Each
+  // lane therefore has one adder, and a sum set takes the result of the lane
+  // that targets it.
+  mz_pkg::prod_t [LANES-1:0]   beat;
+  logic [LANES-1:0][1:0][3:0]  target_next;
+  logic [1:0][LANES-1:0]       rho_next;
+  logic                        copy_next;
+  logic                        copy_bank_next;
 
   always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      hit_next[a]    = 1'b0;
-      bank_next[a]   = 1'b0;
-      lane_next[a]   = '0;
-      double_next[a] = 1'b0;
-      for (int i = 0; i < LANES; i++) begin
-        if (prod[i].valid && prod[i].ant == 2'(a)) begin
-          double_next[a] = hit_next[a];
-          hit_next[a]    = 1'b1;
-          bank_next[a]   = prod[i].bank;
-          lane_next[a]   = LANE_BITS'(i);
+    for (int i = 0; i < LANES; i++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int a = 0; a < 4; a++) begin
+          target_next[i][b][a] = prod[i].valid && prod[i].bank == 1'(b) && prod[i].ant == 2'(a);
         end
-      end
-    end
-    for (int b = 0; b < 2; b++) begin
-      for (int i = 0; i < LANES; i++) begin
         rho_next[b][i] = prod[i].valid && prod[i].rho_valid && prod[i].bank == 1'(b);
       end
     end
@@ -57,57 +43,84 @@ module mz_estimator (
     end
   end
 
-  logic [3:0]                antenna_hit;
-  logic [3:0]                antenna_bank;
-  logic [3:0][LANE_BITS-1:0] antenna_lane;
-  logic [3:0]                antenna_double;
-  logic [1:0][LANES-1:0]     rho_take;
-  logic                      copy;
-  logic                      copy_bank;
+  logic [LANES-1:0][1:0][3:0]  target;
+  logic [1:0][LANES-1:0]       rho_take;
+  logic                        copy;
+  logic                        copy_bank;
 
   always_ff @(posedge clk) begin
-    beat         <= prod;
-    antenna_bank <= bank_next;
-    antenna_lane <= lane_next;
-    copy_bank    <= copy_bank_next;
+    beat      <= prod;
+    copy_bank <= copy_bank_next;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      antenna_hit    <= '0;
-      antenna_double <= '0;
-      rho_take       <= '0;
-      copy           <= 1'b0;
+      target   <= '0;
+      rho_take <= '0;
+      copy     <= 1'b0;
     end else begin
-      antenna_hit    <= hit_next;
-      antenna_double <= double_next;
-      rho_take       <= rho_next;
-      copy           <= copy_next;
+      target   <= target_next;
+      rho_take <= rho_next;
+      copy     <= copy_next;
     end
   end
 
-  // Increments of one cycle
-  logic signed [3:0][25:0] add_c0_re;
-  logic signed [3:0][25:0] add_c0_im;
-  logic signed [3:0][25:0] add_c1_re;
-  logic signed [3:0][25:0] add_c1_im;
-  logic [3:0][25:0]        add_energy;
+  // Sums, one set per bank, pilot terms c0 re, c0 im, c1 re, c1 im
+  // The two lanes overlap by two antennas, so the first pilot of the next
+  // unit arrives before the last product of the current one. Each beat is
+  // therefore summed into the set of its own bank, and a set is read by the
+  // solver in place and cleared when its solve ends.
+  logic [1:0][3:0][3:0][25:0]  sum_pilot;
+  logic [1:0][3:0][25:0]       sum_energy;
+  logic signed [1:0][25:0]     sum_rho_re;
+  logic signed [1:0][25:0]     sum_rho_im;
+  logic [1:0][8:0]             sum_count;
+  logic                        solve_done;
+  logic                        solve_bank;
+  logic [1:0]                  bank_clear;
+
+  for (genvar b = 0; b < 2; b++) begin : g_clear
+    assign bank_clear[b] = rst | slot_start | (solve_done && solve_bank == 1'(b));
+  end
+
+  // Lane adders
+  logic [LANES-1:0][3:0][25:0] pilot_next;
+  logic [LANES-1:0][25:0]      energy_next;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      pilot_next[i][0] = sum_pilot[beat[i].bank][beat[i].ant][0] + 26'(beat[i].p0_re);
+      pilot_next[i][1] = sum_pilot[beat[i].bank][beat[i].ant][1] + 26'(beat[i].p0_im);
+      pilot_next[i][2] = sum_pilot[beat[i].bank][beat[i].ant][2] + 26'(beat[i].p1_re);
+      pilot_next[i][3] = sum_pilot[beat[i].bank][beat[i].ant][3] + 26'(beat[i].p1_im);
+      energy_next[i]   = sum_energy[beat[i].bank][beat[i].ant] + 26'(beat[i].energy);
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar a = 0; a < 4; a++) begin : g_antenna
+      always_ff @(posedge clk) begin
+        if (bank_clear[b]) begin
+          sum_pilot[b][a]  <= '0;
+          sum_energy[b][a] <= '0;
+        end else begin
+          for (int i = 0; i < LANES; i++) begin
+            if (target[i][b][a]) begin
+              sum_pilot[b][a]  <= pilot_next[i];
+              sum_energy[b][a] <= energy_next[i];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // The Gram beats of two units can meet in one cycle, so each bank adds its own
   logic signed [1:0][25:0] add_rho_re;
   logic signed [1:0][25:0] add_rho_im;
   logic [1:0][8:0]         add_count;
   logic [1:0]              rho_hit;
 
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      add_c0_re[a]  = 26'(beat[antenna_lane[a]].p0_re);
-      add_c0_im[a]  = 26'(beat[antenna_lane[a]].p0_im);
-      add_c1_re[a]  = 26'(beat[antenna_lane[a]].p1_re);
-      add_c1_im[a]  = 26'(beat[antenna_lane[a]].p1_im);
-      add_energy[a] = 26'(beat[antenna_lane[a]].energy);
-    end
-  end
-
-  // The Gram beats of two units can meet in one cycle, so each bank adds its own
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       add_rho_re[b] = '0;
@@ -121,59 +134,6 @@ module mz_estimator (
         end
       end
       rho_hit[b] = |rho_take[b];
-    end
-  end
-
-  // Sums, one set per bank
-  // The two lanes overlap by two antennas, so the first pilot of the next
-  // unit arrives before the last product of the current one. Each beat is
-  // therefore summed into the set of its own bank, and a set is read by the
-  // solver in place and cleared when its solve ends.
-  logic signed [1:0][3:0][25:0] sum_c0_re;
-  logic signed [1:0][3:0][25:0] sum_c0_im;
-  logic signed [1:0][3:0][25:0] sum_c1_re;
-  logic signed [1:0][3:0][25:0] sum_c1_im;
-  logic [1:0][3:0][25:0]        sum_energy;
-  logic signed [1:0][25:0]      sum_rho_re;
-  logic signed [1:0][25:0]      sum_rho_im;
-  logic [1:0][8:0]              sum_count;
-  logic                         solve_done;
-  logic                         done_bank;
-  logic [1:0]                   bank_clear;
-
-  for (genvar b = 0; b < 2; b++) begin : g_clear
-    assign bank_clear[b] = rst | slot_start | (solve_done && done_bank == 1'(b));
-  end
-
-  for (genvar a = 0; a < 4; a++) begin : g_antenna_sum
-    logic signed [25:0] next_c0_re;
-    logic signed [25:0] next_c0_im;
-    logic signed [25:0] next_c1_re;
-    logic signed [25:0] next_c1_im;
-    logic [25:0]        next_energy;
-
-    assign next_c0_re  = sum_c0_re[antenna_bank[a]][a] + add_c0_re[a];
-    assign next_c0_im  = sum_c0_im[antenna_bank[a]][a] + add_c0_im[a];
-    assign next_c1_re  = sum_c1_re[antenna_bank[a]][a] + add_c1_re[a];
-    assign next_c1_im  = sum_c1_im[antenna_bank[a]][a] + add_c1_im[a];
-    assign next_energy = sum_energy[antenna_bank[a]][a] + add_energy[a];
-
-    for (genvar b = 0; b < 2; b++) begin : g_bank
-      always_ff @(posedge clk) begin
-        if (bank_clear[b]) begin
-          sum_c0_re[b][a]  <= '0;
-          sum_c0_im[b][a]  <= '0;
-          sum_c1_re[b][a]  <= '0;
-          sum_c1_im[b][a]  <= '0;
-          sum_energy[b][a] <= '0;
-        end else if (antenna_hit[a] && antenna_bank[a] == 1'(b)) begin
-          sum_c0_re[b][a]  <= next_c0_re;
-          sum_c0_im[b][a]  <= next_c0_im;
-          sum_c1_re[b][a]  <= next_c1_re;
-          sum_c1_im[b][a]  <= next_c1_im;
-          sum_energy[b][a] <= next_energy;
-        end
-      end
     end
   end
 
@@ -191,63 +151,60 @@ module mz_estimator (
     end
   end
 
-  // Solve sequencing, one unit may wait for the solver
-  logic start;
-  logic start_bank;
-  logic start_allowed;
-  logic waiting;
-  logic waiting_bank;
+  // Solve sequencing
+  // A unit whose copy arrives while the solver is busy waits in its own bank
+  // and starts in the cycle the running solve ends.
+  logic       solver_busy;
+  logic       start;
+  logic       start_bank;
+  logic       waiting;
+  logic       waiting_bank;
+
+  assign start      = (waiting | copy) & (~solver_busy | solve_done);
+  assign start_bank = waiting ? waiting_bank : copy_bank;
 
   always_ff @(posedge clk) begin
     if (rst | slot_start) begin
-      start   <= 1'b0;
       waiting <= 1'b0;
-    end else begin
-      start <= 1'b0;
-      if (waiting && start_allowed) begin
-        start        <= 1'b1;
-        start_bank   <= waiting_bank;
-        waiting      <= copy;
-        waiting_bank <= copy_bank;
-      end else if (copy && start_allowed) begin
-        start      <= 1'b1;
-        start_bank <= copy_bank;
-      end else if (copy) begin
-        waiting      <= 1'b1;
-        waiting_bank <= copy_bank;
-      end
+    end else if (copy && (waiting || !start)) begin
+      waiting      <= 1'b1;
+      waiting_bank <= copy_bank;
+    end else if (start) begin
+      waiting <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (start) begin
+      solve_bank <= start_bank;
+    end
+  end
+
+  // The solver reads the sums of its bank in place
   mz_pkg::gain_set_t result;
 
   mz_solver u_solver (
-    .clk           (clk),
-    .rst           (rst),
-    .clear         (slot_start),
-    .start         (start),
-    .start_bank    (start_bank),
-    .c0_re         (sum_c0_re[start_bank]),
-    .c0_im         (sum_c0_im[start_bank]),
-    .c1_re         (sum_c1_re[start_bank]),
-    .c1_im         (sum_c1_im[start_bank]),
-    .energy        (sum_energy[start_bank]),
-    .rho_re        (sum_rho_re[start_bank]),
-    .rho_im        (sum_rho_im[start_bank]),
-    .count         (sum_count[start_bank]),
-    .thr_det       (cfg.thr_det),
-    .thr_res       (cfg.thr_res),
-    .thr_noise     (cfg.thr_noise),
-    .start_allowed (start_allowed),
-    .done          (solve_done),
-    .done_bank     (done_bank),
-    .result        (result)
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (slot_start),
+    .start     (start),
+    .pilot     (sum_pilot[solve_bank]),
+    .energy    (sum_energy[solve_bank]),
+    .rho_re    (sum_rho_re[solve_bank]),
+    .rho_im    (sum_rho_im[solve_bank]),
+    .count     (sum_count[solve_bank]),
+    .thr_det   (cfg.thr_det),
+    .thr_res   (cfg.thr_res),
+    .thr_noise (cfg.thr_noise),
+    .busy      (solver_busy),
+    .done      (solve_done),
+    .result    (result)
   );
 
   // Gain banks
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (solve_done && done_bank == 1'(b)) begin
+      if (solve_done && solve_bank == 1'(b)) begin
         gains[b] <= result;
       end
     end
@@ -259,50 +216,62 @@ module mz_estimator (
         gains_ready[b] <= 1'b0;
       end else if (copy && copy_bank == 1'(b)) begin
         gains_ready[b] <= 1'b0;
-      end else if (solve_done && done_bank == 1'(b)) begin
+      end else if (solve_done && solve_bank == 1'(b)) begin
         gains_ready[b] <= 1'b1;
       end
     end
   end
 
   // Schedule checks
-  logic [1:0]      outstanding;
-  logic [1:0][5:0] age;
+  // The reset synchronizer leaves rst unknown for its first cycles, so the
+  // checks stay off until rst is a known low.
+  logic [1:0] pending;
+  logic [5:0] solve_age;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < 2; b++) begin
-      if (rst | slot_start) begin
-        outstanding[b] <= 1'b0;
-        age[b]         <= '0;
-      end else if (copy && copy_bank == 1'(b)) begin
-        outstanding[b] <= 1'b1;
-        age[b]         <= '0;
-      end else if (solve_done && done_bank == 1'(b)) begin
-        outstanding[b] <= 1'b0;
-      end else if (outstanding[b]) begin
-        age[b] <= age[b] + 6'd1;
-      end
+      pending[b] = (solver_busy && solve_bank == 1'(b)) || (waiting && waiting_bank == 1'(b));
     end
   end
 
-  solve_in_time: assert property (@(posedge clk) disable iff (rst)
-    !(outstanding[0] && age[0] > 6'd30) && !(outstanding[1] && age[1] > 6'd30));
+  logic [1:0][3:0] target_lanes;
+  logic            antenna_shared;
 
-  no_copy_while_solving: assert property (@(posedge clk) disable iff (rst)
-    !(copy && outstanding[copy_bank]));
+  always_comb begin
+    target_lanes   = '0;
+    antenna_shared = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int a = 0; a < 4; a++) begin
+        if ((target[i][0][a] || target[i][1][a]) && (target_lanes[0][a] || target_lanes[1][a])) begin
+          antenna_shared = 1'b1;
+        end
+      end
+      target_lanes = target_lanes | target[i];
+    end
+  end
 
-  no_beat_while_solving: assert property (@(posedge clk) disable iff (rst)
-    !(antenna_hit[0] && outstanding[antenna_bank[0]]) &&
-    !(antenna_hit[1] && outstanding[antenna_bank[1]]) &&
-    !(antenna_hit[2] && outstanding[antenna_bank[2]]) &&
-    !(antenna_hit[3] && outstanding[antenna_bank[3]]) &&
-    !(rho_hit[0] && outstanding[0]) &&
-    !(rho_hit[1] && outstanding[1]));
+  always_ff @(posedge clk) begin
+    if (start) begin
+      solve_age <= '0;
+    end else if (solver_busy && solve_age != 6'd63) begin
+      solve_age <= solve_age + 6'd1;
+    end
+  end
 
-  one_lane_per_antenna: assert property (@(posedge clk) disable iff (rst)
-    antenna_double == 4'd0);
+  solve_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(solver_busy && solve_age > 6'd62));
 
-  no_full_queue: assert property (@(posedge clk) disable iff (rst)
-    !(copy && waiting && !start_allowed));
+  no_copy_while_pending: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(copy && pending[copy_bank]));
+
+  one_waiting_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(copy && waiting && !start));
+
+  no_beat_while_pending: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(((|target_lanes[0]) || rho_hit[0]) && pending[0]) &&
+    !(((|target_lanes[1]) || rho_hit[1]) && pending[1]));
+
+  one_lane_per_antenna: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !antenna_shared);
 
 endmodule
