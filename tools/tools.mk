@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# tools.mk  -  commands of synthesis, layout and equivalence tools
+# ----------------------------------------------------------------------------
+# Included by the Makefile, which sets TOP, BUILD_DIR, RTL_FILES and
+# SLOW_LIBS. Every command that names a tool is here.
+
+TOOL_THREADS := 4
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,OUT_DIR,SDC)
+define synthesize
+mkdir -p $(1)
+gatesyn tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The router runs each stage in its strict mode, which stops at a constraint
+# that matches nothing, and ends with the checks that the stage names.
+# $(call layout_stage,SCRIPT,CHECKS,LOG)
+define layout_stage
+printf 'check_run {%s}\nsource %s\n' '$(2)' '$(1)' > $(3).tcl
+laypnr --no-guess -threads $(TOOL_THREADS) -exit $(3).tcl > $(3) 2>&1 \
+  || { grep -h 'ERROR\|Error\|run ends' $(3) | tail -20; exit 1; }
+grep -h 'run ends' $(3)
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level below. Scan
+# is held off, and the scan outputs, which the RTL ties low, are taken off
+# both designs. An x of the RTL may take either value, as in sign-off's own
+# equivalence check.
+# $(call equivalence,DIR,NETLIST,STAGES)
+define equivalence
+rm -rf $(1)
+mkdir -p $(1)/in
+gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+  -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput\s+(\[7:0\]\s+)?scan_out;/wire $$1scan_out;/' $(2) > $(1)/in/net.v
+cp -r $(3) $(1)/in/stages
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(TOP)'" \
+  "verilog_design2_top: '$(TOP)'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]" \
+  "mode: replace" \
+  "golden_x: dont_care" \
+  "coarse_cells: true" \
+  "clock: ['clk', 'ring_clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "report_json: equiv.json" \
+  "budget_wall_s: 1800" \
+  "threads: $(TOOL_THREADS)" > $(1)/job.yaml
+cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+tail -3 $(1)/equiv.log
+endef
