@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# shift.sdc  -  scan shift mode constraints of the demodulator
+# ----------------------------------------------------------------------------
+# Units are ps and fF, as in the cell libraries.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macro has a typical view only, so it gets twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan shift holds scan_en high, so every flop takes its scan input and the
+# clock gates stay open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+
+set_load 4  [all_outputs]
+set_load 10 [get_ports ring_out*]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# clk: functional ports and scan chains 0 to 6
+# ----------------------------------------------------------------------------
+set core [at_mean_arrival clk]
+
+set core_inputs [get_ports {fft_valid fft_data* fft_first fft_slot* cand_valid cand_data* cand_last
+                            llr_req_valid llr_req_addr* llr_release
+                            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {fft_ready cand_ready llr_req_ready llr_rsp_* llr_evt_*
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core -max 4000 $core_inputs
+set_input_delay  {*}$core -min 0    $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0    $core_outputs
+
+# ----------------------------------------------------------------------------
+# ring_clk: register ring and scan chain 7
+# ----------------------------------------------------------------------------
+set ring [at_mean_arrival ring_clk]
+
+set ring_inputs  [get_ports {ring_in_valid ring_in_data* scan_in[7]}]
+set ring_outputs [get_ports {ring_out* scan_out[7]}]
+set_input_delay  {*}$ring -max 4000 $ring_inputs
+set_input_delay  {*}$ring -min 0    $ring_inputs
+set_output_delay {*}$ring -max 4000 $ring_outputs
+set_output_delay {*}$ring -min 0    $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+# The clocks are asynchronous. Every crossing enters a two-flop synchronizer
+# or carries data held stable from request to acknowledge, so the path is
+# bounded to one shift period, and hold is not checked across the boundary.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Reset ports, each on its own clock
+set_input_delay {*}$core -max 4000 [get_ports rst_n]
+set_input_delay {*}$core -min 0    [get_ports rst_n]
+set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0    [get_ports ring_rst_n]
+
+# Both resets are asynchronous inputs that enter the two-flop synchronizer
+# of their own clock, so each path is bounded to one shift period and has
+# no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
