@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# Makefile  -  synthesis, layout stages and checks of the demodulator
+# ----------------------------------------------------------------------------
+
+TOP       := mawenzi_pdcch
+BUILD_DIR ?= build
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+SIGNOFF   := signoff/$(TOP).toml
+
+LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
+               $(foreach group,INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
+               $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
+             $(LIB_DIR)/fakeram_256x128.lib
+
+export BUILD_DIR
+
+include tools/tools.mk
+
+STAMPS        := $(BUILD_DIR)/stamps
+SYNTH_NETLIST := $(BUILD_DIR)/synth/$(TOP).v
+FLOORPLAN_DB  := $(BUILD_DIR)/floorplan/$(TOP)_pdn.odb
+PLACED_DEF    := $(BUILD_DIR)/place/$(TOP).def
+REAL_BUILD    := $(shell realpath -m $(BUILD_DIR))
+
+.PHONY: all synth floorplan place early check-floorplan equiv signoff-ci ci clean
+.PHONY: cts route signoff views FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------------------
+# Each stage depends on a file of its inputs' hashes, which is rewritten only
+# when they change, so a stage reruns on content and not on dates. Each hash
+# file includes the one of the stage before.
+define stamp
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	$(call stamp,$@,$< flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(call stamp,$@,$< flow/settings.tcl flow/place.tcl constraints/func.sdc)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	$(call synthesize,$(BUILD_DIR)/synth,constraints/func.sdc)
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ----------------------------------------------------------------------------
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sha $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD_DIR)/floorplan
+	$(call layout_stage,flow/floorplan.tcl,,$(BUILD_DIR)/floorplan/floorplan.log)
+	$(call layout_stage,flow/scan_swap.tcl,,$(BUILD_DIR)/floorplan/scan_swap.log)
+	$(call layout_stage,flow/pdn.tcl,,$(BUILD_DIR)/floorplan/pdn.log)
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(STAMPS)/place.sha $(FLOORPLAN_DB)
+	@mkdir -p $(BUILD_DIR)/place
+	$(call layout_stage,flow/place.tcl,placement power_grid clocked timed,$(BUILD_DIR)/place/place.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early
+
+check-floorplan: $(PLACED_DEF)
+	openroad -exit flow/check_floorplan.tcl > $(BUILD_DIR)/place/check_floorplan.log 2>&1; \
+	  status=$$?; grep -h '^PASS\|^FAIL\|^PENDING\|^Error\|check_floorplan:' $(BUILD_DIR)/place/check_floorplan.log; \
+	  exit $$status
+
+equiv: $(PLACED_DEF)
+	$(call equivalence,$(REAL_BUILD)/equiv,$(REAL_BUILD)/place/$(TOP).v,$(REAL_BUILD)/synth/stages)
+
+signoff-ci:
+	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/signoff-ci
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_STEPS := signoff-ci place equiv early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Stages not built yet
+# ----------------------------------------------------------------------------
+cts route signoff views:
+	@echo "$@: not built yet"
+	@exit 1
+
+clean:
+	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci)

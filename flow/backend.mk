@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# backend.mk  -  scan stitching, clock trees, routing, GDS and picture
+# ----------------------------------------------------------------------------
+# Included by the Makefile after tools/tools.mk, whose layout_stage runs each
+# layout script. Uses TOP, BUILD_DIR, STAMPS, PLACED_DEF and stamp from the
+# Makefile.
+
+# Each layout stage ends by touching its done file, because its script
+# writes the database before the closing checks, which may still fail.
+STITCH_DONE := $(BUILD_DIR)/stitch/done
+CTS_DONE    := $(BUILD_DIR)/cts/done
+ROUTE_DONE  := $(BUILD_DIR)/route/done
+FINAL_DEF   := $(BUILD_DIR)/route/$(TOP).def
+FINAL_GDS   := $(BUILD_DIR)/final/$(TOP).gds
+PICTURE     := $(BUILD_DIR)/$(TOP).png
+CLOCK_RPT   := $(BUILD_DIR)/route/clock_report.rpt
+
+.PHONY: stitch cts route gds picture clock-report
+
+# ----------------------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------------------
+$(STAMPS)/stitch.sha: $(STAMPS)/place.sha FORCE
+	$(call stamp,$@,$< flow/settings.tcl flow/scan_stitch.tcl)
+
+$(STAMPS)/cts.sha: $(STAMPS)/stitch.sha FORCE
+	$(call stamp,$@,$< flow/cts.tcl constraints/func.sdc)
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	$(call stamp,$@,$< flow/route.tcl)
+
+$(STAMPS)/gds.sha: $(STAMPS)/route.sha FORCE
+	$(call stamp,$@,$< flow/gds.py)
+
+$(STAMPS)/picture.sha: $(STAMPS)/route.sha FORCE
+	$(call stamp,$@,$< flow/picture.tcl)
+
+$(STAMPS)/clock_report.sha: $(STAMPS)/route.sha FORCE
+	$(call stamp,$@,$< flow/clock_report.tcl)
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+stitch: $(STITCH_DONE)
+
+$(STITCH_DONE): $(STAMPS)/stitch.sha $(PLACED_DEF)
+	@mkdir -p $(BUILD_DIR)/stitch
+	$(call layout_stage,flow/scan_stitch.tcl,placement,$(BUILD_DIR)/stitch/stitch.log)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+cts: $(CTS_DONE)
+
+$(CTS_DONE): $(STAMPS)/cts.sha $(STITCH_DONE)
+	@mkdir -p $(BUILD_DIR)/cts
+	$(call layout_stage,flow/cts.tcl,placement power_grid,$(BUILD_DIR)/cts/cts.log)
+	cat $(BUILD_DIR)/cts/macro_lead.rpt $(BUILD_DIR)/cts/summary.rpt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The congestion table of the global route is kept beside the stage's log.
+route: $(ROUTE_DONE)
+
+$(ROUTE_DONE): $(STAMPS)/route.sha $(CTS_DONE)
+	@mkdir -p $(BUILD_DIR)/route
+	$(call layout_stage,flow/route.tcl,placement power_grid routed route_violations,$(BUILD_DIR)/route/route.log)
+	sed -n '/Final congestion report/,/^Total /p' $(BUILD_DIR)/route/route.log \
+	  > $(BUILD_DIR)/route/congestion.rpt
+	cat $(BUILD_DIR)/route/congestion.rpt $(BUILD_DIR)/route/summary.rpt
+	touch $@
+
+clock-report: $(CLOCK_RPT)
+
+$(CLOCK_RPT): $(STAMPS)/clock_report.sha $(ROUTE_DONE)
+	$(call layout_stage,flow/clock_report.tcl,,$(BUILD_DIR)/route/clock_report.log)
+	cat $@
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(STAMPS)/gds.sha $(ROUTE_DONE)
+	@mkdir -p $(BUILD_DIR)/final
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ $(TOP) > $(BUILD_DIR)/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/final/gds.log; exit 1; }
+	tail -1 $(BUILD_DIR)/final/gds.log
+
+picture: $(PICTURE)
+
+$(PICTURE): $(STAMPS)/picture.sha $(ROUTE_DONE)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(BUILD_DIR)/route/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/route/picture.log; exit 1; }

@@ -1,0 +1,402 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  -  clock trees, macro clock lead and repair
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+set out_dir [stage_dir cts]
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Fast views take the slow ones' file names with FF for SS. Two kinds are
+# written as copies under build/lib, which the later stages read too. The
+# macro has one view, and a second read of one library name is refused, so
+# its copy gets a name of its own. The kit's fast SIMPLE RVT file is a link
+# to a later release, which gives some gates unconditional arcs that the
+# slow view lacks. The timer would drop them with a warning, so the copy
+# leaves them out, and the conditional arcs still time these gates fully.
+set fast_lib_dir $build_dir/lib
+file mkdir $fast_lib_dir
+
+proc read_text {path} {
+  set handle [open $path rb]
+  set data [read $handle]
+  close $handle
+  if {[string match *.gz $path]} {
+    set data [zlib gunzip $data]
+  }
+  return $data
+}
+
+# {first last} of a cell's group in a library's text
+proc cell_span {text cell} {
+  set start [string first "\n  cell ($cell)" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set end [string first "\n  cell (" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  list $start [expr {$end - 1}]
+}
+
+# The cell's group with every timing group that has no condition left out
+proc without_unconditional_arcs {body} {
+  set kept ""
+  set at 0
+  while {[regexp -indices -start $at {timing \(\) \{} $body found]} {
+    set depth 1
+    for {set close [expr {[lindex $found 1] + 1}]} {$depth > 0} {incr close} {
+      switch -- [string index $body $close] {
+        "\{" { incr depth }
+        "\}" { incr depth -1 }
+      }
+    }
+    set group [string range $body [lindex $found 0] [expr {$close - 1}]]
+    append kept [string range $body $at [expr {[lindex $found 0] - 1}]]
+    if {[string first "when :" $group] >= 0} {
+      append kept $group
+    }
+    set at $close
+  }
+  append kept [string range $body $at end]
+}
+
+proc matched_fast_view {slow_path fast_path} {
+  set slow [read_text $slow_path]
+  set fast [read_text $fast_path]
+  foreach {match cell} [regexp -all -inline {\n  cell \(([^)]+)\)} $fast] {
+    set slow_span [cell_span $slow $cell]
+    if {![llength $slow_span]} continue
+    set slow_body [string range $slow {*}$slow_span]
+    lassign [cell_span $fast $cell] first last
+    set fast_body [string range $fast $first $last]
+    set trimmed [without_unconditional_arcs $fast_body]
+    if {$trimmed ne $fast_body && [without_unconditional_arcs $slow_body] eq $slow_body} {
+      set fast [string replace $fast $first $last $trimmed]
+    }
+  }
+  return $fast
+}
+
+set fast_libs {}
+foreach lib $slow_libs {
+  set fast [string map {_SS_ _FF_} $lib]
+  set copy $fast_lib_dir/[file rootname [file tail [string map {.gz ""} $fast]]].lib
+  if {$fast eq $lib} {
+    set text [read_text $lib]
+    regsub {library\s*\(\s*([^)\s]+)\s*\)} $text {library(\1_fast)} text
+  } elseif {[file type $fast] eq "link"} {
+    set text [matched_fast_view $lib $fast]
+  } else {
+    lappend fast_libs $fast
+    continue
+  }
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  lappend fast_libs $copy
+}
+
+define_corners slow fast
+foreach lib $slow_libs fast $fast_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $fast
+}
+
+read_db $build_dir/stitch/$top_module.odb
+read_sdc $func_sdc
+source $rc_tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Clock trunks are routed on M5 and M6, and estimated on M5, whose
+# resistance is under half of what the platform gives clock wires.
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M5-M6
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the clock net
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a branch of their own, clocked far
+# from their registers. They are hung on the register tree afterwards.
+set macro_clock_pins {}
+foreach clock {clk ring_clk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_clock_pins [list $iterm $clock]
+      $iterm disconnect
+    }
+  }
+}
+puts "Clock tree: [llength $macro_clock_pins] macro clock pins held back"
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+clock_tree_synthesis \
+  -root_buf                     BUFx12_ASAP7_75t_L \
+  -buf_list                     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew                     30 \
+  -sink_clustering_size         24 \
+  -sink_clustering_max_diameter 40
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Macro clock lead
+# ----------------------------------------------------------------------------
+# Each macro is clocked about 60 ps ahead of the mean arrival at the
+# registers that feed it. Its clock pin lies at the die's edge, up to 250 um
+# from the clock port, so each macro gets a branch of its own from the root
+# buffer, with repeaters about every 100 um and a driver beside the pin.
+# Where a branch is still too late, delay buffers go below the root on the
+# register side. Delay buffers in front of each branch then bring it to its
+# target, each timed after legalization, the last one on a faster threshold
+# voltage where that comes nearer.
+set macro_clock_lead     60.0
+set macro_repeater_pitch 100.0
+set macro_max_stages     12
+set macro_wire_driver    BUFx12_ASAP7_75t_L
+set macro_delay_buffer   BUFx2_ASAP7_75t_R
+set macro_faster_delays  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set register_delay_cell  BUFx12_ASAP7_75t_L
+
+proc late_arrival {pin_name} {
+  get_property [get_pins $pin_name] arrival_max_rise
+}
+
+proc has_clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc um {dbu_value} {
+  expr {$dbu_value / double([$::block getDefUnits])}
+}
+
+proc inst_center_um {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The clock port drives exactly one root buffer after the tree is built
+proc root_buffer {clock} {
+  set loads {}
+  foreach iterm [[[$::block findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || [has_clock_pin [lindex $loads 0]]} {
+    error "Clock tree: $clock drives [llength $loads] cells, not one root buffer"
+  }
+  lindex $loads 0
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc feeding_registers {macro clock_pin} {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] {
+    if {[get_full_name $pin] ne $clock_pin} {
+      lappend inputs $pin
+    }
+  }
+  set clock_pins {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[catch {get_cells -of_objects $start} cell] || ![llength $cell]} continue
+    set inst [$::block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [has_clock_pin $inst]} {
+      lappend clock_pins "[$inst getName]/CLK"
+    }
+  }
+  lsort -unique $clock_pins
+}
+
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / [llength $pins]}
+}
+
+# Lead still missing at the macro that is furthest from its target
+proc lead_shortfall {macros} {
+  set worst -1e9
+  foreach macro $macros {
+    dict with macro {
+      set worst [expr {max($worst, [late_arrival $pin] - ([mean_arrival $registers] - $::macro_clock_lead))}]
+    }
+  }
+  return $worst
+}
+
+# Branches from the root
+set macros {}
+set register_side {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm clock
+  set macro [$iterm getInst]
+  set pin   "[$macro getName]/[[$iterm getMTerm] getName]"
+  regsub -all {[^A-Za-z0-9_]+} [$macro getName] _ name
+  set root  [root_buffer $clock]
+  set root_net [[output_of $root] getNet]
+  if {![dict exists $register_side $clock]} {
+    dict set register_side $clock [lmap load [$root_net getITerms] {
+      if {![$load isInputSignal]} continue
+      get_full_name [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }]
+  }
+
+  set registers [feeding_registers $macro $pin]
+  if {![llength $registers]} {
+    error "Clock tree: no register feeds [$macro getName]"
+  }
+  $iterm connect $root_net
+
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_um  [list [um $pin_x] [um $pin_y]]
+  set root_um [inst_center_um $root]
+  set length [expr {abs([lindex $root_um 0] - [lindex $pin_um 0]) + abs([lindex $root_um 1] - [lindex $pin_um 1])}]
+  set segments [expr {max(1, int(ceil($length / $macro_repeater_pitch)))}]
+
+  set load [get_pins $pin]
+  for {set step $segments} {$step >= 0} {incr step -1} {
+    set share [expr {double($step) / $segments}]
+    set location [list \
+      [expr {[lindex $root_um 0] + $share * ([lindex $pin_um 0] - [lindex $root_um 0])}] \
+      [expr {[lindex $root_um 1] + $share * ([lindex $pin_um 1] - [lindex $root_um 1])}]]
+    set head [insert_buffer -buffer_cell $macro_wire_driver -load_pins $load \
+      -location $location -buffer_name "${name}_clock" -net_name "${name}_clock"]
+    set load [get_pins -of_objects $head -filter "direction == input"]
+  }
+  lappend macros [dict create name [$macro getName] label $name pin $pin registers $registers head $head \
+    location $root_um stages [expr {$segments + 1}]]
+}
+
+# Repeaters that landed on a macro move out before the branches are timed
+detailed_placement
+estimate_parasitics -placement
+
+# Register side later where a macro cannot lead
+set register_stages 0
+while {[llength $macros] && [lead_shortfall $macros] > 0 && $register_stages < $macro_max_stages} {
+  dict for {clock loads} $register_side {
+    set root [root_buffer $clock]
+    set buffer [insert_buffer -buffer_cell $register_delay_cell -load_pins [get_pins $loads] \
+      -location [inst_center_um $root] -buffer_name "${clock}_register_delay" -net_name "${clock}_register_delay"]
+    dict set register_side $clock [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
+  }
+  estimate_parasitics -placement
+  incr register_stages
+}
+puts "Clock tree: $register_stages delay buffers below the root on the register side"
+
+# Each macro's branch up to its target
+set lead_rows {}
+foreach macro $macros {
+  dict with macro {
+    set target [expr {[mean_arrival $registers] - $macro_clock_lead}]
+    set step 20.0
+    set base_stages $stages
+    while {$target - [late_arrival $pin] > $step / 2 && $stages < $macro_max_stages} {
+      set before [late_arrival $pin]
+      set input [get_pins -of_objects $head -filter "direction == input"]
+      set head [insert_buffer -buffer_cell $macro_delay_buffer -load_pins $input \
+        -location $location -buffer_name "${label}_clock_delay" -net_name "${label}_clock_delay"]
+      detailed_placement
+      estimate_parasitics -placement
+      set step [expr {[late_arrival $pin] - $before}]
+      incr stages
+    }
+
+    # A late last delay buffer goes to a faster threshold voltage
+    if {$stages > $base_stages} {
+      foreach faster $macro_faster_delays {
+        set miss [expr {[late_arrival $pin] - $target}]
+        if {$miss <= $step / 4} break
+        set kept [get_property $head ref_name]
+        replace_cell [get_full_name $head] $faster
+        estimate_parasitics -placement
+        if {abs([late_arrival $pin] - $target) > abs($miss)} {
+          replace_cell [get_full_name $head] $kept
+          estimate_parasitics -placement
+          break
+        }
+      }
+    }
+    lappend lead_rows [list $name $pin [llength $registers] $registers $stages]
+  }
+}
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree built
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The constraints hold scan_en at 0. It is left free during repair, so
+# that the scan shift paths get hold repair too.
+unset_case_analysis [get_ports scan_en]
+
+set lead_file [open $out_dir/macro_lead.rpt w]
+puts $lead_file [format "%-48s %9s %12s %12s %8s %7s" macro registers register_ps macro_ps lead_ps buffers]
+foreach row $lead_rows {
+  lassign $row name pin count registers stages
+  set mean [mean_arrival $registers]
+  set arrival [late_arrival $pin]
+  puts $lead_file [format "%-48s %9d %12.1f %12.1f %8.1f %7d" $name $count $mean $arrival [expr {$mean - $arrival}] $stages]
+}
+close $lead_file
+puts [read [open $out_dir/macro_lead.rpt]]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5.0
+detailed_placement
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports and results
+# ----------------------------------------------------------------------------
+# Reports are of the functional mode, with the enable held again
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
+  -digits 1 > $out_dir/setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $out_dir/hold_paths_fast.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 1 > $out_dir/hold_paths_slow.rpt
+report_clock_skew -digits 1 > $out_dir/clock_skew.rpt
+report_worst_slack -max -digits 1 >  $out_dir/summary.rpt
+report_tns         -max -digits 1 >> $out_dir/summary.rpt
+report_worst_slack -min -digits 1 >> $out_dir/summary.rpt
+report_tns         -min -digits 1 >> $out_dir/summary.rpt
+report_design_area                >> $out_dir/summary.rpt
+puts [read [open $out_dir/summary.rpt]]
+
+write_db  $out_dir/$top_module.odb
+write_def $out_dir/$top_module.def

@@ -1,0 +1,200 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl  -  outline, macros, pins, taps and band blockage
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+set out_dir [stage_dir floorplan]
+
+read_kit
+read_verilog $build_dir/synth/$top_module.v
+link_design $top_module
+read_sdc $func_sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Outline from the synthesized cell area
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set site_width [expr {[$found getWidth]  / double($dbu)}]
+    set row_height [expr {[$found getHeight] / double($dbu)}]
+    break
+  }
+}
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set die_width  [expr {$core_width  + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $tracks_tcl
+
+set core   [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_w [expr {[$core dx] / double($dbu)}]
+set core_h [expr {[$core dy] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# RE buffer macros come from the generate loop of the RE buffer, LLR
+# buffers from the packer, each in index order.
+set re_macros  {}
+set llr_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set name [$inst getName]
+  if {[string match *re_buffer* $name]} {
+    lappend re_macros $name
+  } elseif {[string match *packer* $name]} {
+    lappend llr_macros $name
+  } else {
+    error "Floorplan: $name is neither an RE buffer nor an LLR buffer"
+  }
+}
+set re_macros  [lsort -dictionary $re_macros]
+set llr_macros [lsort -dictionary $llr_macros]
+if {[llength $re_macros] != 7 || [llength $llr_macros] != 2} {
+  error "Floorplan: found [llength $re_macros] RE and [llength $llr_macros] LLR macros, expected 7 and 2"
+}
+lassign $re_macros  re0 re1 re2 re3 re4 re5 re6
+lassign $llr_macros llr0 llr1
+
+set macro_width  [expr {[[[ord::get_db] findMaster $macro_master] getWidth]  / double($dbu)}]
+set macro_height [expr {[[[ord::get_db] findMaster $macro_master] getHeight] / double($dbu)}]
+
+# The macro pins lie on one long edge. The south row is flipped about the
+# x axis so that the read data faces the band, and within each row a pair
+# mirrors about y so that both face the channel between them.
+set south_width [expr {5 * $macro_width + 3 * $channel_width}]
+set spare [expr {$core_w - $south_width}]
+if {$spare < 0} {
+  error [format "Floorplan: the south row needs %.2f um, the core is %.2f um wide" $south_width $core_w]
+}
+set pair_width [expr {2 * $macro_width + $channel_width}]
+set south_y $core_y
+set south [list \
+  $re0  [expr {$core_x}]                                              R180 \
+  $re1  [expr {$core_x + $macro_width + $channel_width}]              MX \
+  $re2  [expr {$core_x + $pair_width + $spare / 2}]                   R180 \
+  $re3  [expr {$core_x + $pair_width + $spare / 2 + $macro_width + $channel_width}] MX \
+  $llr0 [expr {$core_x + $core_w - $macro_width}]                     MX]
+
+# One row below the core's top edge, because place_macro moves a macro onto
+# the pin tracks and may lift it by up to a track.
+set north_y [expr {$core_y + $core_h - $macro_height - $row_height}]
+set north [list \
+  $re4  [expr {$core_x}]                                              MY \
+  $re5  [expr {$core_x + $macro_width + $channel_width}]              R0 \
+  $re6  [expr {$core_x + $core_w - $pair_width}]                      MY \
+  $llr1 [expr {$core_x + $core_w - $macro_width}]                     R0]
+
+foreach {row y} [list $south $south_y $north $north_y] {
+  foreach {name x orientation} $row {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
+}
+
+# Every macro lies inside the core, on the manufacturing grid, and apart
+# from the others.
+set grid  [[ord::get_db_tech] getManufacturingGrid]
+set boxes {}
+foreach name [concat $re_macros $llr_macros] {
+  set box [[$block findInst $name] getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "Floorplan: $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "Floorplan: $name is off the manufacturing grid"
+  }
+  foreach {other x0 y0 x1 y1} $boxes {
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      error "Floorplan: $name overlaps $other"
+    }
+  }
+  lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Halos keep cells off the macro edges
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+foreach name [concat $re_macros $llr_macros] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# ----------------------------------------------------------------------------
+# Band between the macro rows
+# ----------------------------------------------------------------------------
+# Scan, the clock tree, hold buffers and repair add 8 to 24 % of cell area
+# after placement, so the band is held to 65 % at the floorplan.
+set band_bottom [expr {$south_y + $macro_height + $macro_halo_y}]
+set band_top    [expr {$north_y - $macro_halo_y}]
+create_blockage -region [list $core_x $band_bottom [expr {$core_x + $core_w}] $band_top] \
+  -max_density $band_density
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# West and east ports enter the band, ring ports the north gap and the
+# clock, reset and scan ports the gap of the south row.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+set band_span  [format "%.3f-%.3f" $band_bottom $band_top]
+set north_gap  [format "%.3f-%.3f" [expr {$core_x + $pair_width + $macro_halo_x}] \
+                                   [expr {$core_x + $core_w - $pair_width - $macro_halo_x}]]
+set south_gap  [format "%.3f-%.3f" [expr {$core_x + $pair_width + $macro_halo_x}] \
+                                   [expr {$core_x + $pair_width + $spare / 2 - $macro_halo_x}]]
+
+set_io_pin_constraint -region left:$band_span   -pin_names [port_names {fft_*}]
+set_io_pin_constraint -region right:$band_span  -pin_names [port_names {llr_* cand_*}]
+set_io_pin_constraint -region top:$north_gap    -pin_names [port_names {ring_*}]
+set_io_pin_constraint -region bottom:$south_gap -pin_names [port_names {clk rst_n scan_*}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db  $out_dir/$top_module.odb
+write_def $out_dir/$top_module.def

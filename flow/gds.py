@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# gds.py  -  merge the final DEF with the cell layouts
+# ----------------------------------------------------------------------------
+"""Stream the routed DEF to GDS with the kit's cell layouts.
+
+Usage: gds.py DEF GDS TOP
+
+The standard cells come from the kit's GDS files and stay instances. The
+SRAM macro has no layout in the kit, so it is written as its LEF view: pins
+and labels, no obstructions.
+"""
+
+import os
+import sys
+
+import klayout.db as db
+
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+VTS = ("R", "L", "SL")
+LEFS = [os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")] + [
+    os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in VTS
+] + [os.path.join(PLATFORM, "lef", "fakeram_256x128.lef")]
+CELL_GDS = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in VTS]
+TECHNOLOGY = os.path.join(PLATFORM, "KLayout", "asap7.lyt")
+PIN_DATATYPE, DRAWN_DATATYPE = 251, 0
+
+
+def read_def(path):
+    """The DEF with every macro as its LEF view, on the platform's layer map."""
+    technology = db.Technology()
+    technology.load(TECHNOLOGY)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    # Relative LEF paths in the technology file would count from the DEF's
+    # folder, so the LEFs are given in full.
+    config.lef_files = LEFS
+    config.read_lef_with_def = False
+    config.macro_resolution_mode = 1
+    layout = db.Layout()
+    layout.read(path, options)
+    return layout
+
+
+def replace_cells(layout, top_name):
+    """Overwrite the LEF views of the standard cells with their layouts."""
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    used = {layout.cell(index).name for index in layout.cell(top_name).called_cells()}
+    for path in CELL_GDS:
+        layout.read(path, options)
+    for cell in list(layout.top_cells()):
+        if cell.name != top_name:
+            cell.prune_cell()
+    missing = sorted(name for name in used
+                     if "_ASAP7_75t_" in name and layout.cell(name).is_empty())
+    if missing:
+        raise SystemExit(f"gds.py: no layout for {', '.join(missing)}")
+
+
+def draw_port_pins(layout, top):
+    """Port pins are drawn as metal too, so that the rule deck sees them."""
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != PIN_DATATYPE:
+            continue
+        drawn = layout.layer(info.layer, DRAWN_DATATYPE)
+        top.shapes(drawn).insert(top.shapes(index))
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit(__doc__)
+    def_path, gds_path, top_name = sys.argv[1:]
+    if not os.path.isfile(def_path):
+        raise SystemExit(f"gds.py: cannot read {def_path}")
+    layout = read_def(def_path)
+    if not layout.has_cell(top_name):
+        raise SystemExit(f"gds.py: {def_path} holds no cell {top_name}")
+    replace_cells(layout, top_name)
+    draw_port_pins(layout, layout.cell(top_name))
+    layout.write(gds_path)
+    print(f"gds.py: wrote {gds_path}, {layout.cells()} cells")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  -  kit files and settings of each layout stage
+# ----------------------------------------------------------------------------
+
+set top_module  mawenzi_pdcch
+set build_dir   $::env(BUILD_DIR)
+set threads     4
+
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir     $platform/lib/NLDM
+
+set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs   [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs  [list $platform/lef/fakeram_256x128.lef]
+
+# Slow corner libraries, macro last
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA} {
+    lappend slow_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]] 0]
+  }
+  lappend slow_libs [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+lappend slow_libs $lib_dir/fakeram_256x128.lib
+
+set site        asap7sc7p5t
+set tap_cell    TAPCELL_ASAP7_75t_R
+set tracks_tcl  $platform/openRoad/make_tracks.tcl
+set rc_tcl      $platform/setRC.tcl
+
+set func_sdc    constraints/func.sdc
+set shift_sdc   constraints/shift.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization      0.56
+set aspect_ratio     1.6
+set core_margin      1.08
+set macro_master     fakeram_256x128
+set channel_width    12.0
+set macro_halo_x     1.0
+set macro_halo_y     0.54
+set band_density     65
+set tap_distance     25
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# M1 holds the cell pins and rails, so signals are routed from M2 up.
+set signal_layer_bottom  M2
+set signal_layer_top     M7
+set supply_layers        {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width       0.018
+set m8_width         1.6
+set m8_pitch         10.0
+set m9_width         1.6
+set m9_pitch         8.0
+
+# The kit's technology file gives M8 and M9 no resistance, so the grid
+# check stops (PSM-0021) unless they get the extraction rules' values.
+set m8_resistance    8.4e-3
+set m9_resistance    8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.60
+set place_seed       1
+
+# ----------------------------------------------------------------------------
+# Common procedures
+# ----------------------------------------------------------------------------
+proc read_kit {} {
+  foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc file_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc stage_dir {name} {
+  set dir $::build_dir/$name
+  file mkdir $dir
+  return $dir
+}
