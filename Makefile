@@ -94,7 +94,7 @@ equiv: $(PLACED_DEF)
 	$(call equivalence,$(REAL_BUILD)/equiv,$(REAL_BUILD)/place/$(TOP).v,$(REAL_BUILD)/synth/stages)
 
 signoff-ci:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/signoff-ci
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD_DIR)/signoff-ci
 
 # ----------------------------------------------------------------------------
 # Continuous integration
