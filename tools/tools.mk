@@ -26,13 +26,17 @@ endef
 # ----------------------------------------------------------------------------
 # The router runs each stage in its strict mode, which stops at a constraint
 # that matches nothing, and ends with the checks that the stage names.
-# $(call layout_stage,SCRIPT,CHECKS,LOG)
+# $(call layout_stage,SCRIPT,CHECKS,LOG[,ALLOWED])
 define layout_stage
 printf 'check_run {%s}\nsource %s\n' '$(2)' '$(1)' > $(3).tcl
-laypnr --no-guess -threads $(TOOL_THREADS) -exit $(3).tcl > $(3) 2>&1 \
+laypnr --no-guess $(if $(4),--allow $(4)) -threads $(TOOL_THREADS) -exit $(3).tcl > $(3) 2>&1 \
   || { grep -h 'ERROR\|Error\|run ends' $(3) | tail -20; exit 1; }
 grep -h 'run ends' $(3)
 endef
+
+# Detailed routing notes the technology LEF's M5 and pad density rules, which
+# no routing step applies (DRT-9890), so the strict mode lets that one pass.
+ROUTE_ALLOWED := DRT-9890
 
 # ----------------------------------------------------------------------------
 # Equivalence
