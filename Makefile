@@ -26,7 +26,7 @@ PLACED_DEF    := $(BUILD_DIR)/place/$(TOP).def
 REAL_BUILD    := $(shell realpath -m $(BUILD_DIR))
 
 .PHONY: all synth floorplan place early check-floorplan equiv signoff-ci ci clean
-.PHONY: cts route signoff views FORCE
+.PHONY: signoff views FORCE
 
 all: place
 
@@ -116,11 +116,16 @@ ci:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Scan stitching, clock trees, routing and GDS
+# ----------------------------------------------------------------------------
+include flow/backend.mk
+
+# ----------------------------------------------------------------------------
 # Stages not built yet
 # ----------------------------------------------------------------------------
-cts route signoff views:
+signoff views:
 	@echo "$@: not built yet"
 	@exit 1
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci)
+	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route final lib $(TOP).png)

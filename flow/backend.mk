@@ -67,7 +67,7 @@ route: $(ROUTE_DONE)
 
 $(ROUTE_DONE): $(STAMPS)/route.sha $(CTS_DONE)
 	@mkdir -p $(BUILD_DIR)/route
-	$(call layout_stage,flow/route.tcl,placement power_grid routed route_violations,$(BUILD_DIR)/route/route.log)
+	$(call layout_stage,flow/route.tcl,placement power_grid routed route_violations,$(BUILD_DIR)/route/route.log,$(ROUTE_ALLOWED))
 	sed -n '/Final congestion report/,/^Total /p' $(BUILD_DIR)/route/route.log \
 	  > $(BUILD_DIR)/route/congestion.rpt
 	cat $(BUILD_DIR)/route/congestion.rpt $(BUILD_DIR)/route/summary.rpt
