@@ -8,4 +8,8 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
 }
 read_def $build_dir/route/$top_module.def
 
-save_image -width 800 $build_dir/$top_module.png
+# Supply straps hidden, since the M9 grid would cover the cells
+save_image -width 400 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build_dir/$top_module.png
