@@ -38,6 +38,10 @@ endef
 # no routing step applies (DRT-9890), so the strict mode lets that one pass.
 ROUTE_ALLOWED := DRT-9890
 
+# A timing model cannot hold the constraints' clock to clock exceptions,
+# which it notes and leaves out (LPN-0006), so the view stages let that pass.
+VIEW_ALLOWED := LPN-0006
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------

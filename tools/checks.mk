@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# checks.mk  -  simulator commands of the project's own checks
+# ----------------------------------------------------------------------------
+# Included by the Makefile after tools.mk, which sets TOOL_THREADS. Uses
+# RTL_FILES, CELL_MODELS and SEQ_MODEL from the Makefile. Each command keeps
+# its log and passes only on the simulator's exit 0 and the testbench's own
+# verdict line.
+
+# ----------------------------------------------------------------------------
+# Scan shift on the routed netlist
+# ----------------------------------------------------------------------------
+# Gate-level runs leave out the specify blocks, as zero-delay simulation of
+# the kit's models needs.
+# $(call scan_simulation,DIR,NETLIST)
+define scan_simulation
+poppy sim --top scan_shift_tb --threads $(TOOL_THREADS) -nospecify \
+  $(addprefix -v ,$(CELL_MODELS) $(1)/cell_models.v) tb/fakeram_256x128.sv $(2) \
+  tests/scan/scan_shift_tb.sv +chains=$(1)/chains.hex > $(1)/scan_shift.log 2>&1; \
+  status=$$?; grep -h '^chain \|^PASS scan_shift\|^FAIL scan_shift' $(1)/scan_shift.log; \
+  if [ $$status -ne 0 ] || ! grep -q '^PASS scan_shift' $(1)/scan_shift.log; then \
+    grep -h 'error' $(1)/scan_shift.log | head -5; echo "FAIL scan_shift: see $(1)/scan_shift.log"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Lane latency on the RTL
+# ----------------------------------------------------------------------------
+# $(call latency_simulation,DIR,RUN)
+define latency_simulation
+poppy sim --top lane_latency_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(RTL_FILES) \
+  tb/fakeram_256x128.sv tests/latency/lane_latency_tb.sv +test=$(2) > $(1)/lane_latency.log 2>&1; \
+  status=$$?; grep -h '^PASS lane_latency\|^FAIL lane_latency' $(1)/lane_latency.log; \
+  if [ $$status -ne 0 ] || ! grep -q '^PASS lane_latency' $(1)/lane_latency.log; then \
+    grep -h 'error' $(1)/lane_latency.log | head -5; echo "FAIL lane_latency: see $(1)/lane_latency.log"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state core reset run of the testbench
+# ----------------------------------------------------------------------------
+# The run passes only when the simulator exits 0 and the log's last line is
+# BENCH PASS.
+# $(call reset_simulation,DIR)
+define reset_simulation
+poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(RTL_FILES) \
+  tb/fakeram_256x128.sv tb/mawenzi_pdcch_tb.sv +test=core_reset > $(1)/core_reset.log 2>&1; \
+  status=$$?; last=$$(tail -n 1 $(1)/core_reset.log); \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+    echo "PASS reset_four_state: core_reset ends with BENCH PASS, exit 0"; \
+  else \
+    grep -h 'BENCH FAIL\|error' $(1)/core_reset.log | head -5; \
+    echo "FAIL reset_four_state: exit $$status, last line '$$last'"; exit 1; fi
+endef
