@@ -15,9 +15,16 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
                $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
              $(LIB_DIR)/fakeram_256x128.lib
 
+# The kit's Verilog cell models, RVT only, and the empty fill and tap cells
+MODEL_DIR   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SEQ_MODEL   := $(MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(MODEL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v)) \
+               $(SEQ_MODEL) $(MODEL_DIR)/empty.v
+
 export BUILD_DIR
 
 include tools/tools.mk
+include tools/checks.mk
 
 STAMPS        := $(BUILD_DIR)/stamps
 SYNTH_NETLIST := $(BUILD_DIR)/synth/$(TOP).v
@@ -26,7 +33,7 @@ PLACED_DEF    := $(BUILD_DIR)/place/$(TOP).def
 REAL_BUILD    := $(shell realpath -m $(BUILD_DIR))
 
 .PHONY: all synth floorplan place early check-floorplan equiv signoff-ci ci clean
-.PHONY: signoff views FORCE
+.PHONY: signoff FORCE
 
 all: place
 
@@ -119,13 +126,67 @@ ci:
 # Scan stitching, clock trees, routing and GDS
 # ----------------------------------------------------------------------------
 include flow/backend.mk
+include flow/views.mk
+
+# ----------------------------------------------------------------------------
+# Checks of the routed block and of the RTL
+# ----------------------------------------------------------------------------
+# Each prints one verdict line and fails on a miss or on an input that it
+# cannot read. The scan and Vt checks take the routed block, the latency and
+# reset checks the RTL.
+CHECK_DIR      := $(BUILD_DIR)/checks
+ROUTED_NETLIST := $(BUILD_DIR)/route/$(TOP).v
+SCAN_CHAINS    := $(BUILD_DIR)/stitch/scan_chains.txt
+VT_REPORT      := $(BUILD_DIR)/route/vt_mix.rpt
+LATENCY_RUN    ?= workload
+
+.PHONY: scan-check vt-check latency-check reset-check
+
+scan-check: $(ROUTE_DONE)
+	@mkdir -p $(CHECK_DIR)/scan
+	@python3 tests/scan/prepare_scan.py $(ROUTED_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan $(CELL_MODELS)
+	@$(call scan_simulation,$(CHECK_DIR)/scan,$(ROUTED_NETLIST))
+
+vt-check: $(ROUTE_DONE)
+	@python3 flow/vt_mix.py $(FINAL_DEF) $(VT_REPORT)
+
+latency-check:
+	@mkdir -p $(CHECK_DIR)
+	@$(call latency_simulation,$(CHECK_DIR),$(LATENCY_RUN))
+
+reset-check:
+	@mkdir -p $(CHECK_DIR)
+	@$(call reset_simulation,$(CHECK_DIR))
 
 # ----------------------------------------------------------------------------
 # Stages not built yet
 # ----------------------------------------------------------------------------
-signoff views:
-	@echo "$@: not built yet"
-	@exit 1
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage is rebuilt as its inputs require, then the project's own checks
+# and the sign-off command run. Each check is run even when one before it
+# fails, and the target fails if any did.
+SIGNOFF_STEPS := clock-report check-floorplan scan-check vt-check latency-check reset-check
+
+signoff: gds views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "=== signoff run"; \
+	if signoff run $(SIGNOFF) -j 4 --out $(BUILD_DIR)/signoff/$(TOP); then \
+	  passed=$$((passed + 1)); \
+	else \
+	  failed=$$((failed + 1)); echo "=== signoff run FAILED"; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route final lib $(TOP).png)
+	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route final lib checks views view_work signoff $(TOP).png)
