@@ -206,13 +206,14 @@ A data RE's LLRs are written at most 18 cycles after its read. Because one LLR w
 holds a whole REG and the macro has no write mask, each word is written once,
 complete. The bound is therefore counted from the cycle in which the address of the
 last data RE of a word reaches the macro to the cycle in which the word is written.
-The earlier REs of a REG wait in assembly, up to 48 cycles at one lane (32 at
-two). The following table gives the stages of the path, which leave one cycle spare.
+The earlier REs of a REG wait in assembly, up to 49 cycles at one lane (the last
+RE's 17 cycles plus eight words issued four cycles apart). The following table gives the stages of the path, 17 cycles, which leave one
+cycle spare.
 
 ====== ================================================================
 Cycles Stage
 ====== ================================================================
-1      macro read, 7:1 select, read register
+2      address at the macro, macro read, 7:1 select, read register
 1      fan-out register at the lane
 3      reconstruction ``h = g0 * r0 + g1 * r1`` (or pilot products)
 2      MRC product ``conj(h) * y`` (or pilot energy)

@@ -59,16 +59,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
 
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "the scan inputs are read only once the chains are stitched after global placement"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the chains are stitched after global placement"
-
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
