@@ -6,8 +6,10 @@
 Usage: gds.py DEF GDS TOP
 
 The standard cells come from the kit's GDS files and stay instances. The
-SRAM macro has no layout in the kit, so it is written as its LEF view: pins
-and labels, no obstructions.
+SRAM macro has no layout in the kit, so its cell is left empty, as in the
+stock flow, and sign-off takes it as a black box drawn from its LEF. Its LEF
+pins are not drawn here, because the rule deck would then judge them as
+metal, and many lie 24 nm from the macro's own supply pins (M4.S.2).
 """
 
 import os
@@ -17,9 +19,10 @@ import klayout.db as db
 
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 VTS = ("R", "L", "SL")
+MACROS = ("fakeram_256x128",)
 LEFS = [os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in VTS
-] + [os.path.join(PLATFORM, "lef", "fakeram_256x128.lef")]
+] + [os.path.join(PLATFORM, "lef", f"{macro}.lef") for macro in MACROS]
 CELL_GDS = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in VTS]
 TECHNOLOGY = os.path.join(PLATFORM, "KLayout", "asap7.lyt")
 PIN_DATATYPE, DRAWN_DATATYPE = 251, 0
@@ -42,7 +45,8 @@ def read_def(path):
 
 
 def replace_cells(layout, top_name):
-    """Overwrite the LEF views of the standard cells with their layouts."""
+    """Overwrite the LEF views of the standard cells with their layouts, and
+    empty the macro's."""
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     used = {layout.cell(index).name for index in layout.cell(top_name).called_cells()}
@@ -51,6 +55,9 @@ def replace_cells(layout, top_name):
     for cell in list(layout.top_cells()):
         if cell.name != top_name:
             cell.prune_cell()
+    for name in MACROS:
+        if layout.has_cell(name):
+            layout.cell(name).clear()
     missing = sorted(name for name in used
                      if "_ASAP7_75t_" in name and layout.cell(name).is_empty())
     if missing:
