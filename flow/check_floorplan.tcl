@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 
-# Inputs, which PLACED_DEF and FLOORPLAN_DEF can replace
+# Inputs, which PLACED_DEF, FLOORPLAN_DEF and CHAIN_FILE can replace
 set placed_def    $build_dir/place/$top_module.def
 set floorplan_def $build_dir/floorplan/$top_module.def
+set chain_file    $build_dir/stitch/scan_chains.txt
 if {[info exists ::env(PLACED_DEF)]}    { set placed_def    $::env(PLACED_DEF) }
 if {[info exists ::env(FLOORPLAN_DEF)]} { set floorplan_def $::env(FLOORPLAN_DEF) }
+if {[info exists ::env(CHAIN_FILE)]}    { set chain_file    $::env(CHAIN_FILE) }
 
 # Items that signoff/pending lists as check_floorplan.ITEM are reported as
 # pending and do not fail the check.
@@ -100,6 +102,7 @@ foreach inst [$block getInsts] {
   }
 }
 set wrong {}
+set labels {}
 foreach {unit index row orientations} $expected {
   set found {}
   foreach inst $macros {
@@ -114,6 +117,7 @@ foreach {unit index row orientations} $expected {
     continue
   }
   set inst [dict get $found [lindex $names $index]]
+  dict set labels [$inst getName] [string map {re_buffer re packer llr} $unit]$index
   set box  [$inst getBBox]
   set at_row [expr {$row eq "south" ? [$box yMin] == [$core yMin] : [$core yMax] - [$box yMax] < 2 * $row_step}]
   if {[$inst getOrient] ni $orientations || !$at_row} {
@@ -147,32 +151,63 @@ foreach inst $macros {
 result keepouts [expr {![llength $bare]}] \
   [expr {[llength $bare] ? "no keep-out: [join $bare {, }]" : "halo on all [llength $macros] macros, no row inside"}]
 
-# Band density between the macro rows
-set south_top [$core yMin]
+# Region densities: the band between the rows, and in each row every gap
+# between neighbouring macros, from halo to halo
+set south_top    [$core yMin]
 set north_bottom [$core yMax]
+set rows {south {} north {}}
 foreach inst $macros {
-  set box [$inst getBBox]
+  set box  [$inst getBBox]
   set halo [$inst getHalo]
-  set margin [expr {$halo eq "NULL" ? 0 : [$halo yMax]}]
-  if {[$box yMin] == [$core yMin]} {
-    set south_top [expr {max($south_top, [$box yMax] + $margin)}]
+  if {$halo eq "NULL"} {
+    set keepout {0 0 0 0}
   } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin] - $margin)}]
+    set keepout [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+  }
+  lassign $keepout west_halo south_halo east_halo north_halo
+  set name [$inst getName]
+  set label [expr {[dict exists $labels $name] ? [dict get $labels $name] : $name}]
+  set span [list [expr {[$box xMin] - $west_halo}] [expr {[$box xMax] + $east_halo}] $label]
+  if {[$box yMin] == [$core yMin]} {
+    set south_top [expr {max($south_top, [$box yMax] + $north_halo)}]
+    dict lappend rows south $span
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin] - $south_halo)}]
+    dict lappend rows north $span
   }
 }
-set band_cells 0.0
+
+set regions [list band_density band [list [$core xMin] $south_top [$core xMax] $north_bottom]]
+foreach {row bottom top} [list south [$core yMin] $south_top north $north_bottom [$core yMax]] {
+  set sides [lsort -integer -index 0 [dict get $rows $row]]
+  foreach west [lrange $sides 0 end-1] east [lrange $sides 1 end] {
+    lappend regions gap_density "$row [lindex $west 2]-[lindex $east 2]" \
+      [list [lindex $west 1] $bottom [lindex $east 0] $top]
+  }
+}
+
+set boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set overlap [expr {min([$box yMax], $north_bottom) - max([$box yMin], $south_top)}]
-  if {$overlap > 0} {
-    set band_cells [expr {$band_cells + [$box getDX] * double($overlap)}]
-  }
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set band_area [expr {[$core dx] * double($north_bottom - $south_top)}]
-set band [expr {$band_area > 0 ? 100 * $band_cells / $band_area : 100.0}]
-result band_density [expr {$band <= $band_density}] \
-  [format "%.1f %% of %.0f um2 between the rows (at most %d %%)" $band [um2 $band_area] $band_density]
+foreach {item name region} $regions {
+  lassign $region x0 y0 x1 y1
+  set cells 0.0
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set dx [expr {min($bx1, $x1) - max($bx0, $x0)}]
+    set dy [expr {min($by1, $y1) - max($by0, $y0)}]
+    if {$dx > 0 && $dy > 0} {
+      set cells [expr {$cells + double($dx) * $dy}]
+    }
+  }
+  set area [expr {$x1 > $x0 && $y1 > $y0 ? double($x1 - $x0) * ($y1 - $y0) : 0.0}]
+  set density [expr {$area > 0 ? 100 * $cells / $area : 100.0}]
+  result $item [expr {$density <= $band_density}] \
+    [format "%s %.1f %% of %.0f um2 (at most %d %%)" $name $density [um2 $area] $band_density]
+}
 
 # Pins on their edges
 set edges {fft_* west llr_* east cand_* east ring_* north clk south rst_n south scan_* south}
@@ -234,38 +269,78 @@ foreach inst [$block getInsts] {
 result scan_flops [expr {![llength $plain] && $scan > 0}] \
   [expr {[llength $plain] ? "[llength $plain] plain flops left, first [lindex $plain 0]" : "$scan SDFH flops, no plain flop"}]
 
-# Scan chains: each scan input drives a scan input pin, and each scan
-# output is driven from a flop, through buffers at most.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-set stitched 0
-for {set chain 0} {$chain < 8} {incr chain} {
-  set in_net  [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set head 0
-  if {$in_net ne "NULL"} {
-    foreach iterm [$in_net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set head 1 }
+# Scan chains from the stitching stage's chain file. Every SDFH flop of the
+# placed design must sit in exactly one chain.
+if {![file readable $chain_file]} {
+  result chains 0 "not stitched ($chain_file is missing)"
+} else {
+  set unchained {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set unchained [string map {\\ ""} [$inst getName]] 1
     }
   }
-  set tail 0
-  set net $out_net
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} break
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match SDFH* $master]} { set tail 1; break }
-    if {![regexp {^(BUF|INV)} $master]} break
-    set net [[[$driver getInst] findITerm A] getNet]
+  set flop_count [dict size $unchained]
+  set chains     {}
+  set misordered {}
+  set strangers  {}
+  set faults     {}
+  set chain      ""
+  foreach line [split [file_text $chain_file] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) \S+ \S+ (\d+)$} $line -> chain clock length]} {
+      if {[dict exists $chains $chain]} {
+        lappend faults "chain $chain listed twice"
+      }
+      dict set chains $chain [list $clock $length 0]
+    } elseif {[regexp {^\s+(\d+) (\S+) [01]$} $line -> position name]} {
+      if {$chain eq ""} {
+        lappend faults "$name before any chain"
+        continue
+      }
+      lassign [dict get $chains $chain] clock length count
+      incr count
+      dict set chains $chain [list $clock $length $count]
+      if {$position != $count && ![dict exists $misordered $chain]} {
+        dict set misordered $chain $count
+      }
+      if {[dict exists $unchained $name]} {
+        dict unset unchained $name
+      } else {
+        lappend strangers $name
+      }
+    }
   }
-  if {$head && $tail} { incr stitched }
+  dict for {chain count} $misordered {
+    lappend faults "chain $chain out of order at its flop $count"
+  }
+  if {[llength $strangers]} {
+    lappend faults "[llength $strangers] entries that are no SDFH flop or repeat one, first [lindex $strangers 0]"
+  }
+  set on_clock {clk 0 ring_clk 0}
+  dict for {chain entry} $chains {
+    lassign $entry clock length count
+    if {[dict exists $on_clock $clock]} {
+      dict incr on_clock $clock
+    } else {
+      lappend faults "chain $chain on unknown clock $clock"
+    }
+    if {$count != $length || $count == 0} {
+      lappend faults "chain $chain lists $count of $length flops"
+    }
+  }
+  if {[lsort -integer [dict keys $chains]] ne {0 1 2 3 4 5 6 7}} {
+    lappend faults "chains [lsort -integer [dict keys $chains]], expected 0 to 7"
+  }
+  if {[dict get $on_clock clk] != 7 || [dict get $on_clock ring_clk] != 1} {
+    lappend faults "[dict get $on_clock clk] chains on clk and [dict get $on_clock ring_clk] on ring_clk, expected 7 and 1"
+  }
+  if {[dict size $unchained]} {
+    lappend faults "[dict size $unchained] SDFH flops in no chain, first [lindex [dict keys $unchained] 0]"
+  }
+  result chains [expr {![llength $faults]}] \
+    [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] :
+      "8 chains, 7 on clk and 1 on ring_clk, hold all $flop_count SDFH flops"}]
 }
-result chains [expr {$stitched == 8}] \
-  [expr {$stitched == 8 ? "8 chains from scan_in to scan_out" : "not stitched yet ($stitched of 8 chains)"}]
 
 puts "check_floorplan: $failures failed"
 if {$failures} {

@@ -62,4 +62,48 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The feed points on the M9 straps are set once the routed grid exists.
+# The block's supply pins are its M9 straps, VDD at x = 7.08 + 8k um and VSS
+# at x = 3.08 + 8k um. The chip's top straps cross them every 50 um for each
+# net, at the bump pitch, so every strap is fed at five points 50 um apart,
+# the first 16 um from its south end. The workload gives the activity.
+[power]
+sources.VDD = [
+  ["M9",   7.08,  17.18], ["M9",   7.08,  67.18], ["M9",   7.08, 117.18], ["M9",   7.08, 167.18], ["M9",   7.08, 217.18],
+  ["M9",  15.08,  17.18], ["M9",  15.08,  67.18], ["M9",  15.08, 117.18], ["M9",  15.08, 167.18], ["M9",  15.08, 217.18],
+  ["M9",  23.08,  17.18], ["M9",  23.08,  67.18], ["M9",  23.08, 117.18], ["M9",  23.08, 167.18], ["M9",  23.08, 217.18],
+  ["M9",  31.08,  17.18], ["M9",  31.08,  67.18], ["M9",  31.08, 117.18], ["M9",  31.08, 167.18], ["M9",  31.08, 217.18],
+  ["M9",  39.08,  17.18], ["M9",  39.08,  67.18], ["M9",  39.08, 117.18], ["M9",  39.08, 167.18], ["M9",  39.08, 217.18],
+  ["M9",  47.08,  17.18], ["M9",  47.08,  67.18], ["M9",  47.08, 117.18], ["M9",  47.08, 167.18], ["M9",  47.08, 217.18],
+  ["M9",  55.08,  17.18], ["M9",  55.08,  67.18], ["M9",  55.08, 117.18], ["M9",  55.08, 167.18], ["M9",  55.08, 217.18],
+  ["M9",  63.08,  17.18], ["M9",  63.08,  67.18], ["M9",  63.08, 117.18], ["M9",  63.08, 167.18], ["M9",  63.08, 217.18],
+  ["M9",  71.08,  17.18], ["M9",  71.08,  67.18], ["M9",  71.08, 117.18], ["M9",  71.08, 167.18], ["M9",  71.08, 217.18],
+  ["M9",  79.08,  17.18], ["M9",  79.08,  67.18], ["M9",  79.08, 117.18], ["M9",  79.08, 167.18], ["M9",  79.08, 217.18],
+  ["M9",  87.08,  17.18], ["M9",  87.08,  67.18], ["M9",  87.08, 117.18], ["M9",  87.08, 167.18], ["M9",  87.08, 217.18],
+  ["M9",  95.08,  17.18], ["M9",  95.08,  67.18], ["M9",  95.08, 117.18], ["M9",  95.08, 167.18], ["M9",  95.08, 217.18],
+  ["M9", 103.08,  17.18], ["M9", 103.08,  67.18], ["M9", 103.08, 117.18], ["M9", 103.08, 167.18], ["M9", 103.08, 217.18],
+  ["M9", 111.08,  17.18], ["M9", 111.08,  67.18], ["M9", 111.08, 117.18], ["M9", 111.08, 167.18], ["M9", 111.08, 217.18],
+  ["M9", 119.08,  17.18], ["M9", 119.08,  67.18], ["M9", 119.08, 117.18], ["M9", 119.08, 167.18], ["M9", 119.08, 217.18],
+  ["M9", 127.08,  17.18], ["M9", 127.08,  67.18], ["M9", 127.08, 117.18], ["M9", 127.08, 167.18], ["M9", 127.08, 217.18],
+  ["M9", 135.08,  17.18], ["M9", 135.08,  67.18], ["M9", 135.08, 117.18], ["M9", 135.08, 167.18], ["M9", 135.08, 217.18],
+  ["M9", 143.08,  17.18], ["M9", 143.08,  67.18], ["M9", 143.08, 117.18], ["M9", 143.08, 167.18], ["M9", 143.08, 217.18],
+]
+sources.VSS = [
+  ["M9",   3.08,  17.18], ["M9",   3.08,  67.18], ["M9",   3.08, 117.18], ["M9",   3.08, 167.18], ["M9",   3.08, 217.18],
+  ["M9",  11.08,  17.18], ["M9",  11.08,  67.18], ["M9",  11.08, 117.18], ["M9",  11.08, 167.18], ["M9",  11.08, 217.18],
+  ["M9",  19.08,  17.18], ["M9",  19.08,  67.18], ["M9",  19.08, 117.18], ["M9",  19.08, 167.18], ["M9",  19.08, 217.18],
+  ["M9",  27.08,  17.18], ["M9",  27.08,  67.18], ["M9",  27.08, 117.18], ["M9",  27.08, 167.18], ["M9",  27.08, 217.18],
+  ["M9",  35.08,  17.18], ["M9",  35.08,  67.18], ["M9",  35.08, 117.18], ["M9",  35.08, 167.18], ["M9",  35.08, 217.18],
+  ["M9",  43.08,  17.18], ["M9",  43.08,  67.18], ["M9",  43.08, 117.18], ["M9",  43.08, 167.18], ["M9",  43.08, 217.18],
+  ["M9",  51.08,  17.18], ["M9",  51.08,  67.18], ["M9",  51.08, 117.18], ["M9",  51.08, 167.18], ["M9",  51.08, 217.18],
+  ["M9",  59.08,  17.18], ["M9",  59.08,  67.18], ["M9",  59.08, 117.18], ["M9",  59.08, 167.18], ["M9",  59.08, 217.18],
+  ["M9",  67.08,  17.18], ["M9",  67.08,  67.18], ["M9",  67.08, 117.18], ["M9",  67.08, 167.18], ["M9",  67.08, 217.18],
+  ["M9",  75.08,  17.18], ["M9",  75.08,  67.18], ["M9",  75.08, 117.18], ["M9",  75.08, 167.18], ["M9",  75.08, 217.18],
+  ["M9",  83.08,  17.18], ["M9",  83.08,  67.18], ["M9",  83.08, 117.18], ["M9",  83.08, 167.18], ["M9",  83.08, 217.18],
+  ["M9",  91.08,  17.18], ["M9",  91.08,  67.18], ["M9",  91.08, 117.18], ["M9",  91.08, 167.18], ["M9",  91.08, 217.18],
+  ["M9",  99.08,  17.18], ["M9",  99.08,  67.18], ["M9",  99.08, 117.18], ["M9",  99.08, 167.18], ["M9",  99.08, 217.18],
+  ["M9", 107.08,  17.18], ["M9", 107.08,  67.18], ["M9", 107.08, 117.18], ["M9", 107.08, 167.18], ["M9", 107.08, 217.18],
+  ["M9", 115.08,  17.18], ["M9", 115.08,  67.18], ["M9", 115.08, 117.18], ["M9", 115.08, 167.18], ["M9", 115.08, 217.18],
+  ["M9", 123.08,  17.18], ["M9", 123.08,  67.18], ["M9", 123.08, 117.18], ["M9", 123.08, 167.18], ["M9", 123.08, 217.18],
+  ["M9", 131.08,  17.18], ["M9", 131.08,  67.18], ["M9", 131.08, 117.18], ["M9", 131.08, 167.18], ["M9", 131.08, 217.18],
+  ["M9", 139.08,  17.18], ["M9", 139.08,  67.18], ["M9", 139.08, 117.18], ["M9", 139.08, 167.18], ["M9", 139.08, 217.18],
+]
