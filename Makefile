@@ -106,7 +106,7 @@ signoff-ci:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-ci place equiv early check-floorplan
+CI_STEPS := signoff-ci place stitch equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -95,3 +95,6 @@ picture: $(PICTURE)
 $(PICTURE): $(STAMPS)/picture.sha $(ROUTE_DONE)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(BUILD_DIR)/route/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/route/picture.log; exit 1; }
+
+# The floorplan check also reads the stitched chains
+check-floorplan: $(STITCH_DONE)
