@@ -519,5 +519,22 @@ A lane came to about 17,300 cells, near its estimate, but the first estimator ca
 to about 37,900 against 8,000. It solved every unit within 32 cycles of its copy,
 even two copies back to back, with a datapath for each antenna. ``LANES`` is
 therefore 1, and the estimator was reworked to one solve at a time within 64 cycles
-of its start (section 3.2), which one lane allows. The figures after the rework are
-recorded in ``runs/`` and in the README's target table.
+of its start (section 3.2), which one lane allows. After the rework the block
+synthesized to 48,844 cells (8,557 registers, run ``syn-2``).
+
+The RTL is frozen from commit ``3b2a1a2``. Later RTL changes need a reason from a
+report, a review or a failing test. The outline is fixed from the measured cell
+area at that commit, 6,209.3 um^2 of standard cells after the scan swap and
+12,640.3 um^2 of macros. At 56 % utilization the core needs 33,659 um^2, which at
+1.6:1 is 145.04 um wide. Rounded up to whole sites and rows, the outline is given
+by the following table.
+
+=================== ================== =================== ==================
+Item                Width (um)         Height (um)         Area (um^2)
+=================== ================== =================== ==================
+Core                145.044            232.200             33,679
+Die                 147.204            234.360             34,499
+=================== ================== =================== ==================
+
+The core margin is 1.08 um on every side. The utilization at floorplan is 56.0 %
+and the aspect ratio 1.601:1, long side north-south.

@@ -13,36 +13,20 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# Outline from the synthesized cell area
+# Outline, fixed at RTL freeze
 # ----------------------------------------------------------------------------
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+# 6,209.3 um2 of cells after the scan swap and 12,640.3 um2 of macros at 56 %
+# utilization and 1.6:1, rounded up to whole sites and rows.
+set core_width  145.044
+set core_height 232.200
 
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
-    set site_width [expr {[$found getWidth]  / double($dbu)}]
     set row_height [expr {[$found getHeight] / double($dbu)}]
     break
   }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
-
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
 
 set die_width  [expr {$core_width  + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
