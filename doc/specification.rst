@@ -499,7 +499,8 @@ names the run or check that covers it in *Mawenzi-PDCCH design review*.
 The project's own scripts cover what the sign-off command does not measure:
 utilization, aspect ratio, band density and pin sides, port-register skew, the Vt
 mix (SLVT at most 35 %, RVT at least 30 %), a scan shift simulation through every
-chain, a four-state reset simulation, and the 18-cycle lane latency.
+chain, a four-state reset simulation, and the 18-cycle lane latency. The block is
+flat, one level, so flat timing across a hierarchy does not apply to it.
 
 10. Sizing and freeze
 =====================
