@@ -90,7 +90,7 @@ $(PLACED_DEF): $(STAMPS)/place.sha $(FLOORPLAN_DB)
 # Checks
 # ----------------------------------------------------------------------------
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early
+	signoff run $(SIGNOFF) --early $(BUILD_DIR)/stitch/$(TOP).def --out $(BUILD_DIR)/signoff-early
 
 check-floorplan: $(PLACED_DEF)
 	openroad -exit flow/check_floorplan.tcl > $(BUILD_DIR)/place/check_floorplan.log 2>&1; \

@@ -62,14 +62,16 @@ set_output_delay {*}$core -max 400 $east_outputs
 set_output_delay {*}$core -min 0   $east_outputs
 
 # ----------------------------------------------------------------------------
-# Scan ports, south edge
+# clk: scan chains 0 to 6, south edge
 # ----------------------------------------------------------------------------
-# The scan ports have a budget in the shift mode only. With scan_en held at
-# 0 the scan multiplexers pass the functional data, so scan_in reaches no
-# register's data and scan_out only repeats the last flop of its chain, which
-# nothing outside reads in this mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]
+# The scan ports are timed in this mode too, with the east edge's budget,
+# because with scan_en at 0 the chains still start and end at registers.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core -max 350 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------------
 # ring_clk: register ring, north edge
@@ -81,6 +83,14 @@ set_input_delay  {*}$ring -max 4000 $ring_inputs
 set_input_delay  {*}$ring -min 0    $ring_inputs
 set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0    [get_ports ring_out*]
+
+# ----------------------------------------------------------------------------
+# ring_clk: scan chain 7, south edge
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0    [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk

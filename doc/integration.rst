@@ -65,11 +65,21 @@ Ports             Input     Output    Note
 ``llr_*``         350 ps    400 ps    east edge
 ``cand_*``        350 ps    400 ps    east edge
 ``ring_*``        4 ns      4 ns      north edge, against ``ring_clk``, 10 fF
-``scan_*``        4 ns      4 ns      shift mode only, 100 MHz
+``scan_*``        4 ns      4 ns      shift mode, 100 MHz (section 4.1)
 ================= ========= ========= ============================================
 
 Every output leaves a register. The LLR response follows an accepted request by
 exactly three cycles.
+
+4.1 Scan ports in the functional mode
+-------------------------------------
+
+The requirements budget the scan ports for scan shift only. With ``scan_en`` low
+the chains still start and end at registers, so the sign-off needs a delay on
+every port in every mode. The scan ports of chains 0 to 6 therefore carry the east
+edge's budget in the functional mode (input 350 ps, output 400 ps against
+``clk``), and those of chain 7 the ring's 4 ns against ``ring_clk``. The top needs
+no more than that, since nothing drives or reads them outside scan.
 
 5. Power
 ========

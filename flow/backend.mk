@@ -96,5 +96,6 @@ $(PICTURE): $(STAMPS)/picture.sha $(ROUTE_DONE)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(BUILD_DIR)/route/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/route/picture.log; exit 1; }
 
-# The floorplan check also reads the stitched chains
-check-floorplan: $(STITCH_DONE)
+# The floorplan check reads the stitched chains, and the early sign-off run
+# takes the stitched DEF, whose scan ports reach their chains
+check-floorplan early: $(STITCH_DONE)
