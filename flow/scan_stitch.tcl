@@ -12,9 +12,9 @@ set db    [ord::get_db]
 set core_chains    7
 set ring_chain     7
 set leaf_fanout    24
-set branch_fanout  8
+set branch_fanout  4
 set leaf_buffer    BUFx4_ASAP7_75t_R
-set branch_buffer  BUFx8_ASAP7_75t_R
+set branch_buffer  BUFx12_ASAP7_75t_R
 set port_buffer    BUFx2_ASAP7_75t_R
 set port_inverter  INVx2_ASAP7_75t_R
 
