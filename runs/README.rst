@@ -12,7 +12,9 @@ for each, the stage it reached and its figures at SS in the ``func`` mode (WNS a
 TNS of setup, worst hold, global-route overflow, router DRC count and standard-cell
 area). The WNS of a routed run is the flow's own report after extraction, and its
 DRC count is the sign-off deck's judged markers. A dash marks a figure that the
-stage does not produce.
+stage does not produce. ``signoff.csv`` beside this file is written by the
+sign-off command's ``--record`` option from the run ``signoff-3``, and its record
+check holds later runs to it.
 
 =========== ========= ======= ============ ========== ========= ========== ===== ============ ====================================
 Run         Commit    Stage   WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC   Area (um^2)  Note
@@ -21,5 +23,6 @@ syn-1       c13fc59   synth   +1 (est.)    -          -         -          -    
 syn-2       3b2a1a2   synth   -63 (est.)   -          -         -          -     5,953        estimator rework, 48,844 cells
 place-1     09f3ec9   place   +4.9         0          -         -          -     7,291        ideal clocks, 59 % utilization
 route-1     ee7d05f   route   +10.1        0          +6.3      0          3,127 7,514        sign-off DRC: grid stacks, SRAM pins
-route-2     72f9701   route   +19.2        0          +6.1      0          0     7,529        six-column stacks, empty SRAM cells
+route-2     9909429   route   +19.2        0          +6.1      0          0     7,529        six-column stacks, empty SRAM cells
+route-3     82434d4   route   +15.9        0          +5.5      0          0     7,371        scan enable tree of four, signoff-3
 =========== ========= ======= ============ ========== ========= ========== ===== ============ ====================================
