@@ -441,6 +441,10 @@ high is copied at once into a pending set and moved to the committed set only wh
 the handshake has returned to idle, so the set never changes under a transfer and
 never mixes two commits.
 
+Each macro's clock pin is clocked about 60 ps ahead of the registers that feed
+it, which covers the macros' 50 ps hold time and gives the read path the same
+time. The tree builds one branch for each macro to set that lead.
+
 8.2 Resets
 ----------
 

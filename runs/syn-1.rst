@@ -23,7 +23,7 @@ figures.
 
 The macros take 12,640 um^2 of each area. The difference between the runs puts a
 lane at about 19,200 cells, and the unit syntheses gave the estimator about 37,900
-cells, against the plan's 16,000 and 8,000. The estimator carried one solver
+cells, against the specification's estimates of 16,000 and 8,000. The estimator carried one solver
 datapath for each antenna and a common one, nine multipliers in all, to end every
 solve within 32 cycles of its copy even for two copies back to back at two lanes.
 

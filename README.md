@@ -23,7 +23,7 @@ Open items and weak points, none of which fails a check:
 
 - Hold at FF has only 1.5 ps to spare.
 - The macros' clock pins lead their input registers by 21 to 59 ps after routing,
-  against the about 60 ps that the plan gives (`runs/signoff-3.rst`).
+  against the about 60 ps that the specification gives (`runs/signoff-3.rst`).
 - The sign-off DRC deck ran on 72 of the die's 360 windows, as it does for a die of
   this size. The SRAMs have no layout in the kit and stand in the GDS as empty cells.
 - The locked limits give the scan ports a budget in shift mode only. The sign-off
