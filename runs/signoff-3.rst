@@ -53,6 +53,7 @@ run.
 Still thin or unchecked. Hold at FF has 1.5 ps to spare, so a later change to
 the clock tree must be checked against it. After routing the macros' clock pins
 lead their input registers by 21 to 59 ps, against the about 60 ps that the
-specification gives, and hold at the macros is met without more. The deck ran on 72 of the
-die's 360 windows. Figures on paths through the SRAMs rest on their typical-only
-view, and power and IR drop on the SRAMs' stated power, so both are estimates.
+specification gives, and hold at the macros is met without more. The deck ran on
+72 of the die's 360 windows. Figures on paths through the SRAMs rest on their
+typical-only view, and power and IR drop on the SRAMs' stated power, so both are
+estimates.
