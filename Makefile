@@ -8,6 +8,7 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 SIGNOFF   := signoff/$(TOP).toml
+PYTHON_EXE ?= python3
 
 LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
