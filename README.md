@@ -11,15 +11,14 @@ flat ASAP7 block (`mawenzi_pdcch`) with nine `fakeram_256x128` macros, clocked a
 
 ## Status
 
-The routed layout of commit `82434d4` passed the whole sign-off run `signoff-3`
-(SIGNOFF PASS, both modes, SS, TT and FF), and the project's own checks passed on
-the same build. That run was made on a build that `make` had brought up to date
-from the committed files, not on a clean checkout; `runs/signoff-3.rst` keeps its
-report lines. The RTL is frozen from commit `3b2a1a2`, and the outline is fixed in
-the specification (section 10). All figures below come from run `signoff-3` and
-the checks on its build, unless the table names another run.
+The block is **signed off**. `make signoff` on a clean checkout of commit
+`a51581e` rebuilt every stage and gave SIGNOFF PASS (29 checks passed, both modes,
+SS, TT and FF), and every one of the project's own checks passed (run
+`signoff-4`). The figures below come from that run and equal those of run
+`signoff-3`, which recorded them in `runs/signoff.csv`. The RTL is frozen from
+commit `3b2a1a2`, and the outline is fixed in the specification (section 10).
 
-Open items and weak points, none of which fails a check:
+Weak points, none of which fails a check:
 
 - Hold at FF has only 1.5 ps to spare.
 - The macros' clock pins lead their input registers by 21 to 59 ps after routing,
@@ -37,19 +36,19 @@ Open items and weak points, none of which fails a check:
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup slack +23.9 ps (func), +4.75 ns (shift) | signoff-3 |
-| Hold | met at every corner, also FF | +1.5 ps at FF, +19.7 ps at SS | signoff-3 |
-| Cells | about 50,000 | 48,835 synthesized, 54,878 placed (no fill, tap or decap) | signoff-3 |
-| Utilization | 56 % at floorplan | 56.0 % at floorplan, 59.9 % routed | signoff-3 |
-| Outline | about 1.6:1, long side north-south | core 145.04 x 232.20 um (1.601:1) | signoff-3 |
-| Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | (23,116 - 256) x 1 = 22,860 | signoff-3, bench workload |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup slack +23.9 ps (func), +4.75 ns (shift) | signoff-4 |
+| Hold | met at every corner, also FF | +1.5 ps at FF, +19.7 ps at SS | signoff-4 |
+| Cells | about 50,000 | 48,835 synthesized, 54,878 placed (no fill, tap or decap) | signoff-4 |
+| Utilization | 56 % at floorplan | 56.0 % at floorplan, 59.9 % routed | signoff-4 |
+| Outline | about 1.6:1, long side north-south | core 145.04 x 232.20 um (1.601:1) | signoff-4 |
+| Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | (23,116 - 256) x 1 = 22,860 | signoff-4, bench workload |
 | RE-buffer read to LLR write | at most 18 cycles | 17 cycles | latency-check |
-| Port budgets | as in the requirements | met in both modes, port-register skew 7.7 ps | signoff-3 |
-| Static IR drop | within 3 % per rail | 1.95 % (VSS), VDD lower | signoff-3 |
+| Port budgets | as in the requirements | met in both modes, port-register skew 7.7 ps | signoff-4 |
+| Static IR drop | within 3 % per rail | 1.95 % (VSS), VDD lower | signoff-4 |
 | Vt mix | SLVT <= 35 %, RVT >= 30 % | SLVT 10.3 %, RVT 66.6 %, LVT 23.1 % | vt-check |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | signoff-3 |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | signoff-4 |
 | Scan | shift at 100 MHz | 8 chains (7 on clk, 1 on ring_clk) shift correctly | scan-check |
-| Power | not bounded | 81.5 mW on the workload at TT, 61.4 mW of it macros | signoff-3 |
+| Power | not bounded | 81.5 mW on the workload at TT, 61.4 mW of it macros | signoff-4 |
 
 ## Building and testing
 
