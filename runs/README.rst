@@ -25,4 +25,5 @@ place-1     09f3ec9   place   +4.9         0          -         -          -    
 route-1     ee7d05f   route   +10.1        0          +6.3      0          3,127 7,514        sign-off DRC: grid stacks, SRAM pins
 route-2     9909429   route   +19.2        0          +6.1      0          0     7,529        six-column stacks, empty SRAM cells
 route-3     82434d4   route   +15.9        0          +5.5      0          0     7,371        scan enable tree of four, signoff-3
+signoff-4   a51581e   signoff +23.9        0          +1.5      0          0     7,371        clean ``make signoff``, SIGNOFF PASS
 =========== ========= ======= ============ ========== ========= ========== ===== ============ ====================================

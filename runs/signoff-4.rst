@@ -3,9 +3,9 @@
    signoff-4.rst  -  make signoff from a clean checkout
    ----------------------------------------------------------------------------
 
-======================================
+=========================================
 signoff-4: make signoff, clean checkout
-======================================
+=========================================
 
 ``make signoff`` ran on a clean checkout of commit ``a51581e`` with an empty home
 folder. It rebuilt every stage from synthesis to the GDS and the hand-off views,
