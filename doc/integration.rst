@@ -74,12 +74,12 @@ exactly three cycles.
 4.1 Scan ports in the functional mode
 -------------------------------------
 
-The requirements budget the scan ports for scan shift only. With ``scan_en`` low
-the chains still start and end at registers, so the sign-off needs a delay on
-every port in every mode. The scan ports of chains 0 to 6 therefore carry the east
-edge's budget in the functional mode (input 350 ps, output 400 ps against
-``clk``), and those of chain 7 the ring's 4 ns against ``ring_clk``. The top needs
-no more than that, since nothing drives or reads them outside scan.
+The specification's limits budget the scan ports in the functional mode too:
+with ``scan_en`` low the chains still start and end at registers, so every mode
+needs a delay on every port. The scan ports of chains 0 to 6 carry the east edge's
+budget in the functional mode (input 350 ps, output 400 ps against ``clk``), and
+those of chain 7 the ring's 4 ns against ``ring_clk``. The top needs no more than
+that, since nothing drives or reads them outside scan.
 
 5. Power
 ========

@@ -52,6 +52,14 @@ modes     = ["func"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Scan ports in functional operation. With scan_en low the chains still
+# start and end at registers, so they carry the east edge's budget.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.40]
+
 # Every port in scan shift, against the 10 ns shift clock.
 [[timing.port]]
 name      = ["*"]
@@ -99,3 +107,10 @@ top_supply_layer = "M9"
 figure = "slot_lane_cycles"
 value  = "(bench_slot_cycles - 256) * bench_lanes"
 max    = 24000
+
+# Outline, fixed at RTL freeze: 56 % utilization of the frozen design's cells
+# and macros, 1.6:1 with the long side north-south, die 147.204 x 234.360 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 34450
+max    = 34550

@@ -21,18 +21,6 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Scan port budget in the functional mode
-# ----------------------------------------------------------------------------
-# The locked limits budget the scan ports in shift mode only, but with scan_en
-# at 0 the chains still start and end at registers, so every mode needs a
-# delay on them. The specification gives them the east edge's budget here.
-[[timing.port]]
-name      = ["scan_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.35]
-output_ns = [0.0, 0.40]
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The kit's model ORs writes into the word, so the project's own model of

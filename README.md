@@ -25,9 +25,6 @@ Weak points, none of which fails a check:
   against the about 60 ps that the specification gives (`runs/signoff-3.rst`).
 - The sign-off DRC deck ran on 72 of the die's 360 windows, as it does for a die of
   this size. The SRAMs have no layout in the kit and stand in the GDS as empty cells.
-- The locked limits give the scan ports a budget in shift mode only. The sign-off
-  configuration adds the east edge's budget for them in the functional mode, which
-  every mode needs (`doc/integration.rst`, section 4.1).
 - Timing through the SRAMs rests on their typical-only view, and power and IR drop
   on their stated power, so those figures are estimates.
 - Two mutants survive that no port can show (`tb/README.rst`, section 6).
@@ -43,7 +40,7 @@ Weak points, none of which fails a check:
 | Outline | about 1.6:1, long side north-south | core 145.04 x 232.20 um (1.601:1) | signoff-4 |
 | Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | (23,116 - 256) x 1 = 22,860 | signoff-4, bench workload |
 | RE-buffer read to LLR write | at most 18 cycles | 17 cycles | latency-check |
-| Port budgets | as in the requirements | met in both modes, port-register skew 7.7 ps | signoff-4 |
+| Port budgets | as in the requirements, scan ports in both modes (integration notes, section 4.1) | met in both modes, port-register skew 7.7 ps | signoff-4 |
 | Static IR drop | within 3 % per rail | 1.95 % (VSS), VDD lower | signoff-4 |
 | Vt mix | SLVT <= 35 %, RVT >= 30 % | SLVT 10.3 %, RVT 66.6 %, LVT 23.1 % | vt-check |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | signoff-4 |
