@@ -34,6 +34,10 @@ laypnr --no-guess $(if $(4),--allow $(4)) -threads $(TOOL_THREADS) -exit $(3).tc
 grep -h 'run ends' $(3)
 endef
 
+# The clock tree stage estimates wires from the kit's extraction rules, which
+# the router reads with a command of its own.
+ESTIMATE_HOOK := tools/extraction_estimates.tcl
+
 # Detailed routing notes the technology LEF's M5 and pad density rules, which
 # no routing step applies (DRT-9890), so the strict mode lets that one pass.
 ROUTE_ALLOWED := DRT-9890
