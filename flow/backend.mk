@@ -24,7 +24,7 @@ $(STAMPS)/stitch.sha: $(STAMPS)/place.sha FORCE
 	$(call stamp,$@,$< flow/settings.tcl flow/scan_stitch.tcl)
 
 $(STAMPS)/cts.sha: $(STAMPS)/stitch.sha FORCE
-	$(call stamp,$@,$< flow/cts.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/cts.tcl constraints/func.sdc $(ESTIMATE_HOOK))
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$@,$< flow/route.tcl)
@@ -53,6 +53,7 @@ $(STITCH_DONE): $(STAMPS)/stitch.sha $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 cts: $(CTS_DONE)
 
+$(CTS_DONE): export ESTIMATE_HOOK := $(ESTIMATE_HOOK)
 $(CTS_DONE): $(STAMPS)/cts.sha $(STITCH_DONE)
 	@mkdir -p $(BUILD_DIR)/cts
 	$(call layout_stage,flow/cts.tcl,placement power_grid,$(BUILD_DIR)/cts/cts.log)

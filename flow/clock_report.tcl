@@ -153,21 +153,59 @@ foreach clock [all_clocks] {
   }
 }
 
-# Macros against the mean of their clock
+# Macros against the registers that feed them
+# The lead is the mean arrival at the registers that feed a macro's inputs
+# less the arrival at its clock pin, as the clock tree stage sizes it.
+proc feeding_clock_pins {inst} {
+  set inputs [lsearch -all -inline -not -exact \
+    [lmap pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      expr {[llength [get_property $pin clocks]] ? "" : $pin}
+    }] ""]
+  set clock_pins {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[catch {get_cells -of_objects $start} cell] || ![llength $cell]} continue
+    set register [$::block findInst [get_full_name $cell]]
+    if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
+      lappend clock_pins [get_pins [$register getName]/CLK]
+    }
+  }
+  lsort -unique $clock_pins
+}
+
+# The lead must lie within 40 to 80 ps at SS, the tree's 60 ps target
+# with the estimates' tolerance, and be at least 20 ps at FF for hold.
+set lead_limits {slow {40.0 80.0} fast {20.0 1000.0}}
+
 lappend lines ""
-lappend lines [format "%-48s %-6s %10s %8s" macro corner arrival_ps lead_ps]
+lappend lines [format "%-48s %-6s %9s %11s %10s %8s %8s %8s  %s" \
+  macro corner registers register_ps arrival_ps lead_ps low_ps high_ps result]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set registers [feeding_clock_pins $inst]
+  if {![llength $registers]} {
+    error "Clock report: no register feeds [$inst getName]"
+  }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} continue
+    set clock [get_name [lindex $clocks 0]]
     foreach corner {slow fast} {
-      set clock [get_name [lindex $clocks 0]]
       set time [edge_arrival $pin $corner $clock]
-      if {$time ne ""} {
-        lappend lines [format "%-48s %-6s %10.1f %8.1f" [$inst getName] $corner $time \
-          [expr {[dict get $means $clock $corner] - $time}]]
+      set register_times [lsearch -all -inline -not -exact \
+        [lmap register $registers { edge_arrival $register $corner $clock }] ""]
+      if {$time eq "" || ![llength $register_times]} {
+        error "Clock report: no clock arrival at [$inst getName] or its registers ($corner)"
       }
+      set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+      set lead [expr {$register_mean - $time}]
+      lassign [dict get $lead_limits $corner] low high
+      set result pass
+      if {$lead < $low || $lead > $high} {
+        set result FAIL
+        incr failures
+      }
+      lappend lines [format "%-48s %-6s %9d %11.1f %10.1f %8.1f %8.1f %8.1f  %s" [$inst getName] $corner \
+        [llength $register_times] $register_mean $time $lead $low $high $result]
     }
   }
 }
@@ -178,5 +216,5 @@ close $handle
 puts [join $lines "\n"]
 
 if {$failures} {
-  error "Clock report: $failures clock and corner pairs exceed the port register skew limit"
+  error "Clock report: $failures port register skews or macro leads miss their limits"
 }

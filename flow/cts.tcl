@@ -116,6 +116,12 @@ set dbu   [$block getDefUnits]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M5-M6
 set_wire_rc -clock -layer M5
 
+# The macros' branches are sized on estimates from the extraction rules,
+# through the router's hook. On the wire values alone the register tree
+# came out about 20 ps faster after routing than estimated, and so did the
+# macros' lead.
+source $::env(ESTIMATE_HOOK)
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
