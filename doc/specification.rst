@@ -441,9 +441,24 @@ high is copied at once into a pending set and moved to the committed set only wh
 the handshake has returned to idle, so the set never changes under a transfer and
 never mixes two commits.
 
-Each macro's clock pin is clocked about 60 ps ahead of the registers that feed
-it, which covers the macros' 50 ps hold time and gives the read path the same
-time. The tree builds one branch for each macro to set that lead.
+Each macro's clock pin is clocked ahead of the registers that feed it. The lead
+is the mean clock arrival at those registers less the arrival at the macro's pin,
+and it serves hold at the macro's inputs. At FF the macro needs 50 ps of hold (its
+typical-only view is not derated for constraints), the clock uncertainty adds
+10 ps, and an input register launches about 25 ps after its clock. A lead of
+35 ps would need no hold delay, and one of 20 ps needs up to 15 ps (two buffers at
+FF) on each input path, which the channels beside the macros hold. The lead must
+therefore be at least 20 ps at FF. At SS it costs the inputs' setup and gives the
+read path (218 ps from the clock, 240 ps with the view's 10 % derate) the same
+time, and both have hundreds of picoseconds to spare.
+
+The tree builds one branch for each macro and sizes it at SS to a lead of 60 ps.
+The branches are mostly long wire, whose delay does not shrink at FF as the
+register tree's cells do, so the lead at FF is 0.5 to 0.9 of that at SS, and 60 ps
+at SS keeps it above 20 ps at FF. The tree is sized on estimates from the
+extraction rules, which lie within about 20 ps of the routed figure. After routing
+the lead must lie between 40 and 80 ps at SS and be at least 20 ps at FF, which
+the clock report checks for every macro.
 
 8.2 Resets
 ----------
