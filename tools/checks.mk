@@ -49,3 +49,27 @@ poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(RTL
     grep -h 'BENCH FAIL\|error' $(1)/core_reset.log | head -5; \
     echo "FAIL reset_four_state: exit $$status, last line '$$last'"; exit 1; fi
 endef
+
+# ----------------------------------------------------------------------------
+# Four-state core reset run on the final netlist
+# ----------------------------------------------------------------------------
+# The same run as above on the netlist with the kit's cell models, without
+# their specify blocks. Registers and the models' tables start at x, the
+# simulator's default, so neither -initreg nor --x-initial is given. The
+# design's packages are compiled because the testbench prints a size from
+# them. A run that outlasts the time-out is killed and fails.
+RESET_NETLIST_TIMEOUT := 900
+
+# $(call reset_netlist_simulation,DIR,NETLIST)
+define reset_netlist_simulation
+timeout $(RESET_NETLIST_TIMEOUT) poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -nospecify \
+  $(addprefix -v ,$(CELL_MODELS) $(1)/cell_models.v) $(filter %_pkg.sv,$(RTL_FILES)) \
+  tb/fakeram_256x128.sv $(2) tb/mawenzi_pdcch_tb.sv +test=core_reset > $(1)/core_reset.log 2>&1; \
+  status=$$?; last=$$(tail -n 1 $(1)/core_reset.log); \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+    echo "PASS reset_netlist: core_reset on $(notdir $(2)) ends with BENCH PASS, exit 0"; \
+  else \
+    grep -h 'BENCH FAIL\|error' $(1)/core_reset.log | head -5; \
+    if [ $$status -eq 124 ]; then echo "reset_netlist: killed after $(RESET_NETLIST_TIMEOUT) s"; fi; \
+    echo "FAIL reset_netlist: exit $$status, last line '$$last'"; exit 1; fi
+endef
