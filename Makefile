@@ -134,14 +134,15 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 # Each prints one verdict line and fails on a miss or on an input that it
 # cannot read. The scan and Vt checks take the routed block, the latency and
-# reset checks the RTL.
+# reset checks the RTL, and the netlist reset check the final netlist.
 CHECK_DIR      := $(BUILD_DIR)/checks
 ROUTED_NETLIST := $(BUILD_DIR)/route/$(TOP).v
+FINAL_NETLIST  := $(ROUTED_NETLIST)
 SCAN_CHAINS    := $(BUILD_DIR)/stitch/scan_chains.txt
 VT_REPORT      := $(BUILD_DIR)/route/vt_mix.rpt
 LATENCY_RUN    ?= workload
 
-.PHONY: scan-check vt-check latency-check reset-check
+.PHONY: scan-check vt-check latency-check reset-check reset-netlist-check
 
 scan-check: $(ROUTE_DONE)
 	@mkdir -p $(CHECK_DIR)/scan
@@ -159,6 +160,11 @@ reset-check:
 	@mkdir -p $(CHECK_DIR)
 	@$(call reset_simulation,$(CHECK_DIR))
 
+reset-netlist-check: $(ROUTE_DONE)
+	@mkdir -p $(CHECK_DIR)/reset_netlist
+	@python3 tests/reset/prepare_reset.py $(FINAL_NETLIST) $(CHECK_DIR)/reset_netlist/cell_models.v $(CELL_MODELS)
+	@$(call reset_netlist_simulation,$(CHECK_DIR)/reset_netlist,$(FINAL_NETLIST))
+
 # ----------------------------------------------------------------------------
 # Stages not built yet
 # ----------------------------------------------------------------------------
@@ -168,7 +174,8 @@ reset-check:
 # Every stage is rebuilt as its inputs require, then the project's own checks
 # and the sign-off command run. Each check is run even when one before it
 # fails, and the target fails if any did.
-SIGNOFF_STEPS := clock-report check-floorplan scan-check vt-check latency-check reset-check
+SIGNOFF_STEPS := clock-report check-floorplan scan-check vt-check latency-check reset-check \
+                 reset-netlist-check
 
 signoff: gds views
 	@passed=0; failed=0; \

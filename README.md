@@ -58,7 +58,8 @@ floorplan check, and ends with a line such as `6 passed, 0 failed`. It takes abo
 
 `make signoff` rebuilds every stage from synthesis to the GDS and the hand-off
 views, runs the project's own checks (clock report, floorplan, scan shift, Vt mix,
-latency, four-state reset) and then the whole sign-off run, which takes about
+latency, four-state reset on the RTL and on the final netlist) and then the
+whole sign-off run, which takes about
 half an hour. `make views` writes the hand-off views into `build/views/`: GDS, LEF,
 one Liberty view per corner, the netlist, SPEF, both SDC files and the cell count
 by Vt.
