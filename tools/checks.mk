@@ -73,3 +73,27 @@ timeout $(RESET_NETLIST_TIMEOUT) poppy sim --top mawenzi_pdcch_tb --threads $(TO
     if [ $$status -eq 124 ]; then echo "reset_netlist: killed after $(RESET_NETLIST_TIMEOUT) s"; fi; \
     echo "FAIL reset_netlist: exit $$status, last line '$$last'"; exit 1; fi
 endef
+
+# ----------------------------------------------------------------------------
+# Unit tests on single modules
+# ----------------------------------------------------------------------------
+# $(call unit_simulation,DIR,TEST,FILES)
+define unit_simulation
+poppy sim --top $(2)_tb --threads $(TOOL_THREADS) $(3) tests/unit/$(2)_tb.sv > $(1)/$(2).log 2>&1; \
+  status=$$?; grep -h '^PASS $(2):\|^FAIL $(2):' $(1)/$(2).log; \
+  if [ $$status -ne 0 ] || ! grep -q '^PASS $(2):' $(1)/$(2).log; then \
+    grep -h 'error' $(1)/$(2).log | head -5; echo "FAIL $(2): see $(1)/$(2).log"; exit 1; fi
+endef
+
+# A mutant counts as caught only when the test ran to its own FAIL line and
+# the simulator exited non-zero, so a build error or a crash is never a catch.
+# $(call unit_mutant_simulation,DIR,TEST,FILES,MUTANT)
+define unit_mutant_simulation
+poppy sim --top $(2)_tb --threads $(TOOL_THREADS) $(3) tests/unit/$(2)_tb.sv > $(1)/$(2).log 2>&1; \
+  status=$$?; verdict=$$(grep -h '^PASS $(2):\|^FAIL $(2):' $(1)/$(2).log | head -n 1); \
+  if [ $$status -ne 0 ] && [ "$${verdict%%:*}" = "FAIL $(2)" ]; then \
+    echo "PASS unit_mutant $(4): caught by $(2), $$verdict"; \
+  else \
+    grep -h 'error' $(1)/$(2).log | head -5; \
+    echo "FAIL unit_mutant $(4): not caught by $(2), exit $$status, verdict '$$verdict', see $(1)/$(2).log"; exit 1; fi
+endef
