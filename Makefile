@@ -107,7 +107,7 @@ signoff-ci:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-ci place stitch equiv early check-floorplan
+CI_STEPS := signoff-ci unit-check unit-mutants place stitch equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -164,6 +164,39 @@ reset-netlist-check: $(ROUTE_DONE)
 	@mkdir -p $(CHECK_DIR)/reset_netlist
 	@python3 tests/reset/prepare_reset.py $(FINAL_NETLIST) $(CHECK_DIR)/reset_netlist/cell_models.v $(CELL_MODELS)
 	@$(call reset_netlist_simulation,$(CHECK_DIR)/reset_netlist,$(FINAL_NETLIST))
+
+# ----------------------------------------------------------------------------
+# Unit tests and their mutants
+# ----------------------------------------------------------------------------
+# Each unit test runs on its module alone. unit-mutants applies each mutant's
+# sed script to a copy of one RTL file and passes only if the matching test
+# fails on the copy.
+UNIT_DIR        := $(CHECK_DIR)/unit
+CLOCK_GATE_UNIT := -v $(SEQ_MODEL) rtl/mz_clock_gate.sv
+RING_NODE_UNIT  := rtl/mz_pkg.sv rtl/mz_sync.sv rtl/mz_ring_node.sv
+
+# The script must change exactly one line, so that a script that no longer
+# matches the RTL fails here instead of testing the unchanged file.
+# $(call unit_mutant,MUTANT,TEST,RTL_FILE,FILES)
+define unit_mutant
+rm -rf $(UNIT_DIR)/$(1); mkdir -p $(UNIT_DIR)/$(1); \
+  sed -f tests/unit/$(1).sed $(3) > $(UNIT_DIR)/$(1)/$(notdir $(3)) || exit 1; \
+  changed=$$(diff $(3) $(UNIT_DIR)/$(1)/$(notdir $(3)) | grep -c '^>'); \
+  if [ "$$changed" -ne 1 ]; then \
+    echo "FAIL unit_mutant $(1): $$changed lines of $(3) changed, expected 1"; exit 1; fi; \
+  $(call unit_mutant_simulation,$(UNIT_DIR)/$(1),$(2),$(patsubst $(3),$(UNIT_DIR)/$(1)/$(notdir $(3)),$(4)),$(1))
+endef
+
+.PHONY: unit-check unit-mutants
+
+unit-check:
+	@mkdir -p $(UNIT_DIR)
+	@$(call unit_simulation,$(UNIT_DIR),clock_gate,$(CLOCK_GATE_UNIT))
+	@$(call unit_simulation,$(UNIT_DIR),ring_node,$(RING_NODE_UNIT))
+
+unit-mutants:
+	@$(call unit_mutant,clock_gate_test_enable,clock_gate,rtl/mz_clock_gate.sv,$(CLOCK_GATE_UNIT))
+	@$(call unit_mutant,ring_node_status_ack,ring_node,rtl/mz_ring_node.sv,$(RING_NODE_UNIT))
 
 # ----------------------------------------------------------------------------
 # Stages not built yet

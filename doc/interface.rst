@@ -540,6 +540,27 @@ repeats without pause, so a STATUS read returns a core state that is at most 12
 ``ring_clk`` cycles (120 ns) old. The mirror reads 0 after a ring reset until its
 first transfer, which completes within that time.
 
+Each transfer is a four-phase handshake. The core loads its state into a holding
+register and raises the request in the same ``clk`` cycle, and holds both until it
+sees the acknowledge through its own two-flop synchronizer. The ring node takes the
+request through a two-flop synchronizer and captures the state once per transfer,
+at the first edge at which the synchronized request is high while its acknowledge
+is still low. The following table gives the ring node's side of one transfer,
+counted in rising ``ring_clk`` edges from the rise of the request. When the first
+edge samples the request while it changes, each step comes one edge later.
+
+==== ===========================================================================
+Edge Ring node
+==== ===========================================================================
+1    The first synchronizer flop takes the request.
+2    The synchronized request is high.
+3    The mirror captures the core's state and the acknowledge rises. A STATUS
+     READ frame taken at this edge still returns the previous state.
+4    A STATUS READ frame taken at this edge or later returns the new state.
+==== ===========================================================================
+
+The acknowledge falls at the third edge after the request falls.
+
 5. Special cases
 ================
 

@@ -27,7 +27,8 @@ Weak points, none of which fails a check:
   this size. The SRAMs have no layout in the kit and stand in the GDS as empty cells.
 - Timing through the SRAMs rests on their typical-only view, and power and IR drop
   on their stated power, so those figures are estimates.
-- Two mutants survive that no port can show (`tb/README.rst`, section 6).
+- Two mutants survive sign-off's draw, because no port of the top can show them. A
+  unit test catches each of them (`tb/README.rst`, section 6).
 
 ## Targets
 
@@ -50,11 +51,11 @@ Weak points, none of which fails a check:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow through
-global placement and scan stitching, the equivalence check of the placed netlist
-against the RTL, the sign-off command's early check on the stitched DEF and the
-floorplan check, and ends with a line such as `6 passed, 0 failed`. It takes about
-8 minutes on this machine.
+command's lock, design, bench, coverage and mutant checks, the unit tests and
+their mutants, the flow through global placement and scan stitching, the
+equivalence check of the placed netlist against the RTL, the sign-off command's
+early check on the stitched DEF and the floorplan check, and ends with a line such
+as `8 passed, 0 failed`. It takes about 8 minutes on this machine.
 
 `make signoff` rebuilds every stage from synthesis to the GDS and the hand-off
 views, runs the project's own checks (clock report, floorplan, scan shift, Vt mix,
@@ -77,7 +78,7 @@ writes under `build/`, and nothing there is committed.
 | `doc/` | specification, interface datasheet, integration notes, design review |
 | `model/` | bit-exact C reference model, its tests and the vector generator |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `tests/` | self-checking testbench, generated vectors, scan and latency checks |
+| `tb/`, `tests/` | self-checking testbench, generated vectors, scan and latency checks, unit tests |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
 | `signoff/` | sign-off configuration and the locked limits |
