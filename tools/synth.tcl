@@ -43,6 +43,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Array bits keep the default names by element (low_q[1][24]). Names over
+# the whole array (-arrays bits) also join the rows of arrays with constant
+# indexes, which the sign-off RTL comparison reads as separate words.
 read_rtl -top mawenzi_pdcch {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
