@@ -558,3 +558,9 @@ Die                 147.204            234.360             34,499
 
 The core margin is 1.08 um on every side. The utilization at floorplan is 56.0 %
 and the aspect ratio 1.601:1, long side north-south.
+
+After the freeze the RTL changed once, on the sign-off RTL comparison's report
+(run ``syn-3``). The reconstruction stage's pipeline arrays are written element by
+element, so that their registers keep names that the comparison can pair, and the
+packer's assembly register lost the twelve bits of data RE 8, which were never
+read. The synthesized netlist is the same as before.

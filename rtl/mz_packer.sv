@@ -25,7 +25,7 @@ module mz_packer
   logic [LANES-1:0] beat_valids;
   logic [LANES-1:0] word_ends;
   logic           word_end;
-  logic [107:0]   assembly;
+  logic [95:0]    assembly;
   logic [107:0]   word_next;
   logic           fallback_seen;
   logic           beat_bundle;
@@ -56,9 +56,11 @@ module mz_packer
     end
   end
 
-  // Data RE d holds LLR 2d (I) at bits 12d+5:12d and LLR 2d+1 (Q) above it
+  // Data RE d holds LLR 2d (I) at bits 12d+5:12d and LLR 2d+1 (Q) above it.
+  // RE 8 ends the word and goes straight to the write register, so only REs
+  // 0 to 7 are held in assembly.
   always_comb begin
-    word_next = assembly;
+    word_next = {12'd0, assembly};
     for (int d = 0; d < 9; d++) begin
       if (beat.didx == 4'(d)) begin
         word_next[12*d +: 12] = {beat.llr_q, beat.llr_i};
@@ -70,7 +72,7 @@ module mz_packer
 
   always_ff @(posedge gclk) begin
     if (beat.valid) begin
-      assembly <= word_next;
+      assembly <= word_next[95:0];
     end
     if (beat.valid && beat.didx == 4'd8) begin
       write_addr <= beat.addr;

@@ -77,9 +77,14 @@ module mz_reconstruct (
     end
   end
 
+  // The stage registers are written element by element. A reader that sees
+  // an array assigned whole may name its bits as one vector (low_q[74] for
+  // low_q[1][24]), and the RTL comparison then cannot pair them by name.
   always_ff @(posedge clk) begin
-    low_q <= low;
-    high_q <= high;
+    for (int k = 0; k < 4; k++) begin
+      low_q[k] <= low[k];
+      high_q[k] <= high[k];
+    end
   end
 
   // Stage 2: pair sums with rounding offsets
@@ -101,7 +106,9 @@ module mz_reconstruct (
   end
 
   always_ff @(posedge clk) begin
-    sum_q <= sum;
+    for (int k = 0; k < 4; k++) begin
+      sum_q[k] <= sum[k];
+    end
   end
 
   // Stage 3: channel sums or pilot products, sharing one register

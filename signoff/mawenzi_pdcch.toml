@@ -60,13 +60,6 @@ stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
 
 # ----------------------------------------------------------------------------
-# Registers that synthesis renames or merges
-# ----------------------------------------------------------------------------
-[[retimed]]
-registers = ["g_lane[0].u_lane.u_reconstruct.*", "u_packer.assembly*"]
-reason    = "synthesis renames the reconstruction stage's pipeline registers and drops twelve bits of the packer's assembly register that stay constant; the equivalence checker proves the placed netlist equal to the RTL in CI, and the bench passes on both netlists"
-
-# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The block's supply pins are its M9 straps, VDD at x = 7.08 + 8k um and VSS
