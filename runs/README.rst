@@ -21,6 +21,7 @@ Run         Commit    Stage   WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC  
 =========== ========= ======= ============ ========== ========= ========== ===== ============ ====================================
 syn-1       c13fc59   synth   +1 (est.)    -          -         -          -     8,463        ``LANES = 1``, first estimator
 syn-2       3b2a1a2   synth   -63 (est.)   -          -         -          -     5,953        estimator rework, 48,844 cells
+syn-3       519b80d   synth   -63 (est.)   -          -         -          -     5,953        array writes, packer bits, same netlist
 place-1     09f3ec9   place   +4.9         0          -         -          -     7,291        ideal clocks, 59 % utilization
 route-1     ee7d05f   route   +10.1        0          +6.3      0          3,127 7,514        sign-off DRC: grid stacks, SRAM pins
 route-2     9909429   route   +19.2        0          +6.1      0          0     7,529        six-column stacks, empty SRAM cells
