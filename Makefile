@@ -128,6 +128,7 @@ ci:
 # ----------------------------------------------------------------------------
 include flow/backend.mk
 include flow/views.mk
+include flow/analysis.mk
 
 # ----------------------------------------------------------------------------
 # Checks of the routed block and of the RTL

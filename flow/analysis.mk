@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# analysis.mk  -  unit map, placement picture and worst paths
+# ----------------------------------------------------------------------------
+# Included by the Makefile after flow/backend.mk. Uses TOP, BUILD_DIR and
+# PLACED_DEF from the Makefile, ROUTE_DONE from flow/backend.mk and
+# layout_stage from tools/tools.mk. The reports are rewritten on every call.
+
+# Stage whose database the unit map reads: place, stitch, cts or route
+UNIT_STAGE ?= place
+
+MAP_DIR      := $(BUILD_DIR)/$(UNIT_STAGE)
+MAP_INPUT    := $(if $(filter place,$(UNIT_STAGE)),$(PLACED_DEF),$(MAP_DIR)/done)
+UNIT_PICTURE := doc/placement.png
+
+.PHONY: unit-map placement-picture worst-paths
+
+# ----------------------------------------------------------------------------
+# Unit map
+# ----------------------------------------------------------------------------
+unit-map: export UNIT_MAP_DB := $(MAP_DIR)/$(TOP).odb
+unit-map: $(MAP_INPUT)
+	$(call layout_stage,flow/unit_map.tcl,,$(MAP_DIR)/unit_map.log)
+	cat $(MAP_DIR)/unit_map.rpt
+
+# openroad draws only in its GUI, which runs here without a display, and
+# reads the placed DEF, since it cannot read the router's database.
+placement-picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/unit_picture.tcl \
+	  > $(BUILD_DIR)/place/unit_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/place/unit_picture.log; exit 1; }
+	grep -h 'Unit picture:' $(BUILD_DIR)/place/unit_picture.log
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+worst-paths: $(ROUTE_DONE)
+	$(call layout_stage,flow/worst_paths.tcl,,$(BUILD_DIR)/route/worst_paths.log)
+	cat $(BUILD_DIR)/route/worst_paths.rpt
