@@ -137,20 +137,20 @@ include flow/analysis.mk
 # cannot read. The scan and Vt checks take the routed block, the latency and
 # reset checks the RTL, and the netlist reset check the final netlist.
 CHECK_DIR      := $(BUILD_DIR)/checks
-ROUTED_NETLIST := $(BUILD_DIR)/route/$(TOP).v
+ROUTED_NETLIST := $(FINAL_DIR)/$(TOP).v
 FINAL_NETLIST  := $(ROUTED_NETLIST)
 SCAN_CHAINS    := $(BUILD_DIR)/stitch/scan_chains.txt
-VT_REPORT      := $(BUILD_DIR)/route/vt_mix.rpt
+VT_REPORT      := $(FINAL_DIR)/vt_mix.rpt
 LATENCY_RUN    ?= workload
 
 .PHONY: scan-check vt-check latency-check reset-check reset-netlist-check
 
-scan-check: $(ROUTE_DONE)
+scan-check: $(ECO_DONE)
 	@mkdir -p $(CHECK_DIR)/scan
 	@python3 tests/scan/prepare_scan.py $(ROUTED_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan $(CELL_MODELS)
 	@$(call scan_simulation,$(CHECK_DIR)/scan,$(ROUTED_NETLIST))
 
-vt-check: $(ROUTE_DONE)
+vt-check: $(ECO_DONE)
 	@python3 flow/vt_mix.py $(FINAL_DEF) $(VT_REPORT)
 
 latency-check:
@@ -161,7 +161,7 @@ reset-check:
 	@mkdir -p $(CHECK_DIR)
 	@$(call reset_simulation,$(CHECK_DIR))
 
-reset-netlist-check: $(ROUTE_DONE)
+reset-netlist-check: $(ECO_DONE)
 	@mkdir -p $(CHECK_DIR)/reset_netlist
 	@python3 tests/reset/prepare_reset.py $(FINAL_NETLIST) $(CHECK_DIR)/reset_netlist/cell_models.v $(CELL_MODELS)
 	@$(call reset_netlist_simulation,$(CHECK_DIR)/reset_netlist,$(FINAL_NETLIST))
@@ -231,4 +231,4 @@ signoff: gds views
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route final lib checks views view_work signoff $(TOP).png)
+	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route eco final lib checks views view_work signoff $(TOP).png)

@@ -2,10 +2,10 @@
 # analysis.mk  -  unit map, placement picture and worst paths
 # ----------------------------------------------------------------------------
 # Included by the Makefile after flow/backend.mk. Uses TOP, BUILD_DIR and
-# PLACED_DEF from the Makefile, ROUTE_DONE from flow/backend.mk and
+# PLACED_DEF from the Makefile, ECO_DONE from flow/backend.mk and
 # layout_stage from tools/tools.mk. The reports are rewritten on every call.
 
-# Stage whose database the unit map reads: place, stitch, cts or route
+# Stage whose database the unit map reads: place, stitch, cts, route or eco
 UNIT_STAGE ?= place
 
 MAP_DIR      := $(BUILD_DIR)/$(UNIT_STAGE)
@@ -33,6 +33,10 @@ placement-picture: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
-worst-paths: $(ROUTE_DONE)
-	$(call layout_stage,flow/worst_paths.tcl,,$(BUILD_DIR)/route/worst_paths.log)
-	cat $(BUILD_DIR)/route/worst_paths.rpt
+# WORST_PATHS_STAGE=route reports the routed database ahead of the ECO
+WORST_PATHS_STAGE ?= eco
+
+worst-paths: export WORST_PATHS_STAGE := $(WORST_PATHS_STAGE)
+worst-paths: $(ECO_DONE)
+	$(call layout_stage,flow/worst_paths.tcl,,$(BUILD_DIR)/$(WORST_PATHS_STAGE)/worst_paths.log)
+	cat $(BUILD_DIR)/$(WORST_PATHS_STAGE)/worst_paths.rpt

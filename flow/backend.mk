@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# backend.mk  -  scan stitching, clock trees, routing, GDS and picture
+# backend.mk  -  scan stitching, clock trees, routing, ECO, GDS and picture
 # ----------------------------------------------------------------------------
 # Included by the Makefile after tools/tools.mk, whose layout_stage runs each
 # layout script. Uses TOP, BUILD_DIR, STAMPS, PLACED_DEF and stamp from the
@@ -10,12 +10,14 @@
 STITCH_DONE := $(BUILD_DIR)/stitch/done
 CTS_DONE    := $(BUILD_DIR)/cts/done
 ROUTE_DONE  := $(BUILD_DIR)/route/done
-FINAL_DEF   := $(BUILD_DIR)/route/$(TOP).def
+ECO_DONE    := $(BUILD_DIR)/eco/done
+FINAL_DIR   := $(BUILD_DIR)/eco
+FINAL_DEF   := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS   := $(BUILD_DIR)/final/$(TOP).gds
 PICTURE     := $(BUILD_DIR)/$(TOP).png
-CLOCK_RPT   := $(BUILD_DIR)/route/clock_report.rpt
+CLOCK_RPT   := $(FINAL_DIR)/clock_report.rpt
 
-.PHONY: stitch cts route gds picture clock-report
+.PHONY: stitch cts route eco gds picture clock-report
 
 # ----------------------------------------------------------------------------
 # Input hashes
@@ -29,13 +31,16 @@ $(STAMPS)/cts.sha: $(STAMPS)/stitch.sha FORCE
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$@,$< flow/route.tcl)
 
-$(STAMPS)/gds.sha: $(STAMPS)/route.sha FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	$(call stamp,$@,$< flow/eco.tcl)
+
+$(STAMPS)/gds.sha: $(STAMPS)/eco.sha FORCE
 	$(call stamp,$@,$< flow/gds.py)
 
-$(STAMPS)/picture.sha: $(STAMPS)/route.sha FORCE
+$(STAMPS)/picture.sha: $(STAMPS)/eco.sha FORCE
 	$(call stamp,$@,$< flow/picture.tcl)
 
-$(STAMPS)/clock_report.sha: $(STAMPS)/route.sha FORCE
+$(STAMPS)/clock_report.sha: $(STAMPS)/eco.sha FORCE
 	$(call stamp,$@,$< flow/clock_report.tcl)
 
 # ----------------------------------------------------------------------------
@@ -74,10 +79,25 @@ $(ROUTE_DONE): $(STAMPS)/route.sha $(CTS_DONE)
 	cat $(BUILD_DIR)/route/congestion.rpt $(BUILD_DIR)/route/summary.rpt
 	touch $@
 
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Hold and setup repair on the routed and extracted layout, with the same
+# closing checks as routing. Its detailed routing notes the same density
+# rules, so it takes the routing stage's allow list. Every later step reads
+# its results.
+eco: $(ECO_DONE)
+
+$(ECO_DONE): $(STAMPS)/eco.sha $(ROUTE_DONE)
+	@mkdir -p $(FINAL_DIR)
+	$(call layout_stage,flow/eco.tcl,placement power_grid routed route_violations,$(FINAL_DIR)/eco.log,$(ROUTE_ALLOWED))
+	cat $(FINAL_DIR)/before.rpt $(FINAL_DIR)/after.rpt $(FINAL_DIR)/cells.rpt $(FINAL_DIR)/summary.rpt
+	touch $@
+
 clock-report: $(CLOCK_RPT)
 
-$(CLOCK_RPT): $(STAMPS)/clock_report.sha $(ROUTE_DONE)
-	$(call layout_stage,flow/clock_report.tcl,,$(BUILD_DIR)/route/clock_report.log)
+$(CLOCK_RPT): $(STAMPS)/clock_report.sha $(ECO_DONE)
+	$(call layout_stage,flow/clock_report.tcl,,$(FINAL_DIR)/clock_report.log)
 	cat $@
 
 # ----------------------------------------------------------------------------
@@ -85,7 +105,7 @@ $(CLOCK_RPT): $(STAMPS)/clock_report.sha $(ROUTE_DONE)
 # ----------------------------------------------------------------------------
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(STAMPS)/gds.sha $(ROUTE_DONE)
+$(FINAL_GDS): $(STAMPS)/gds.sha $(ECO_DONE)
 	@mkdir -p $(BUILD_DIR)/final
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ $(TOP) > $(BUILD_DIR)/final/gds.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/final/gds.log; exit 1; }
@@ -93,9 +113,9 @@ $(FINAL_GDS): $(STAMPS)/gds.sha $(ROUTE_DONE)
 
 picture: $(PICTURE)
 
-$(PICTURE): $(STAMPS)/picture.sha $(ROUTE_DONE)
+$(PICTURE): $(STAMPS)/picture.sha $(ECO_DONE)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
-	  > $(BUILD_DIR)/route/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/route/picture.log; exit 1; }
+	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # The floorplan check reads the stitched chains, and the early sign-off run
 # takes the stitched DEF, whose scan ports reach their chains

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
 # clock_report.tcl  -  insertion delay, skew and port register skew
 # ----------------------------------------------------------------------------
-# CLOCK_STAGE names the stage to report (cts or route, default route).
+# CLOCK_STAGE names the stage to report (cts, route or eco, default eco).
 source flow/settings.tcl
 
-set stage_name route
+set stage_name eco
 if {[info exists ::env(CLOCK_STAGE)]} {
   set stage_name $::env(CLOCK_STAGE)
 }

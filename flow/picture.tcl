@@ -6,7 +6,7 @@ source flow/settings.tcl
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/route/$top_module.def
+read_def $build_dir/eco/$top_module.def
 
 # Supply straps hidden, since the M9 grid would cover the cells
 save_image -width 400 \

@@ -12,7 +12,7 @@ if {$view eq "abstract"} {
   # --------------------------------------------------------------------------
   # Abstract
   # --------------------------------------------------------------------------
-  read_db $build_dir/route/$top_module.odb
+  read_db $build_dir/eco/$top_module.odb
   write_abstract_lef $out_dir/$top_module.lef
 
 } else {
@@ -28,8 +28,8 @@ if {$view eq "abstract"} {
     read_liberty [string map [list _SS_ _${corner_tag}_] $lib]
   }
 
-  read_db $build_dir/route/$top_module.odb
-  read_spef $build_dir/route/$top_module.spef
+  read_db $build_dir/eco/$top_module.odb
+  read_spef $build_dir/eco/$top_module.spef
 
   # --------------------------------------------------------------------------
   # Constraints

@@ -1,13 +1,16 @@
 # ----------------------------------------------------------------------------
 # worst_paths.tcl  -  worst setup and hold paths with unit and depth
 # ----------------------------------------------------------------------------
-# WORST_PATHS_DB, WORST_PATHS_SPEF and WORST_PATHS_SDC replace the routed
-# database, its parasitics and the functional constraints.
+# WORST_PATHS_STAGE names the stage (eco or route, default eco), and
+# WORST_PATHS_DB, WORST_PATHS_SPEF and WORST_PATHS_SDC replace its database,
+# its parasitics and the functional constraints.
 source flow/settings.tcl
 source flow/units.tcl
 
-set database   $build_dir/route/$top_module.odb
-set parasitics $build_dir/route/$top_module.spef
+set stage eco
+if {[info exists ::env(WORST_PATHS_STAGE)]} { set stage $::env(WORST_PATHS_STAGE) }
+set database   $build_dir/$stage/$top_module.odb
+set parasitics $build_dir/$stage/$top_module.spef
 set sdc        $func_sdc
 if {[info exists ::env(WORST_PATHS_DB)]}   { set database   $::env(WORST_PATHS_DB) }
 if {[info exists ::env(WORST_PATHS_SPEF)]} { set parasitics $::env(WORST_PATHS_SPEF) }

@@ -6,7 +6,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/mawenzi_pdcch.v"
-def   = "build/route/mawenzi_pdcch.def"
+def   = "build/eco/mawenzi_pdcch.def"
 gds   = "build/final/mawenzi_pdcch.gds"
 
 # ----------------------------------------------------------------------------

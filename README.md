@@ -80,7 +80,7 @@ writes under `build/`, and nothing there is committed.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `tests/` | self-checking testbench, generated vectors, scan and latency checks, unit tests |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and view stages |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of implementation runs, their records and the sign-off figures |
 | `tools/` | tool commands, synthesis script and tool notes |
