@@ -166,8 +166,11 @@ estimate_parasitics -placement
 # Where a branch is still too late, delay buffers go below the root on the
 # register side. Delay buffers in front of each branch then bring it to its
 # target, each timed after legalization, the last one on a faster threshold
-# voltage where that comes nearer.
+# voltage where that comes nearer. Each branch's first repeater and delay
+# buffers stand 15 um from the root towards its macro, because all of them
+# beside the root drew enough current in one row to drop its ground by 3 %.
 set macro_clock_lead     60.0
+set macro_delay_offset   15.0
 set macro_repeater_pitch 100.0
 set macro_max_stages     12
 set macro_wire_driver    BUFx12_ASAP7_75t_L
@@ -281,9 +284,10 @@ foreach entry $macro_clock_pins {
   set length [expr {abs([lindex $root_um 0] - [lindex $pin_um 0]) + abs([lindex $root_um 1] - [lindex $pin_um 1])}]
   set segments [expr {max(1, int(ceil($length / $macro_repeater_pitch)))}]
 
+  set offset [expr {min(0.5, $macro_delay_offset / max($length, 1.0))}]
   set load [get_pins $pin]
   for {set step $segments} {$step >= 0} {incr step -1} {
-    set share [expr {double($step) / $segments}]
+    set share [expr {max($offset, double($step) / $segments)}]
     set location [list \
       [expr {[lindex $root_um 0] + $share * ([lindex $pin_um 0] - [lindex $root_um 0])}] \
       [expr {[lindex $root_um 1] + $share * ([lindex $pin_um 1] - [lindex $root_um 1])}]]
@@ -291,8 +295,11 @@ foreach entry $macro_clock_pins {
       -location $location -buffer_name "${name}_clock" -net_name "${name}_clock"]
     set load [get_pins -of_objects $head -filter "direction == input"]
   }
+  set delay_um [list \
+    [expr {[lindex $root_um 0] + $offset * ([lindex $pin_um 0] - [lindex $root_um 0])}] \
+    [expr {[lindex $root_um 1] + $offset * ([lindex $pin_um 1] - [lindex $root_um 1])}]]
   lappend macros [dict create name [$macro getName] label $name pin $pin registers $registers head $head \
-    location $root_um stages [expr {$segments + 1}]]
+    location $delay_um stages [expr {$segments + 1}]]
 }
 
 # Repeaters that landed on a macro move out before the branches are timed
