@@ -385,13 +385,12 @@ row the RE buffers face each other in pairs across 12 um channels, which hold th
 local read select and hold buffers.
 
 The logic lives in the band of about 60 um between the rows, in the north gap and in
-the channels. The ingest sits at the west end of the band, next to the FFT pins,
-the read register at its centre, the lane west of the centre, the estimator east of
-it, and the packer at the east end between LLR0 and LLR1, next to the decoder's
-pins. The scheduler sits in the north gap above the read register, and the ring
-node at the top of the gap, below the ring pins. With one lane the estimator moves
-from the gap into the band's east half, which the second lane would have taken,
-because the gap alone (45 um by 84 um) would be filled to about 75 % at floorplan.
+the channels. The plan puts the ingest at the west end of the band, next to the FFT
+pins, the read register at its centre, the lane west of the centre, the estimator
+east of it, and the packer at the east end between LLR0 and LLR1, next to the
+decoder's pins, with the scheduler in the north gap and the ring node at the top
+of the gap, below the ring pins. No region binds a unit, and section 7.5 gives
+where the placer put each one.
 The cell density of every region (band, gap and each channel) at floorplan is held
 to at most 65 %, because scan, the clock tree, hold buffers and repair add 8 to
 24 % later.
@@ -424,6 +423,46 @@ For the drop analysis each macro is taken at 4 mW. This exceeds the 3 mW of an L
 buffer, and sign-off also adds each macro's own Liberty power, so the analysis is
 stricter than the requirement.
 
+7.5 Placement by unit
+---------------------
+
+The placed layout follows the data flow. The following table gives each unit's
+standard cells, their area and their area-weighted centroid in the routed layout
+of runs ``signoff-5`` and ``signoff-6``, measured by ``make unit-map`` (``flow/unit_map.tcl``). The
+register names give each register's unit, and each flat-named gate takes the unit
+of most of its nearest registers. The distance is from the centroid to the mean
+position of the pins that the unit serves. Fill, decap and tap cells, the event
+register, the reset synchronizers and the clock and scan enable trees are left
+out.
+
+=========================== ======= =========== ======= ======= ================= ==========
+Unit                        Cells   Area (um^2) x (um)  y (um)  Pins served       Distance
+=========================== ======= =========== ======= ======= ================= ==========
+Ingest                      6,287   794.8       74.8    172.3   ``fft_*``, west   81.8 um
+RE buffer logic             1,652   179.5       37.0    99.3    none
+Scheduler                   4,273   659.8       118.7   113.4   ``cand_*``, east  28.5 um
+Lane                        18,010  2,239.2     64.4    95.2    none
+Estimator and solver        18,595  2,508.3     70.5    143.6   none
+Packer                      1,595   236.8       130.2   79.3    ``llr_*``, east   42.8 um
+Ring node and configuration 2,915   492.7       81.5    220.9   ``ring_*``, north 14.7 um
+=========================== ======= =========== ======= ======= ================= ==========
+
+The ring node lies below the ring pins at the top of the north gap, and the packer
+at the east end between LLR0 and LLR1. The scheduler sits in the band's east half,
+next to the candidate pins that its descriptor queue serves, and the estimator
+fills the north gap and the band's centre above the lane. The ingest's centroid
+lies far from the FFT pins because the unit is split. Its beat and write data
+registers lie at the west edge beside the pins and the west RE buffers' write side,
+while its control, the three Gold sequence generators (363 registers) and the slot
+configuration register follow their links to the configuration core and to the
+units that read them, north-east of the band's centre. A region that bound the
+ingest to the band's west end (run ``place-2``) moved its centroid to 38.5 um from
+the pins, but pushed the scheduler and the ring node 70 and 40 um from theirs and
+cost 36 ps of setup at placement, so no region is used.
+
+The placement picture (``doc/placement.png``, written by ``make
+placement-picture``) shows the placed cells coloured by unit.
+
 8. Clocks, resets and test
 ==========================
 
@@ -454,7 +493,7 @@ time, and both have hundreds of picoseconds to spare.
 
 The tree builds one branch for each macro and sizes it at SS to a lead of 60 ps.
 The branches are mostly long wire, whose delay does not shrink at FF as the
-register tree's cells do, so the lead at FF is 0.5 to 0.9 of that at SS, and 60 ps
+register tree's cells do, so the lead at FF is 0.55 to 0.9 of that at SS, and 60 ps
 at SS keeps it above 20 ps at FF. The tree is sized on estimates from the
 extraction rules, which lie within about 20 ps of the routed figure. After routing
 the lead must lie between 40 and 80 ps at SS and be at least 20 ps at FF, which

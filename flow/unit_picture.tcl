@@ -16,16 +16,17 @@ if {[info exists ::env(UNIT_PICTURE)]} {
 source flow/unit_map.tcl
 
 # Highlight group of each unit, as openroad colours it, and the colour of
-# its legend line. Fill and taps are left out.
+# its legend line. Fill, taps and the other cells are left out, because
+# openroad has eight highlight colours and two pairs of them look alike: the
+# lane gets blue, and the purple and magenta units lie far apart.
 set unit_groups {
   ingest    0 green         #00ff00
-  re_buffer 7 blue          #6060ff
+  re_buffer 3 magenta       #ff00ff
   scheduler 1 yellow        #ffff00
-  lane      3 magenta       #ff00ff
+  lane      7 blue          #6060ff
   estimator 2 cyan          #00ffff
   packer    4 red           #ff0000
   ring      6 "dark purple" #c040c0
-  other     5 "dark green"  #00a000
 }
 
 foreach inst [$block getInsts] {
