@@ -1,17 +1,17 @@
 name,figure,value
 mawenzi_pdcch,bench_lanes,1
 mawenzi_pdcch,bench_slot_cycles,23116
-mawenzi_pdcch,cell_area_um2,7370.58
+mawenzi_pdcch,cell_area_um2,7360.51
 mawenzi_pdcch,core_area_um2,33679.2
 mawenzi_pdcch,die_area_um2,34498.7
 mawenzi_pdcch,excepted_endpoints,904
 mawenzi_pdcch,exceptions,15
-mawenzi_pdcch,hold_slack_ns,0.001506
+mawenzi_pdcch,hold_slack_ns,0.010297
 mawenzi_pdcch,max_delays_ns,11
 mawenzi_pdcch,period_ns,1
-mawenzi_pdcch,power_mw,81.4525
-mawenzi_pdcch,setup_slack_ns,0.023854
+mawenzi_pdcch,power_mw,81.1912
+mawenzi_pdcch,setup_slack_ns,0.04086
 mawenzi_pdcch,slot_lane_cycles,22860
 mawenzi_pdcch,synth_cells,48835
 mawenzi_pdcch,timed_endpoints,36984
-mawenzi_pdcch,wire_length_um,413567
+mawenzi_pdcch,wire_length_um,413738
