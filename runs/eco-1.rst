@@ -56,3 +56,31 @@ sets. The next step on them would be a larger margin on input ports alone. The D
 deck checked 72 of the die's 360 windows, so some ECO cells lie outside what it
 read. Decap cells are left out of the fill that the stage puts back, because the
 Vt check counts ``DECAPx2b`` as logic.
+
+Worst paths
+-----------
+
+The following table gives the five worst setup paths at SS and hold paths at FF
+in the ``func`` mode after the ECO, from ``make worst-paths`` with the ECO's
+extraction. The routed layout before the ECO has the table of run ``signoff-4``.
+
+===== ========================================== =============================================== ======== ==================== =====
+Check Startpoint                                 Endpoint                                        Slack ps Unit                 Depth
+===== ========================================== =============================================== ======== ==================== =====
+setup ``u_estimator.u_solver.scale_b[1]``        ``u_estimator.u_solver.u_scale.product[51]``    16.0     estimator and solver 27
+setup ``u_estimator.u_solver.residual_b[2]``     ``u_estimator.u_solver.u_residual.product[26]`` 16.7     estimator and solver 20
+setup ``u_estimator.u_solver.residual_b[2]``     ``u_estimator.u_solver.u_residual.product[32]`` 16.9     estimator and solver 22
+setup ``u_estimator.u_solver.residual_b[2]``     ``u_estimator.u_solver.u_residual.product[28]`` 17.2     estimator and solver 21
+setup ``u_estimator.u_solver.scale_b[1]``        ``u_estimator.u_solver.u_scale.product[48]``    17.2     estimator and solver 27
+hold  ``u_estimator.beat[123]``                  ``u_estimator.beat[121]`` (SI)                  10.1     estimator and solver 0
+hold  ``g_lane[0].u_lane.u_mrc.low_im_q[3]``     ``g_lane[0].u_lane.u_mrc.m_re[1]`` (SI)         10.2     lane                 0
+hold  ``g_lane[0].u_lane.u_ramp.minus_sine1[4]`` ``g_lane[0].u_lane.u_ramp.minus_sine0[3]`` (SI) 10.4     lane                 0
+hold  ``g_lane[0].u_lane.minus_y_re_q[5]``       ``g_lane[0].u_lane.minus_y_re_q[6]`` (SI)       10.4     lane                 0
+hold  ``u_scheduler.a_tag[36]``                  ``u_estimator.u_solver.dot2[1]`` (SI)           10.5     estimator and solver 0
+===== ========================================== =============================================== ======== ==================== =====
+
+The setup paths are the solver's multipliers, as before the ECO, which left them
+alone. The hold paths are all scan chain hops at the 10 ps margin, which the ECO
+met exactly with one hold cell each where needed. These hops join flops that sit
+side by side, with no wire between them. The next step would be a stitching order
+in which no hop joins two abutting flops, which would save most of these cells.
