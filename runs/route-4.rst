@@ -40,3 +40,32 @@ the macro branches' long M5 and M6 wires, which the estimates put about 6 ps sho
 The north row's leads at FF (25 to 34 ps) are the lowest, because their branches
 are the longest wire. The clock report was seen to fail with the FF limit raised
 to 30 ps.
+
+Worst paths
+-----------
+
+The following table gives the five worst setup paths at SS and hold paths at FF
+in the ``func`` mode of the routed layout, from ``make worst-paths`` with the
+routing stage's extraction. The layout was built again from commit ``d829311``
+for this table, with the same route summary.
+
+===== =============================================== =================================================== ======== ========= =====
+Check Startpoint                                      Endpoint                                            Slack ps Unit      Depth
+===== =============================================== =================================================== ======== ========= =====
+setup ``g_lane[0].u_lane.y_q[2][18]``                 ``g_lane[0].u_lane.u_mrc.low_re_q[22]``             12.2     lane      22
+setup ``g_lane[0].u_lane.y_q[2][18]``                 ``g_lane[0].u_lane.u_mrc.low_re_q[23]``             12.4     lane      22
+setup ``g_lane[0].u_lane.y_q[2][18]``                 ``g_lane[0].u_lane.u_mrc.low_re_q[20]``             12.5     lane      21
+setup ``g_lane[0].u_lane.y_q[2][18]``                 ``g_lane[0].u_lane.u_mrc.low_re_q[24]``             13.0     lane      21
+setup ``g_lane[0].u_lane.y_q[2][18]``                 ``g_lane[0].u_lane.u_mrc.low_re_q[21]``             15.3     lane      22
+hold  ``u_scheduler.u_queue.cce_total[1]``            ``u_scheduler.u_queue.cce_total[5]`` (SI)           5.5      scheduler 0
+hold  ``g_lane[0].u_lane.g1_re_q[3]``                 ``g_lane[0].u_lane.u_reconstruct.sum_q[3][8]`` (SI) 6.8      lane      0
+hold  ``g_lane[0].u_lane.u_reconstruct.result_q[30]`` ``g_lane[0].u_lane.pilot_q[0][28]`` (SI)            6.9      lane      0
+hold  ``g_lane[0].u_lane.g1_im_q[2]``                 ``g_lane[0].u_lane.fanout_q[2]`` (SI)               7.1      lane      0
+hold  ``g_lane[0].u_lane.u_reconstruct.result_q[5]``  ``g_lane[0].u_lane.y_q[2][24]`` (SI)                7.6      lane      0
+===== =============================================== =================================================== ======== ========= =====
+
+The setup paths all start at one register of the lane's channel estimate and end
+in the MRC's first stage, 21 or 22 cells deep with no buffer. The next step there
+would be a copy of ``y_q[2][18]``, whose fanout spans the MRC's products, or a
+faster multiplier map. The hold paths are scan chain hops between abutting flops,
+which the post-route ECO stage repairs on the extracted layout.
