@@ -38,3 +38,28 @@ Cells added by the ECO        109                104
 
 The worst drop is still at the root, whose own two buffers stay in that row. The
 drop on VDD is lower on every layout.
+
+Worst paths
+-----------
+
+The following table gives the five worst setup paths at SS and hold paths at FF
+in the ``func`` mode of the routed layout ahead of the ECO stage, from ``make
+worst-paths WORST_PATHS_STAGE=route``. Run ``signoff-5`` gives those after it.
+
+===== ====================================== ==================================================== ======== ==================== =====
+Check Startpoint                             Endpoint                                             Slack ps Unit                 Depth
+===== ====================================== ==================================================== ======== ==================== =====
+setup ``u_estimator.u_solver.residual_b[3]`` ``u_estimator.u_solver.u_residual.product[34]``      28.6     estimator and solver 22
+setup ``u_estimator.u_solver.residual_b[3]`` ``u_estimator.u_solver.u_residual.product[36]``      29.3     estimator and solver 22
+setup ``u_estimator.u_solver.residual_b[3]`` ``u_estimator.u_solver.u_residual.product[38]``      29.8     estimator and solver 23
+setup ``u_estimator.u_solver.scale_a[25]``   ``u_estimator.u_solver.u_scale.product[34]``         30.5     estimator and solver 21
+setup ``u_estimator.u_solver.residual_b[1]`` ``u_estimator.u_solver.u_residual.product[32]``      31.7     estimator and solver 20
+hold  ``u_scheduler.u_queue.cce_total[1]``   ``u_scheduler.u_queue.cce_total[5]`` (SI)            5.3      scheduler            0
+hold  ``g_lane[0].u_lane.fanout_q[9]``       ``g_lane[0].u_lane.u_reconstruct.sum_q[3][20]`` (SI) 6.6      lane                 0
+hold  ``u_scheduler.u_queue.check_level[0]`` ``u_scheduler.u_queue.cce_total[3]`` (SI)            6.8      scheduler            0
+hold  ``g_lane[0].u_lane.fanout_q[21]``      ``g_lane[0].u_lane.y_q[0][21]`` (SI)                 7.2      lane                 0
+hold  ``g_lane[0].u_lane.y_q[2][12]``        ``g_lane[0].u_lane.pilot_q[0][14]`` (SI)             7.2      lane                 0
+===== ====================================== ==================================================== ======== ==================== =====
+
+The setup paths are logic in the solver's multipliers and the MRC, with no
+buffer on them. The hold paths end on scan inputs, which the ECO stage repairs.
