@@ -172,9 +172,10 @@ reset-netlist-check: $(ECO_DONE)
 # Each unit test runs on its module alone. unit-mutants applies each mutant's
 # sed script to a copy of one RTL file and passes only if the matching test
 # fails on the copy.
-UNIT_DIR        := $(CHECK_DIR)/unit
-CLOCK_GATE_UNIT := -v $(SEQ_MODEL) rtl/mz_clock_gate.sv
-RING_NODE_UNIT  := rtl/mz_pkg.sv rtl/mz_sync.sv rtl/mz_ring_node.sv
+UNIT_DIR         := $(CHECK_DIR)/unit
+CLOCK_GATE_UNIT  := -v $(SEQ_MODEL) rtl/mz_clock_gate.sv
+RING_NODE_UNIT   := rtl/mz_pkg.sv rtl/mz_sync.sv rtl/mz_ring_node.sv
+RECONSTRUCT_UNIT := rtl/mz_reconstruct.sv
 
 # The script must change exactly one line, so that a script that no longer
 # matches the RTL fails here instead of testing the unchanged file.
@@ -194,10 +195,12 @@ unit-check:
 	@mkdir -p $(UNIT_DIR)
 	@$(call unit_simulation,$(UNIT_DIR),clock_gate,$(CLOCK_GATE_UNIT))
 	@$(call unit_simulation,$(UNIT_DIR),ring_node,$(RING_NODE_UNIT))
+	@$(call unit_simulation,$(UNIT_DIR),reconstruct,$(RECONSTRUCT_UNIT))
 
 unit-mutants:
 	@$(call unit_mutant,clock_gate_test_enable,clock_gate,rtl/mz_clock_gate.sv,$(CLOCK_GATE_UNIT))
 	@$(call unit_mutant,ring_node_status_ack,ring_node,rtl/mz_ring_node.sv,$(RING_NODE_UNIT))
+	@$(call unit_mutant,reconstruct_low_bit,reconstruct,rtl/mz_reconstruct.sv,$(RECONSTRUCT_UNIT))
 
 # ----------------------------------------------------------------------------
 # Stages not built yet
