@@ -169,7 +169,13 @@ module scan_shift_tb;
     string lengths_seen;
 
     load_lengths();
-    foreach (state[i]) state[i] = 32'h1234_5679 * (i + 1);
+    // Every seed gives the same maximal sequence at another offset, so the
+    // chains start 100,003 steps apart. Seeds close on that sequence let a
+    // chain that takes another's bits pass.
+    foreach (state[i]) begin
+      state[i] = 32'h1234_5679;
+      repeat (100003 * i) void'(next_bit(i));
+    end
 
     // Resets held low for a few cycles of each clock, then released
     repeat (4) @(posedge clk);
