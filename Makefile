@@ -33,6 +33,10 @@ FLOORPLAN_DB  := $(BUILD_DIR)/floorplan/$(TOP)_pdn.odb
 PLACED_DEF    := $(BUILD_DIR)/place/$(TOP).def
 REAL_BUILD    := $(shell realpath -m $(BUILD_DIR))
 
+# A recipe that fails takes its target with it, so that a check whose report
+# was written before it failed runs again next time instead of passing.
+.DELETE_ON_ERROR:
+
 .PHONY: all synth floorplan place early check-floorplan equiv signoff-ci ci clean
 .PHONY: signoff FORCE
 
