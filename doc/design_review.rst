@@ -89,8 +89,9 @@ in ``tb/README.rst``.
    * - 13
      - low
      - The 60 ps macro clock lead shrinks at the fast corner, near the macros' 50 ps hold.
-     - Room for about one hold buffer per macro input in the channels.
-     - Fast-corner hold in sign-off
+     - Room for about one hold buffer per macro input in the channels. The lead
+       must stay at least 20 ps at FF (specification, section 8.1).
+     - Fast-corner hold in sign-off, and the clock report's lead limits
 
 2. Second review
 ================

@@ -428,12 +428,12 @@ stricter than the requirement.
 
 The placed layout follows the data flow. The following table gives each unit's
 standard cells, their area and their area-weighted centroid in the routed layout
-of runs ``signoff-5`` and ``signoff-6``, measured by ``make unit-map`` (``flow/unit_map.tcl``). The
-register names give each register's unit, and each flat-named gate takes the unit
-of most of its nearest registers. The distance is from the centroid to the mean
-position of the pins that the unit serves. Fill, decap and tap cells, the event
-register, the reset synchronizers and the clock and scan enable trees are left
-out.
+of runs ``signoff-5`` and ``signoff-6``, measured by ``make unit-map``
+(``flow/unit_map.tcl``). The register names give each register's unit, and each
+flat-named gate takes the unit of most of its nearest registers. The distance is
+from the centroid to the mean position of the pins that the unit serves. Fill,
+decap and tap cells, the event register, the reset synchronizers and the clock
+and scan enable trees are left out.
 
 =========================== ======= =========== ======= ======= ================= ==========
 Unit                        Cells   Area (um^2) x (um)  y (um)  Pins served       Distance

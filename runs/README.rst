@@ -13,8 +13,9 @@ TNS of setup, worst hold, global-route overflow, router DRC count and standard-c
 area). The WNS of a routed run is the flow's own report after extraction, and its
 DRC count is the sign-off deck's judged markers. A dash marks a figure that the
 stage does not produce. ``signoff.csv`` beside this file is written by the
-sign-off command's ``--record`` option from the run ``signoff-3``, and its record
-check holds later runs to it.
+sign-off command's ``--record`` option from the run ``signoff-5``, and its record
+check holds later runs to it. A routed run after the ECO stage gives the ECO's
+figures, and a hold figure in parentheses is sign-off's own.
 
 =========== ========= ======= ============ ========== ========= ========== ===== ============ ====================================
 Run         Commit    Stage   WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC   Area (um^2)  Note
@@ -27,4 +28,10 @@ route-1     ee7d05f   route   +10.1        0          +6.3      0          3,127
 route-2     9909429   route   +19.2        0          +6.1      0          0     7,529        six-column stacks, empty SRAM cells
 route-3     82434d4   route   +15.9        0          +5.5      0          0     7,371        scan enable tree of four, signoff-3
 signoff-4   a51581e   signoff +23.9        0          +1.5      0          0     7,371        clean ``make signoff``, SIGNOFF PASS
+place-2     6a3d85f   place   -29.6        -0.139     -         -          -     -            ingest region trial, not adopted
+route-4     d829311   route   +12.2        0          +5.5      0          -     -            macro branches on extraction estimates
+eco-1       4a4493c   eco     +16.0        0          +10.1     0          0     -            ECO on the signoff-4 layout (+9.5)
+route-5     80b25ff   eco     +28.5        0          +10.3     0          0     7,361        branch cells off the clock root
+signoff-5   80b25ff   signoff +40.9        0          +10.3     0          0     7,361        ``--record``, SIGNOFF PASS
+signoff-6   17c8c16   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, SIGNOFF PASS
 =========== ========= ======= ============ ========== ========= ========== ===== ============ ====================================

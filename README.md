@@ -11,42 +11,64 @@ flat ASAP7 block (`mawenzi_pdcch`) with nine `fakeram_256x128` macros, clocked a
 
 ## Status
 
-The block is **signed off**. `make signoff` on a clean checkout of commit
-`a51581e` rebuilt every stage and gave SIGNOFF PASS (29 checks passed, both modes,
-SS, TT and FF), and every one of the project's own checks passed (run
-`signoff-4`). The figures below come from that run and equal those of run
-`signoff-3`, which recorded them in `runs/signoff.csv`. The RTL is frozen from
-commit `3b2a1a2`, and the outline is fixed in the specification (section 10).
+The block is **signed off** under the updated locked limits. `make signoff` on a
+clean checkout of commit `17c8c16` rebuilt every stage, the post-route ECO stage
+included, ran the project's own checks and gave SIGNOFF PASS (run `signoff-6`).
+Its figures repeat those of run `signoff-5`, which recorded them in
+`runs/signoff.csv`. The RTL is frozen from commit `3b2a1a2`, with one change since,
+which left the netlist as it was (run `syn-3`), and the outline is fixed in the
+specification (section 10).
+
+What was closed in this round (`runs/README.rst` lists the runs):
+
+- The post-route ECO stage (`flow/eco.tcl`) repairs hold at FF and setup at SS on
+  the extracted layout. Hold at FF went from +1.5 to +10.3 ps.
+- The macros' clock lead is derived in the specification (section 8.1) and checked
+  by the clock report. The tree now sizes it on estimates from the extraction rules,
+  and the routed lead is 49 to 58 ps at SS and 29 to 50 ps at FF.
+- Placement by unit is measured (specification, section 7.5, and
+  `doc/placement.png`), and a region for the ingest was tried and not adopted.
+- The sign-off RTL comparison pairs every register, with no `[[retimed]]` entry.
+- The four-state reset run also runs on the final netlist, and unit tests catch the
+  mutants that no port shows.
 
 Weak points, none of which fails a check:
 
-- Hold at FF has only 1.5 ps to spare.
-- The macros' clock pins lead their input registers by 21 to 59 ps after routing,
-  against the about 60 ps that the specification gives (`runs/signoff-3.rst`).
+- Hold at FF has the ECO's 10 ps margin and no more. The worst hold paths are scan
+  chain hops between abutting flops.
+- The static drop is 2.05 % on VSS, at the clock root's row in the channel south of
+  RE1 and RE2, against the 3 % limit.
+- The ingest's centroid lies 82 um from the FFT pins, because its control and Gold
+  generators follow their links north-east, while its data registers lie at the
+  pins (specification, section 7.5).
 - The sign-off DRC deck ran on 72 of the die's 360 windows, as it does for a die of
   this size. The SRAMs have no layout in the kit and stand in the GDS as empty cells.
 - Timing through the SRAMs rests on their typical-only view, and power and IR drop
   on their stated power, so those figures are estimates.
-- Two mutants survive sign-off's draw, because no port of the top can show them. A
-  unit test catches each of them (`tb/README.rst`, section 6).
+- Sign-off's mutant draw caught 28 of 30 in run `signoff-6` and 27 of 30 in run
+  `signoff-5`. The clock gate's test enable and the STATUS mirror's capture change
+  nothing that the top's ports show, and a low bit of the reconstruction stage shows
+  only where a sum lies within 4 of a rounding boundary, which the testbench's
+  vectors miss. A unit test catches each of the three (`tb/README.rst`, section 6),
+  and sign-off, which runs only the testbench, still counts them.
 
 ## Targets
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup slack +23.9 ps (func), +4.75 ns (shift) | signoff-4 |
-| Hold | met at every corner, also FF | +1.5 ps at FF, +19.7 ps at SS | signoff-4 |
-| Cells | about 50,000 | 48,835 synthesized, 54,878 placed (no fill, tap or decap) | signoff-4 |
-| Utilization | 56 % at floorplan | 56.0 % at floorplan, 59.9 % routed | signoff-4 |
-| Outline | about 1.6:1, long side north-south | core 145.04 x 232.20 um (1.601:1) | signoff-4 |
-| Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | (23,116 - 256) x 1 = 22,860 | signoff-4, bench workload |
-| RE-buffer read to LLR write | at most 18 cycles | 17 cycles | latency-check |
-| Port budgets | as in the requirements, scan ports in both modes (integration notes, section 4.1) | met in both modes, port-register skew 7.7 ps | signoff-4 |
-| Static IR drop | within 3 % per rail | 1.95 % (VSS), VDD lower | signoff-4 |
-| Vt mix | SLVT <= 35 %, RVT >= 30 % | SLVT 10.3 %, RVT 66.6 %, LVT 23.1 % | vt-check |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | signoff-4 |
-| Scan | shift at 100 MHz | 8 chains (7 on clk, 1 on ring_clk) shift correctly | scan-check |
-| Power | not bounded | 81.5 mW on the workload at TT, 61.4 mW of it macros | signoff-4 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup slack +40.9 ps (func), +4.58 ns (shift) | signoff-6 |
+| Hold | met at every corner, also FF | +10.3 ps at FF, +17.0 ps at TT, +28.5 ps at SS | signoff-6 |
+| Cells | about 50,000 | 48,835 synthesized, 55,081 placed (no fill, tap or decap) | signoff-6 |
+| Utilization | 56 % at floorplan | 56.0 % at floorplan, 59.9 % routed | signoff-6 |
+| Outline | die 147.204 x 234.360 um, 34,450 to 34,550 um^2 | die 34,499 um^2, core 145.04 x 232.20 um (1.601:1) | signoff-6 |
+| Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | (23,116 - 256) x 1 = 22,860 | signoff-6, bench workload |
+| RE-buffer read to LLR write | at most 18 cycles | 17 cycles | signoff-6, latency-check |
+| Port budgets | as in the requirements, scan ports in both modes (integration notes, section 4.1) | met in both modes, port-register skew 6.9 ps | signoff-6 |
+| Static IR drop | within 3 % per rail | 2.05 % (VSS), VDD lower | signoff-6 |
+| Vt mix | SLVT <= 35 %, RVT >= 30 % | SLVT 11.2 %, RVT 66.2 %, LVT 22.6 % | signoff-6, vt-check |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | signoff-6 |
+| Scan | shift at 100 MHz | 8 chains (7 on clk, 1 on ring_clk) shift correctly | signoff-6, scan-check |
+| Power | not bounded | 81.2 mW on the workload at TT, 61.4 mW of it macros | signoff-6 |
 
 ## Building and testing
 
@@ -57,13 +79,14 @@ equivalence check of the placed netlist against the RTL, the sign-off command's
 early check on the stitched DEF and the floorplan check, and ends with a line such
 as `8 passed, 0 failed`. It takes about 8 minutes on this machine.
 
-`make signoff` rebuilds every stage from synthesis to the GDS and the hand-off
-views, runs the project's own checks (clock report, floorplan, scan shift, Vt mix,
-latency, four-state reset on the RTL and on the final netlist) and then the
-whole sign-off run, which takes about
-half an hour. `make views` writes the hand-off views into `build/views/`: GDS, LEF,
-one Liberty view per corner, the netlist, SPEF, both SDC files and the cell count
-by Vt.
+`make signoff` rebuilds every stage from synthesis through routing and the
+post-route ECO to the GDS and the hand-off views, runs the project's own checks
+(clock report with the macros' lead, floorplan, scan shift, Vt mix, latency,
+four-state reset on the RTL and on the final netlist) and then the whole sign-off
+run, about 45 minutes in all. `make views` writes the hand-off views into
+`build/views/`: GDS, LEF, one Liberty view per corner, the netlist, SPEF, both SDC
+files and the cell count by Vt. `make unit-map`, `make placement-picture` and
+`make worst-paths` report where each unit is placed and the worst paths.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and KLayout.
