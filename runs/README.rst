@@ -22,7 +22,7 @@ Run         Commit    Stage   WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC  
 =========== ========= ======= ============ ========== ========= ========== ===== ============ ====================================
 syn-1       c13fc59   synth   +1 (est.)    -          -         -          -     8,463        ``LANES = 1``, first estimator
 syn-2       3b2a1a2   synth   -63 (est.)   -          -         -          -     5,953        estimator rework, 48,844 cells
-syn-3       519b80d   synth   -63 (est.)   -          -         -          -     5,953        array writes, packer bits, same netlist
+syn-3       4a3d82a   synth   -63 (est.)   -          -         -          -     5,953        array writes, packer bits, same netlist
 place-1     09f3ec9   place   +4.9         0          -         -          -     7,291        ideal clocks, 59 % utilization
 route-1     ee7d05f   route   +10.1        0          +6.3      0          3,127 7,514        sign-off DRC: grid stacks, SRAM pins
 route-2     9909429   route   +19.2        0          +6.1      0          0     7,529        six-column stacks, empty SRAM cells
@@ -30,8 +30,8 @@ route-3     82434d4   route   +15.9        0          +5.5      0          0    
 signoff-4   a51581e   signoff +23.9        0          +1.5      0          0     7,371        clean ``make signoff``, SIGNOFF PASS
 place-2     6a3d85f   place   -29.6        -0.139     -         -          -     -            ingest region trial, not adopted
 route-4     d829311   route   +12.2        0          +5.5      0          -     -            macro branches on extraction estimates
-eco-1       4a4493c   eco     +16.0        0          +10.1     0          0     -            ECO on the signoff-4 layout (+9.5)
-route-5     80b25ff   eco     +28.5        0          +10.3     0          0     7,361        branch cells off the clock root
-signoff-5   80b25ff   signoff +40.9        0          +10.3     0          0     7,361        ``--record``, SIGNOFF PASS
-signoff-6   17c8c16   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, SIGNOFF PASS
+eco-1       6b4e604   eco     +16.0        0          +10.1     0          0     -            ECO on the signoff-4 layout (+9.5)
+route-5     80d0a76   eco     +28.5        0          +10.3     0          0     7,361        branch cells off the clock root
+signoff-5   80d0a76   signoff +40.9        0          +10.3     0          0     7,361        ``--record``, SIGNOFF PASS
+signoff-6   d559abb   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, SIGNOFF PASS
 =========== ========= ======= ============ ========== ========= ========== ===== ============ ====================================

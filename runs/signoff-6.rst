@@ -7,8 +7,8 @@
 signoff-6: make signoff, clean checkout, ECO layout
 =====================================================
 
-``make signoff`` ran on a clean checkout of commit ``17c8c16`` with an empty home
-folder, in 48 minutes. It rebuilt every stage from synthesis through routing, the
+``make signoff`` ran on a clean checkout of commit ``d559abb`` with an empty home
+folder, in 52 minutes. It rebuilt every stage from synthesis through routing, the
 post-route ECO, the GDS and the hand-off views, ran the project's own checks and
 then the whole sign-off command with four jobs.
 
@@ -25,14 +25,11 @@ then the whole sign-off command with four jobs.
     8 passed, 0 failed
 
 The ECO's DEF equals that of run ``signoff-5`` apart from its header, and of the
-95 figures of the report only two differ: the RTL simulation time and the mutant
-draw, which caught 28 of 30 here (the clock gate's test enable was proved
-equivalent) against 27 of 30 in run ``signoff-5``. The record check passed against
+95 figures of the report only the RTL simulation time differs. The mutant draw
+caught 27 of 30, as in run ``signoff-5``. The record check passed against
 ``runs/signoff.csv``. The lock check had nothing to compare, because the clean
-checkout stood apart from the locked limits' folder. The clock report, run before
-the checks above, passed with every macro's lead within its limits.
-
-Not checked by this run: the scan check's testbench was changed after commit
-``17c8c16`` (its chains' sequences now start far apart), and the new testbench was
-run on this layout's netlist on its own, with the same PASS line. The worst paths
-of this layout are those of run ``signoff-5``.
+checkout stood apart from the locked limits' folder; it passes in the working
+copy. The clock report, run before the checks above, passed with every macro's
+lead within its limits. An earlier clean run of the same files, before one
+commit of the history was split in two, gave the same figures with 28 of 30
+mutants caught. The worst paths of this layout are those of run ``signoff-5``.

@@ -12,7 +12,7 @@ flat ASAP7 block (`mawenzi_pdcch`) with nine `fakeram_256x128` macros, clocked a
 ## Status
 
 The block is **signed off** under the updated locked limits. `make signoff` on a
-clean checkout of commit `17c8c16` rebuilt every stage, the post-route ECO stage
+clean checkout of commit `d559abb` rebuilt every stage, the post-route ECO stage
 included, ran the project's own checks and gave SIGNOFF PASS (run `signoff-6`).
 Its figures repeat those of run `signoff-5`, which recorded them in
 `runs/signoff.csv`. The RTL is frozen from commit `3b2a1a2`, with one change since,
@@ -45,11 +45,10 @@ Weak points, none of which fails a check:
   this size. The SRAMs have no layout in the kit and stand in the GDS as empty cells.
 - Timing through the SRAMs rests on their typical-only view, and power and IR drop
   on their stated power, so those figures are estimates.
-- Sign-off's mutant draw caught 28 of 30 in run `signoff-6` and 27 of 30 in run
-  `signoff-5`. The clock gate's test enable and the STATUS mirror's capture change
-  nothing that the top's ports show, and a low bit of the reconstruction stage shows
-  only where a sum lies within 4 of a rounding boundary, which the testbench's
-  vectors miss. A unit test catches each of the three (`tb/README.rst`, section 6),
+- Sign-off's mutant draw caught 27 of 30 in runs `signoff-5` and `signoff-6`. The
+  clock gate's test enable and the STATUS mirror's capture change nothing that the
+  top's ports show, and a low bit of the reconstruction stage shows only where a
+  sum lies within 4 of a rounding boundary, which the testbench's vectors miss. A unit test catches each of the three (`tb/README.rst`, section 6),
   and sign-off, which runs only the testbench, still counts them.
 
 ## Targets
