@@ -8,7 +8,7 @@ signoff-5: sign-off of the ECO layout, recorded
 =================================================
 
 The whole sign-off command ran with ``--record`` (eight jobs, 29 minutes) on the
-layout of commit ``80b25ff``: the post-route ECO stage, the macro branches sized on
+layout of commit ``80d0a76``: the post-route ECO stage, the macro branches sized on
 extraction-rule estimates and their cells moved off the clock root (runs
 ``route-4`` and ``route-5``). It wrote ``runs/signoff.csv``, which later runs are
 held to. The run before it on the layout of run ``route-4`` failed on the VSS drop
