@@ -187,6 +187,7 @@ module mawenzi_pdcch_tb;
   // Case files
   // ==========================================================================
   string test_name = "workload";
+  string case_dir = "tests/cases";
   int    slot_count = 0;
   int    first_repeats = 1;
   int    seed_state = 1;
@@ -254,7 +255,7 @@ module mawenzi_pdcch_tb;
   endfunction
 
   function automatic string case_file(int k, string kind);
-    return $sformatf("tests/cases/%s/s%0d_%s.hex", test_name, k, kind);
+    return $sformatf("%s/%s/s%0d_%s.hex", case_dir, test_name, k, kind);
   endfunction
 
   task automatic load_list(string kind, int k, int count, int limit);
@@ -267,7 +268,7 @@ module mawenzi_pdcch_tb;
     string run_file;
     int    k;
 
-    run_file = {"tests/cases/", test_name, "/run.hex"};
+    run_file = {case_dir, "/", test_name, "/run.hex"};
     foreach (run_info[i])
       run_info[i] = '1;
     $readmemh(run_file, run_info);
@@ -1579,6 +1580,7 @@ module mawenzi_pdcch_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    void'($value$plusargs("cases=%s", case_dir));
     if ($value$plusargs("seed=%d", seed_state) && seed_state == 0)
       seed_state = 1;
     stalls_on = test_name == "stalls";
