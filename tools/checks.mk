@@ -36,10 +36,10 @@ endef
 # ----------------------------------------------------------------------------
 # The run passes only when the simulator exits 0 and the log's last line is
 # BENCH PASS.
-# $(call reset_simulation,DIR)
+# $(call reset_simulation,DIR[,PLUSARGS])
 define reset_simulation
 poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(RTL_FILES) \
-  tb/fakeram_256x128.sv tb/mawenzi_pdcch_tb.sv +test=core_reset > $(1)/core_reset.log 2>&1; \
+  tb/fakeram_256x128.sv tb/mawenzi_pdcch_tb.sv +test=core_reset $(2) > $(1)/core_reset.log 2>&1; \
   status=$$?; last=$$(tail -n 1 $(1)/core_reset.log); \
   if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
     echo "PASS reset_four_state: core_reset ends with BENCH PASS, exit 0"; \
@@ -74,9 +74,10 @@ endef
 # ----------------------------------------------------------------------------
 # Unit tests on single modules
 # ----------------------------------------------------------------------------
-# $(call unit_simulation,DIR,TEST,FILES)
+# The test is taken from tests/unit unless TEST_DIR names another folder.
+# $(call unit_simulation,DIR,TEST,FILES[,TEST_DIR])
 define unit_simulation
-poppy sim --top $(2)_tb --threads $(TOOL_THREADS) $(3) tests/unit/$(2)_tb.sv > $(1)/$(2).log 2>&1; \
+poppy sim --top $(2)_tb --threads $(TOOL_THREADS) $(3) $(or $(4),tests/unit)/$(2)_tb.sv > $(1)/$(2).log 2>&1; \
   status=$$?; grep -h '^PASS $(2):\|^FAIL $(2):' $(1)/$(2).log; \
   if [ $$status -ne 0 ] || ! grep -q '^PASS $(2):' $(1)/$(2).log; then \
     grep -h 'error' $(1)/$(2).log | head -5; echo "FAIL $(2): see $(1)/$(2).log"; exit 1; fi
@@ -84,13 +85,23 @@ endef
 
 # A mutant counts as caught only when the test ran to its own FAIL line and
 # the simulator exited non-zero, so a build error or a crash is never a catch.
-# $(call unit_mutant_simulation,DIR,TEST,FILES,MUTANT)
+# $(call unit_mutant_simulation,DIR,TEST,FILES,MUTANT[,TEST_DIR])
 define unit_mutant_simulation
-poppy sim --top $(2)_tb --threads $(TOOL_THREADS) $(3) tests/unit/$(2)_tb.sv > $(1)/$(2).log 2>&1; \
+poppy sim --top $(2)_tb --threads $(TOOL_THREADS) $(3) $(or $(5),tests/unit)/$(2)_tb.sv > $(1)/$(2).log 2>&1; \
   status=$$?; verdict=$$(grep -h '^PASS $(2):\|^FAIL $(2):' $(1)/$(2).log | head -n 1); \
   if [ $$status -ne 0 ] && [ "$${verdict%%:*}" = "FAIL $(2)" ]; then \
     echo "PASS unit_mutant $(4): caught by $(2), $$verdict"; \
   else \
     grep -h 'error' $(1)/$(2).log | head -5; \
     echo "FAIL unit_mutant $(4): not caught by $(2), exit $$status, verdict '$$verdict', see $(1)/$(2).log"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# One run of the testbench, whatever its verdict
+# ----------------------------------------------------------------------------
+# The caller judges the log, which ends with the testbench's verdict line.
+# $(call bench_simulation,DIR,RUN,RTL,PLUSARGS)
+define bench_simulation
+poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(3) \
+  tb/fakeram_256x128.sv tb/mawenzi_pdcch_tb.sv +test=$(2) $(4) > $(1)/$(2).log 2>&1
 endef
