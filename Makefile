@@ -115,7 +115,8 @@ signoff-ci:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-ci unit-check unit-mutants place stitch equiv early check-floorplan
+CI_STEPS := signoff-ci unit-check unit-mutants llr-signoff-ci llr-unit-check llr-unpatched-check \
+            llr-saturation-check place stitch equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -137,6 +138,7 @@ ci:
 include flow/backend.mk
 include flow/views.mk
 include flow/analysis.mk
+include flow/llr_symmetric.mk
 
 # ----------------------------------------------------------------------------
 # Checks of the routed block and of the RTL
