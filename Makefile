@@ -215,15 +215,17 @@ unit-mutants:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage is rebuilt as its inputs require, then the project's own checks
-# and the sign-off command run. Each check is run even when one before it
-# fails, and the target fails if any did.
+# Every stage of both releases is rebuilt as its inputs require. Release
+# 1.0's own checks and sign-off run come first, then release 1.1's. Each is
+# run even when one before it fails, and the target fails if any did.
 SIGNOFF_STEPS := clock-report check-floorplan scan-check vt-check latency-check reset-check \
                  reset-netlist-check views-check
 
-signoff: gds views
+.PHONY: signoff-run llr-signoff-run
+
+signoff: gds views llr-gds llr-views
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) signoff-run $(LLR_SIGNOFF_STEPS) llr-signoff-run; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
@@ -231,14 +233,14 @@ signoff: gds views
 	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
 	  fi; \
 	done; \
-	echo "=== signoff run"; \
-	if signoff run $(SIGNOFF) -j 4 --out $(BUILD_DIR)/signoff/$(TOP); then \
-	  passed=$$((passed + 1)); \
-	else \
-	  failed=$$((failed + 1)); echo "=== signoff run FAILED"; \
-	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+signoff-run:
+	signoff run $(SIGNOFF) -j 4 --out $(BUILD_DIR)/signoff/$(TOP)
+
+llr-signoff-run:
+	signoff run $(LLR_SIGNOFF) -j 4 --out $(LLR_DIR)/signoff
+
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route eco final lib checks views view_work signoff $(TOP).png)
+	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route eco final lib checks views view_work signoff llr_symmetric $(TOP).png)

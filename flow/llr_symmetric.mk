@@ -19,6 +19,11 @@ LLR_PATCHES  := $(sort $(wildcard eco/llr_symmetric/*.patch))
 LLR_COPIED   := rtl tb model tests doc constraints design.json
 LLR_RTL      := $(addprefix $(LLR_SRC)/,$(RTL_FILES))
 
+# Own checks of release 1.1 that make signoff runs. The layout's are added
+# where their rules stand.
+LLR_SIGNOFF_STEPS := llr-unit-check llr-unpatched-check llr-saturation-check llr-latency-check \
+                     llr-reset-check
+
 .PHONY: llr-source llr-synth llr-unit-check llr-unpatched-check llr-saturation-check
 .PHONY: llr-latency-check llr-reset-check
 
@@ -89,8 +94,14 @@ llr-unpatched-check: $(LLR_SRC_DONE)
 	    echo "FAIL llr_unpatched: release 1.0 RTL shows no LLR miss in the patched $(LLR_RUN) run," \
 	      "last line '$$(tail -n 1 $(LLR_CHECKS)/unpatched/$(LLR_RUN).log)'"; exit 1; fi
 
+# Every run's case files are compared with release 1.0's.
 llr-saturation-check: $(LLR_SRC_DONE)
-	@python3 eco/llr_symmetric/count_saturated.py tests/cases $(LLR_SRC)/tests/cases
+	@failed=0; \
+	for run in $$(ls tests/cases); do \
+	  [ -d tests/cases/$$run ] || continue; \
+	  python3 eco/llr_symmetric/count_saturated.py tests/cases/$$run $(LLR_SRC)/tests/cases/$$run || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 llr-latency-check: RTL_FILES := $(LLR_RTL)
 llr-latency-check: $(LLR_SRC_DONE)
