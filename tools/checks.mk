@@ -54,14 +54,16 @@ endef
 # Registers and the models' tables start at x, the simulator's default, so
 # neither -initreg nor --x-initial is given. The design's packages are
 # compiled because the testbench prints a size from them. A run that
-# outlasts the time-out is killed and fails.
+# outlasts the time-out is killed and fails. CASES, when given, is the folder
+# of test vectors that the testbench reads instead of tests/cases.
 RESET_NETLIST_TIMEOUT := 900
 
-# $(call reset_netlist_simulation,DIR,NETLIST)
+# $(call reset_netlist_simulation,DIR,NETLIST[,CASES])
 define reset_netlist_simulation
 timeout $(RESET_NETLIST_TIMEOUT) poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -nospecify \
   $(addprefix -v ,$(CELL_MODELS) $(1)/cell_models.v) $(filter %_pkg.sv,$(RTL_FILES)) \
-  tb/fakeram_256x128.sv $(2) tb/mawenzi_pdcch_tb.sv +test=core_reset > $(1)/core_reset.log 2>&1; \
+  tb/fakeram_256x128.sv $(2) tb/mawenzi_pdcch_tb.sv +test=core_reset $(if $(3),+cases=$(3)) \
+  > $(1)/core_reset.log 2>&1; \
   status=$$?; last=$$(tail -n 1 $(1)/core_reset.log); \
   if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
     echo "PASS reset_netlist: core_reset on $(notdir $(2)) ends with BENCH PASS, exit 0"; \
