@@ -3,15 +3,18 @@
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 
-# Stage to report, eco unless CLOCK_STAGE names cts or route
+# Stage to report, eco unless CLOCK_STAGE names cts or route. LAYOUT_DIR
+# can name another routed database's folder, and CLOCK_REPORT the report.
 set stage_name eco
 if {[info exists ::env(CLOCK_STAGE)]} {
   set stage_name $::env(CLOCK_STAGE)
 }
 set stage_dir_path $build_dir/$stage_name
+if {[info exists ::env(LAYOUT_DIR)]} { set stage_dir_path $::env(LAYOUT_DIR) }
 set database $stage_dir_path/$top_module.odb
 set parasitics $stage_dir_path/$top_module.spef
 set report_path $stage_dir_path/clock_report.rpt
+if {[info exists ::env(CLOCK_REPORT)]} { set report_path $::env(CLOCK_REPORT) }
 
 if {![file readable $database]} {
   error "Clock report: cannot read $database"

@@ -12,6 +12,7 @@ LLR_DESIGN   := $(LLR_DIR)/design.json
 LLR_SYNTH    := $(LLR_DIR)/synth/$(TOP).v
 LLR_LAYOUT   := $(LLR_DIR)/layout
 LLR_DONE     := $(LLR_LAYOUT)/done
+LLR_DEF      := $(LLR_LAYOUT)/$(TOP).def
 LLR_GDS      := $(LLR_DIR)/final/$(TOP).gds
 LLR_CHECKS   := $(LLR_DIR)/checks
 LLR_SIGNOFF  := signoff/$(TOP)_llr_symmetric.toml

@@ -2,12 +2,17 @@
 # views.tcl  -  abstract, netlist and timing views of the routed block
 # ----------------------------------------------------------------------------
 # VIEW names the view: abstract, netlist, or the corner of a timing view (ss,
-# tt or ff). Views are written to build/view_work, from where make copies
-# them. Every view starts from the ECO stage's database.
+# tt or ff). Views are written to VIEW_WORK, by default build/view_work, from
+# where make copies them. Every view starts from the routed database in
+# LAYOUT_DIR, by default the ECO stage's.
 source flow/settings.tcl
-set out_dir  [stage_dir view_work]
-set view     $::env(VIEW)
-set database $build_dir/eco/$top_module.odb
+set view       $::env(VIEW)
+set layout_dir $build_dir/eco
+set out_dir    $build_dir/view_work
+if {[info exists ::env(LAYOUT_DIR)]} { set layout_dir $::env(LAYOUT_DIR) }
+if {[info exists ::env(VIEW_WORK)]}  { set out_dir    $::env(VIEW_WORK) }
+file mkdir $out_dir
+set database $layout_dir/$top_module.odb
 
 # Every shape of a layer in the LEF text between two lines, as {layer rect}
 proc lef_shapes {text first last} {
@@ -178,7 +183,7 @@ switch -- $view {
     }
 
     read_db $database
-    read_spef $build_dir/eco/$top_module.spef
+    read_spef $layout_dir/$top_module.spef
 
     # ------------------------------------------------------------------------
     # Constraints

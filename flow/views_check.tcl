@@ -1,11 +1,15 @@
 # ----------------------------------------------------------------------------
 # views_check.tcl  -  read-back of the hand-off views
 # ----------------------------------------------------------------------------
-# VIEW_CHECK names the part: func, shift or abstract. The views are read
-# from build/views as they stand.
+# VIEW_CHECK names the part: func, shift or abstract. The views are read as
+# they stand from VIEW_DIR, by default build/views, and the part's files are
+# written to VIEW_CHECK_DIR, by default build/view_work/check.
 source flow/settings.tcl
 set view_dir  $build_dir/views
-set check_dir [stage_dir view_work/check]
+set check_dir $build_dir/view_work/check
+if {[info exists ::env(VIEW_DIR)]}       { set view_dir  $::env(VIEW_DIR) }
+if {[info exists ::env(VIEW_CHECK_DIR)]} { set check_dir $::env(VIEW_CHECK_DIR) }
+file mkdir $check_dir
 set part      $::env(VIEW_CHECK)
 
 proc view_file {name} {

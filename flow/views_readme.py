@@ -3,18 +3,22 @@
 # ----------------------------------------------------------------------------
 """Write README.txt of the hand-off views, with figures read from the views.
 
-Usage: views_readme.py VIEW_DIR WORK_DIR TOP
+Usage: views_readme.py VIEW_DIR WORK_DIR TOP [--title TEXT] [--intro TEXT]
 
 WORK_DIR holds the comparisons of the written SDC files with the committed
-ones, one for each mode and corner.
+ones, one for each mode and corner. --title replaces the first line, and
+--intro the paragraph below it, which is wrapped to 78 columns. Without them
+the notes describe the release views of make views.
 
 Every view must be present and readable, and the GDS must hold the SRAM as
 an empty cell, or no README is written and the script exits 1.
 """
 
+import argparse
 import os
 import re
 import sys
+import textwrap
 
 import klayout.db as db
 
@@ -86,9 +90,15 @@ def comparison(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit(__doc__)
-    view_dir, work_dir, top = sys.argv[1:]
+    parser = argparse.ArgumentParser(description=__doc__,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("view_dir")
+    parser.add_argument("work_dir")
+    parser.add_argument("top")
+    parser.add_argument("--title")
+    parser.add_argument("--intro")
+    arguments = parser.parse_args()
+    view_dir, work_dir, top = arguments.view_dir, arguments.work_dir, arguments.top
 
     def view(name):
         return os.path.join(view_dir, name)
@@ -141,11 +151,15 @@ def main():
     files.append(("README.txt", "this file"))
 
     width_column = max(len(name) for name, _ in files) + 2
+    if arguments.intro:
+        intro = textwrap.wrap(arguments.intro, 78, break_on_hyphens=False)
+    else:
+        intro = [f"The views of the routed block {top}, written by make views from the",
+                 "database of the post-route ECO stage. make views-check reads them back."]
     lines = [
-        f"{top} hand-off views",
+        arguments.title or f"{top} hand-off views",
         "",
-        f"The views of the routed block {top}, written by make views from the",
-        "database of the post-route ECO stage. make views-check reads them back.",
+        *intro,
         "",
         "Files",
         "",

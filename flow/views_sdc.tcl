@@ -3,8 +3,12 @@
 # ----------------------------------------------------------------------------
 # SDC_RUN names the mode and the corner (func_ss), and SDC_SOURCE the
 # constraints to time: original, the committed file, or view, the written one.
+# LAYOUT_DIR and VIEW_WORK can replace the routed database's folder and the
+# work folder.
 source flow/settings.tcl
-set out_dir [stage_dir view_work]
+set out_dir $build_dir/view_work
+if {[info exists ::env(VIEW_WORK)]} { set out_dir $::env(VIEW_WORK) }
+file mkdir $out_dir
 set run     $::env(SDC_RUN)
 set source  $::env(SDC_SOURCE)
 lassign [split $run _] mode corner
@@ -25,8 +29,10 @@ set corner_tag [string toupper $corner]
 foreach lib $slow_libs {
   read_liberty [string map [list _SS_ _${corner_tag}_] $lib]
 }
-read_db $build_dir/eco/$top_module.odb
-read_spef $build_dir/eco/$top_module.spef
+set layout_dir $build_dir/eco
+if {[info exists ::env(LAYOUT_DIR)]} { set layout_dir $::env(LAYOUT_DIR) }
+read_db $layout_dir/$top_module.odb
+read_spef $layout_dir/$top_module.spef
 
 # ----------------------------------------------------------------------------
 # Constraints
