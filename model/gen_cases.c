@@ -61,6 +61,7 @@ typedef struct {
     int       list_split;       // descriptors sent before the BUNDLE event, 0 for all
     int       split_delay;      // cycles from the BUNDLE event to the rest of the list
     int       tail_period;      // cycles between descriptors of the rest of the list
+    int       boundary;         // data REs placed just below a rounding boundary of h
     int       n_desc;
     mz_desc_t desc[MAX_DESC];
 } slot_spec_t;
@@ -184,6 +185,12 @@ static void build_bundles(run_t *run)
     add_desc(s, 4, 8, 8);
     add_desc(s, 2, 6, 9);
     add_desc(s, 1, 11, 10);
+    close_list(s);
+
+    // Reconstruction sums of some data REs just below a rounding boundary
+    s = add_slot(run, coreset(24, 3, 0, 6, 2, 0), 65);
+    s->boundary = 1;
+    add_desc(s, 2, 3, 11);
     close_list(s);
 }
 
@@ -499,6 +506,202 @@ static void make_stream(const slot_spec_t *spec, mz_beat_t *re)
 }
 
 // ----------------------------------------------------------------------------
+// Data REs on a rounding boundary
+// ----------------------------------------------------------------------------
+
+#define BOUNDARY_TRIALS 4096
+
+static const int data_subcarrier[9] = { 0, 2, 3, 4, 6, 7, 8, 10, 11 };
+
+static int beat_of(const mz_cfg_t *cfg, int reg, int sc)
+{
+    return ((reg % cfg->n_sym) * cfg->n_rb + reg / cfg->n_sym) * 12 + sc;
+}
+
+// Gain set of one bundle of a non-interleaved CORESET, from its pilots
+static void bundle_gains(const slot_spec_t *spec, const mz_beat_t *re, int bundle,
+                         mz_gains_t *gains)
+{
+    const mz_cfg_t *cfg = &spec->cfg;
+    int n_bits = 6 * (cfg->rb_start + cfg->n_rb);
+    uint8_t *c = malloc(n_bits);
+    assert(c);
+    mz_sums_t sums;
+    mz_sums_clear(&sums);
+
+    for (int reg = 6 * bundle; reg < 6 * bundle + 6; reg++) {
+        int rb = reg / cfg->n_sym;
+        int sym = reg % cfg->n_sym;
+        mz_gold(mz_c_init(spec->fft_slot, cfg->first_sym + sym, cfg->n_id), n_bits, c);
+        for (int p = 0; p < 3; p++) {
+            int sc = 4 * p + 1;
+            int m = 3 * (cfg->rb_start + rb) + p;
+            int rc[2], rs[2];
+            mz_ramp(cfg, 0, 12 * rb + sc, sym, &rc[0], &rs[0]);
+            mz_ramp(cfg, 1, 12 * rb + sc, sym, &rc[1], &rs[1]);
+
+            mz_cplx_t rho = mz_pilot_rho(rc[0], rs[0], rc[1], rs[1]);
+            sums.rho.re += rho.re;
+            sums.rho.im += rho.im;
+            sums.n++;
+            for (int a = 0; a < MZ_ANTENNAS; a++) {
+                const int16_t *y = re[beat_of(cfg, reg, sc)][a];
+                int zi, zq;
+                mz_descramble(c[2 * m], c[2 * m + 1], y[0], y[1], &zi, &zq);
+                for (int s = 0; s < 2; s++) {
+                    mz_cplx_t prod = mz_pilot_product(rc[s], rs[s], zi, zq);
+                    sums.c[a][s].re += prod.re;
+                    sums.c[a][s].im += prod.im;
+                }
+                sums.energy[a] += mz_pilot_energy(zi, zq);
+            }
+        }
+    }
+    free(c);
+    mz_solve(&sums, cfg, gains);
+}
+
+// Unrounded sums g0 r0 + g1 r1 of one antenna
+static void reconstruction_sum(const mz_gains_t *g, const int rc[2], const int rs[2], int a,
+                               int64_t *sum_re, int64_t *sum_im)
+{
+    *sum_re = g->g0[a].re * rc[0] - g->g0[a].im * rs[0] + g->g1[a].re * rc[1] - g->g1[a].im * rs[1];
+    *sum_im = g->g0[a].re * rs[0] + g->g0[a].im * rc[0] + g->g1[a].re * rs[1] + g->g1[a].im * rc[1];
+}
+
+// Steps from a sum up to the next rounding boundary of rhu(x, 14), 1 to 16384
+static int steps_below(int64_t sum)
+{
+    int64_t phase = ((sum + 8192) % 16384 + 16384) % 16384;
+    return (int)(16384 - phase);
+}
+
+// LLRs of a data RE for a given channel, combined and scaled as in section 6.7
+static void llr_for_channel(const mz_gains_t *g, int64_t h[MZ_ANTENNAS][2],
+                            int16_t y[MZ_ANTENNAS][2], int llr[2])
+{
+    int64_t sum_i = 0;
+    int64_t sum_q = 0;
+    for (int a = 0; a < MZ_ANTENNAS; a++) {
+        sum_i += h[a][0] * y[a][0] + h[a][1] * y[a][1];
+        sum_q += h[a][0] * y[a][1] - h[a][1] * y[a][0];
+    }
+    llr[0] = (int)mz_sat(mz_rhu(mz_rhu(sum_i, 10) * g->llr_r, g->llr_e + 10), 6);
+    llr[1] = (int)mz_sat(mz_rhu(mz_rhu(sum_q, 10) * g->llr_r, g->llr_e + 10), 6);
+}
+
+// Moves the I sample of the next antenna until an LLR of the RE changes when
+// part p of h at antenna a is rounded one step higher, and returns the LLRs.
+// Returns 0 when no value does.
+static int make_llr_depend(const mz_gains_t *g, const int rc[2], const int rs[2],
+                           int16_t y[MZ_ANTENNAS][2], int a, int p, int llr[2])
+{
+    int64_t h[MZ_ANTENNAS][2];
+    int64_t raised[MZ_ANTENNAS][2];
+    for (int b = 0; b < MZ_ANTENNAS; b++) {
+        int64_t sum_re, sum_im;
+        reconstruction_sum(g, rc, rs, b, &sum_re, &sum_im);
+        h[b][0] = raised[b][0] = mz_rhu(sum_re, 14);
+        h[b][1] = raised[b][1] = mz_rhu(sum_im, 14);
+    }
+    raised[a][p] += 1;
+
+    int other = (a + 1) % MZ_ANTENNAS;
+    int original = y[other][0];
+    for (int step = 0; step < 8192; step++) {
+        int value = original + (step % 2 ? -(step + 1) / 2 : step / 2);
+        if (value < -32768 || value > 32767)
+            continue;
+        y[other][0] = (int16_t)value;
+        int llr_raised[2];
+        llr_for_channel(g, h, y, llr);
+        llr_for_channel(g, raised, y, llr_raised);
+        if (llr[0] != llr_raised[0] || llr[1] != llr_raised[1])
+            return 1;
+    }
+    y[other][0] = (int16_t)original;
+    return 0;
+}
+
+// Every bundle gets data REs whose sum for h_re (even bundles) or h_im (odd
+// bundles) lies 1 to 4 below a rounding boundary, with an LLR that depends on
+// that rounding. Data REs do not enter the estimate, so the search nudges one
+// pilot sample of the bundle until its gain set puts some data RE there, then
+// shifts one sample of that RE.
+static void place_on_boundary(const char *run, const slot_spec_t *spec, mz_beat_t *re)
+{
+    const mz_cfg_t *cfg = &spec->cfg;
+    assert(!cfg->interleaved && !cfg->wideband);
+    int placed_reg[MZ_MAX_RE / 12];
+    int placed_re[MZ_MAX_RE / 12];
+    int placed_llr[MZ_MAX_RE / 12][2];
+    int n_placed = 0;
+
+    for (int bundle = 0; bundle < mz_n_reg(cfg) / 6; bundle++) {
+        int part = bundle % 2;
+        int placed = 0;
+        for (int trial = 0; !placed; trial++) {
+            assert(trial < BOUNDARY_TRIALS);
+
+            // One pilot sample moved per trial, each from its original value
+            int16_t *sample = NULL;
+            int16_t original = 0;
+            if (trial > 0) {
+                int u = trial - 1;
+                int pilot = u % 18;
+                int reg = 6 * bundle + pilot / 3;
+                int a = (u / 18) % MZ_ANTENNAS;
+                sample = &re[beat_of(cfg, reg, 4 * (pilot % 3) + 1)][a][(u / 72) % 2];
+                original = *sample;
+                *sample = (int16_t)(original + 48 * (1 + u / 144));
+            }
+
+            mz_gains_t gains;
+            bundle_gains(spec, re, bundle, &gains);
+            for (int reg = 6 * bundle; reg < 6 * bundle + 6; reg++) {
+                for (int d = 0; d < 9; d++) {
+                    int sc = data_subcarrier[d];
+                    int rc[2], rs[2];
+                    mz_ramp(cfg, 0, 12 * (reg / cfg->n_sym) + sc, reg % cfg->n_sym, &rc[0], &rs[0]);
+                    mz_ramp(cfg, 1, 12 * (reg / cfg->n_sym) + sc, reg % cfg->n_sym, &rc[1], &rs[1]);
+                    for (int a = 0; a < MZ_ANTENNAS; a++) {
+                        int64_t sum_re, sum_im;
+                        reconstruction_sum(&gains, rc, rs, a, &sum_re, &sum_im);
+                        int64_t sum = part ? sum_im : sum_re;
+                        int below = steps_below(sum);
+                        if (below > 4 || !make_llr_depend(&gains, rc, rs, re[beat_of(cfg, reg, sc)],
+                                                          a, part, placed_llr[n_placed]))
+                            continue;
+                        placed_reg[n_placed] = reg;
+                        placed_re[n_placed] = d;
+                        n_placed++;
+                        printf("%-12s     bundle %2d: REG %2d data RE %d antenna %d, %s sum %lld "
+                               "%d below a boundary, %d trials\n", run, bundle, reg, d, a,
+                               part ? "h_im" : "h_re", (long long)sum, below, trial + 1);
+                        placed++;
+                        break;
+                    }
+                }
+            }
+            if (!placed && sample)
+                *sample = original;
+        }
+    }
+
+    // The model's words must hold the LLRs that the search saw
+    static mz_result_t result;
+    mz_desc_t empty_list = { 0, 0, 0, 1 };
+    mz_slot(cfg, spec->fft_slot, (const mz_beat_t *)re, mz_n_re(cfg), &empty_list, 1, &result);
+    for (int i = 0; i < n_placed; i++) {
+        unsigned __int128 word = result.word[placed_reg[i]];
+        for (int part = 0; part < 2; part++) {
+            int field = (int)(word >> (12 * placed_re[i] + 6 * part)) & 63;
+            assert((field ^ 32) - 32 == placed_llr[i][part]);
+        }
+    }
+}
+
+// ----------------------------------------------------------------------------
 // Files
 // ----------------------------------------------------------------------------
 
@@ -640,6 +843,8 @@ static void write_run(const char *dir, run_t *run, uint64_t seed)
         int n_re = mz_n_re(&spec->cfg);
         int beats = spec->beats ? spec->beats : n_re;
         make_stream(spec, re);
+        if (spec->boundary)
+            place_on_boundary(run->name, spec, re);
         snprintf(path, sizeof path, "%s_re.hex", prefix);
         f = open_case(dir, run->name, path);
         for (int b = 0; b < beats; b++) {

@@ -78,6 +78,12 @@ module mawenzi_pdcch_tb;
   localparam int COMMIT_EDGE_LAST    = 9;
   localparam real STATUS_AGE_NS      = 120.0;
 
+  // Status mirror transfers, in ring cycles
+  localparam real RING_PERIOD_NS  = 10.0;
+  localparam int  MIRROR_PERIOD   = 6;
+  localparam int  MIRROR_NEW_EDGE = 4;
+  localparam int  MIRROR_POLLS    = 24;
+
   typedef struct packed {
     logic [1:0] kind;
     logic [7:0] id;
@@ -94,6 +100,12 @@ module mawenzi_pdcch_tb;
     int          due;
     logic [47:0] frame;
   } ring_item_t;
+
+  typedef struct {
+    int          edge_index;
+    real         edge_ns;
+    logic [31:0] value;
+  } status_sample_t;
 
   // ==========================================================================
   // Clocks, resets and the design
@@ -146,7 +158,7 @@ module mawenzi_pdcch_tb;
 
   initial begin
     #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   mawenzi_pdcch dut (
@@ -619,12 +631,15 @@ module mawenzi_pdcch_tb;
   bit          ring_settled    = 1'b0;
   int          status_answers  = 0;
   logic [31:0] last_status     = '0;
+  status_sample_t status_trace [$];
 
   int          expected_mode   = RING_UNCERTAIN;
   bit          expected_valid  = 1'b0;
   logic [47:0] expected_frame  = '0;
   bit          expected_status = 1'b0;
   bit          expected_read   = 1'b0;
+  int          expected_status_edge = 0;
+  real         expected_status_ns   = 0.0;
 
   initial
     foreach (ring_live[i]) ring_live[i] = '0;
@@ -707,6 +722,8 @@ module mawenzi_pdcch_tb;
                            status));
           last_status = status;
           status_answers++;
+          status_trace.push_back('{edge_index: expected_status_edge,
+                                   edge_ns: expected_status_ns, value: status});
         end else if (ring_out_data !== expected_frame
                      && !(expected_mode == RING_UNCERTAIN && expected_read
                           && ring_out_data === {expected_frame[47:32], 32'h0}))
@@ -732,9 +749,11 @@ module mawenzi_pdcch_tb;
       if (hop == 6'd0 && op == OP_READ) begin
         expected_read = 1'b1;
         expected_frame[47:46] = OP_RESPONSE;
-        if (address == REG_STATUS)
-          expected_status = 1'b1;
-        else
+        if (address == REG_STATUS) begin
+          expected_status      = 1'b1;
+          expected_status_edge = ring_cycle;
+          expected_status_ns   = $realtime;
+        end else
           expected_frame[31:0] = address <= REG_LAST ? ring_live[address] : 32'h0;
       end
       if (hop == 6'd0 && op == OP_WRITE) begin
@@ -1471,6 +1490,111 @@ module mawenzi_pdcch_tb;
       fail($sformatf("STATUS %h shows the core idle while slot %0d is processed", status, k));
   endtask
 
+  // STATUS read at every ring edge. Each answer goes to the trace with the
+  // edge that sampled its READ.
+  task automatic poll_status(int count);
+    status_trace = {};
+    for (int i = 0; i < count; i++)
+      ring_send(OP_READ, 6'd0, REG_STATUS, 32'h0);
+  endtask
+
+  function automatic int trace_position(int edge_index);
+    foreach (status_trace[i])
+      if (status_trace[i].edge_index == edge_index)
+        return i;
+    return -1;
+  endfunction
+
+  // Ring edge at which STATUS first showed the core busy, the fourth edge of
+  // that mirror transfer, and its time
+  int  mirror_edge    = -1;
+  real mirror_edge_ns = 0.0;
+
+  // First beat of slot k while STATUS is read at every ring edge. The first
+  // busy answer gives the phase of the mirror's transfers.
+  task automatic beats_finding_mirror_phase(int k);
+    int first;
+
+    while (fft_ready !== 1'b1)
+      @(posedge clk);
+    poll_status(MIRROR_POLLS);
+    wait (status_trace.size() >= 2);
+    @(posedge clk);
+    drive_beats(k, info(k, INFO_BEATS));
+    ring_drain();
+
+    if (status_trace.size() != MIRROR_POLLS)
+      fail($sformatf("%0d of %0d STATUS reads answered", status_trace.size(), MIRROR_POLLS));
+    first = -1;
+    foreach (status_trace[i]) begin
+      if (status_trace[i].edge_index != status_trace[0].edge_index + i)
+        fail("STATUS reads not taken at consecutive ring edges");
+      if (first < 0 && status_trace[i].value[2])
+        first = i;
+    end
+    if (first <= 0)
+      fail($sformatf("STATUS around the first beat of slot %0d never changes from busy 0 to busy 1",
+                     k));
+    mirror_edge    = status_trace[first].edge_index;
+    mirror_edge_ns = status_trace[first].edge_ns;
+    $display("slot %0d: STATUS first shows the core busy at ring edge %0d", k, mirror_edge);
+  endtask
+
+  // First beat of slot k accepted half a ring cycle before the edge after
+  // which the mirror raises a request, so that this transfer carries the busy
+  // bit. STATUS must still read busy 0 at the transfer's third edge and busy 1
+  // from its fourth, where a capture one edge late would show busy 0.
+  task automatic beats_at_mirror_edge(int k);
+    int          edge_index;
+    real         edge_ns;
+    real         accept_ns;
+    int          third;
+    int          fourth;
+    logic [31:0] status;
+
+    if (mirror_edge < 0)
+      fail($sformatf("no phase of the status mirror measured before slot %0d", k));
+    while (fft_ready !== 1'b1)
+      @(posedge clk);
+
+    edge_index = mirror_edge - MIRROR_NEW_EDGE;
+    while (mirror_edge_ns + (edge_index - mirror_edge) * RING_PERIOD_NS
+           < $realtime + MIRROR_NEW_EDGE * RING_PERIOD_NS)
+      edge_index += MIRROR_PERIOD;
+    edge_ns = mirror_edge_ns + (edge_index - mirror_edge) * RING_PERIOD_NS;
+
+    poll_status(MIRROR_POLLS);
+    while ($realtime + period_ns < edge_ns - RING_PERIOD_NS / 2.0)
+      @(posedge clk);
+    fork
+      drive_beats(k, info(k, INFO_BEATS));
+      begin
+        wait (beats_accepted > 0);
+        accept_ns = $realtime;
+      end
+    join
+    ring_drain();
+
+    if (accept_ns >= edge_ns || accept_ns < edge_ns - RING_PERIOD_NS)
+      fail($sformatf("first beat of slot %0d accepted at %0.1f ns, outside the ring cycle before %0.1f ns",
+                     k, accept_ns, edge_ns));
+    third  = trace_position(edge_index + MIRROR_NEW_EDGE - 1);
+    fourth = trace_position(edge_index + MIRROR_NEW_EDGE);
+    if (third < 0 || fourth < 0)
+      fail($sformatf("no STATUS read at ring edges %0d and %0d", edge_index + MIRROR_NEW_EDGE - 1,
+                     edge_index + MIRROR_NEW_EDGE));
+    status = status_trace[third].value;
+    if (status[2])
+      fail($sformatf("STATUS %h at the third ring edge of the transfer after slot %0d's first beat shows busy 1, expected the previous state",
+                     status, k));
+    status = status_trace[fourth].value;
+    if (!status[2])
+      fail($sformatf("STATUS %h at the fourth ring edge of the transfer after slot %0d's first beat shows busy 0, expected 1",
+                     status, k));
+    $display("slot %0d: first beat %0.1f ns before ring edge %0d, STATUS busy from edge %0d",
+             k, edge_ns - accept_ns, edge_index, edge_index + MIRROR_NEW_EDGE);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1531,6 +1655,10 @@ module mawenzi_pdcch_tb;
 
     if (test_name == "llr_port" && k > 0 && processes(k - 1))
       overlap_release(k);
+    else if (test_name == "ring" && k == 1)
+      beats_finding_mirror_phase(k);
+    else if (test_name == "ring" && k == 3)
+      beats_at_mirror_edge(k);
     else if (test_name == "core_reset" && k == 0)
       drive_beats(k, info(k, INFO_BEATS) < info(k, INFO_N_RE) ? info(k, INFO_BEATS)
                                                                : info(k, INFO_N_RE) / 2);
