@@ -41,3 +41,29 @@ min    = 0.0399
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min    = 0.0093
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Release 1.0's RTL and layout must fail release 1.1's bench, whose case
+# files the patched model wrote. The unit test must fail on release 1.0's
+# stage. Each build step edits the patched copy or the ECO build in place
+# and keeps the copy's done file, so make rebuilds nothing.
+[[fault]]
+name    = "release_1_0_rtl"
+build   = "patch -R -p1 -s -d build/llr_symmetric/src < eco/llr_symmetric/1-rtl.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+name    = "release_1_0_stage"
+build   = "patch -R -p1 -s -d build/llr_symmetric/src < eco/llr_symmetric/1-rtl.patch"
+command = "make llr-unit-check"
+says    = "FAIL llr_scale: llr_.. -32, expected -31"
+release = true
+
+[[fault]]
+name    = "release_1_0_netlist"
+build   = "cp build/eco/mawenzi_pdcch.def build/llr_symmetric/layout/mawenzi_pdcch.def"
+fails   = "gatesim"
+release = true
