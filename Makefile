@@ -139,6 +139,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/analysis.mk
 include flow/llr_symmetric.mk
+include flow/llr_layout.mk
 include flow/llr_views.mk
 
 # ----------------------------------------------------------------------------
