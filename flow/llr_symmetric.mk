@@ -17,7 +17,7 @@ LLR_GDS      := $(LLR_DIR)/final/$(TOP).gds
 LLR_CHECKS   := $(LLR_DIR)/checks
 LLR_SIGNOFF  := signoff/$(TOP)_llr_symmetric.toml
 LLR_PATCHES  := $(sort $(wildcard eco/llr_symmetric/*.patch))
-LLR_COPIED   := rtl tb model tests doc constraints design.json
+LLR_COPIED   := rtl tb model tests doc design.json
 LLR_RTL      := $(addprefix $(LLR_SRC)/,$(RTL_FILES))
 
 # Own checks of release 1.1 that make signoff runs. The layout's are added

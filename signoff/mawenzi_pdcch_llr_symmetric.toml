@@ -24,6 +24,11 @@ reason = "release 1.1 is a functional ECO on the routed layout of release 1.0"
 figure = "cells_added"
 max    = 20
 
+# The check counts no fill, so no cell may go
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
 [[goal]]
 figure = "cells_moved"
 max    = 0

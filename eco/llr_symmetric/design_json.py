@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 """Write the design description of the release 1.1 copy.
 
-Every path of design.json is taken into the copy's folder, and each bench run
-reads the copy's case files through +cases.
+Every source path of design.json is taken into the copy's folder, and each
+bench run reads the copy's case files through +cases. The constraints are not
+patched, so their paths stay.
 
 usage: design_json.py DESIGN_JSON COPY_DIR OUTPUT
 """
@@ -38,7 +39,6 @@ def main():
     bench["plusargs"] = [f"{run} +cases={cases}" for run in bench["plusargs"]]
     design["spec"] = moved(design["spec"])
     design["model"] = moved(design["model"])
-    design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
 
     with open(output, "w") as handle:
         json.dump(design, handle, indent=2)
