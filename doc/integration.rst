@@ -412,3 +412,32 @@ Static IR drop, 2.05 %              Each macro taken at 4 mW and its Liberty pow
 Timing at TT and FF                 The kit's extraction rules describe one corner,
                                     whose parasitics serve every corner.
 =================================== ===============================================
+
+9. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with symmetric LLR saturation, made as an ECO on the
+routed layout (*Mawenzi-PDCCH release 1.1: symmetric LLR saturation*). At the
+LLR port, every LLR of a word on ``llr_rsp_data`` now lies from -31 to +31, and
+the code ``100000`` (-32) is never read. Where release 1.0 gave -32, release 1.1
+gives -31, and every other LLR, event and port is as before. Ports, pins, the
+outline, the clock tree and the placement of every cell are those of release
+1.0, so the pin map, supply pins, scan chains and port budgets of the sections
+above hold unchanged.
+
+``make llr-views`` writes release 1.1's views into ``build/llr_symmetric/views/``
+in the same set and formats as section 2, and ``make llr-views-check`` reads them
+back. The views differ from release 1.0's as the following table gives (run
+``llr-eco-1``).
+
+======================================= ===========================================
+View                                    Difference from release 1.0
+======================================= ===========================================
+``mawenzi_pdcch.lef``, both SDC files   none
+Liberty at SS, TT and FF                the arcs of ``scan_in[5]`` alone, by at
+                                        most 0.3 ps, from one net the router
+                                        rewired beside the ECO's
+GDS, netlists, SPEF                     the four added cells and their nets
+``vt_mix.rpt``                          55,085 cells, four more LVT cells, the
+                                        shares unchanged
+======================================= ===========================================

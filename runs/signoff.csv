@@ -15,3 +15,19 @@ mawenzi_pdcch,slot_lane_cycles,22860
 mawenzi_pdcch,synth_cells,48835
 mawenzi_pdcch,timed_endpoints,36984
 mawenzi_pdcch,wire_length_um,413738
+mawenzi_pdcch_llr_symmetric,bench_lanes,1
+mawenzi_pdcch_llr_symmetric,bench_slot_cycles,23116
+mawenzi_pdcch_llr_symmetric,cell_area_um2,7360.86
+mawenzi_pdcch_llr_symmetric,core_area_um2,33679.2
+mawenzi_pdcch_llr_symmetric,die_area_um2,34498.7
+mawenzi_pdcch_llr_symmetric,excepted_endpoints,904
+mawenzi_pdcch_llr_symmetric,exceptions,15
+mawenzi_pdcch_llr_symmetric,hold_slack_ns,0.010297
+mawenzi_pdcch_llr_symmetric,max_delays_ns,11
+mawenzi_pdcch_llr_symmetric,period_ns,1
+mawenzi_pdcch_llr_symmetric,power_mw,81.1923
+mawenzi_pdcch_llr_symmetric,setup_slack_ns,0.04086
+mawenzi_pdcch_llr_symmetric,slot_lane_cycles,22860
+mawenzi_pdcch_llr_symmetric,synth_cells,49209
+mawenzi_pdcch_llr_symmetric,timed_endpoints,36984
+mawenzi_pdcch_llr_symmetric,wire_length_um,413752
