@@ -225,7 +225,7 @@ SIGNOFF_STEPS := clock-report check-floorplan scan-check vt-check latency-check 
 
 .PHONY: signoff-run llr-signoff-run
 
-signoff: gds views llr-gds llr-views
+signoff: gds views llr-synth llr-gds llr-views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS) signoff-run $(LLR_SIGNOFF_STEPS) llr-signoff-run; do \
 	  echo "=== $$step"; \

@@ -33,7 +33,7 @@ LLR_SIGNOFF_STEPS := llr-unit-check llr-unpatched-check llr-saturation-check llr
 # ----------------------------------------------------------------------------
 $(STAMPS)/llr_source.sha: FORCE
 	$(call stamp,$@,$(LLR_PATCHES) eco/llr_symmetric/design_json.py \
-	  $(shell find $(LLR_COPIED) -type f -not -name '*.hex' | sort))
+	  $(shell find $(LLR_COPIED) -type f -not -name '*.hex' | LC_ALL=C sort))
 
 $(STAMPS)/llr_synth.sha: $(STAMPS)/llr_source.sha FORCE
 	$(call stamp,$@,$< tools/synth.tcl tools/tools.mk constraints/func.sdc)
