@@ -52,19 +52,19 @@ min    = 0.0093
 # ----------------------------------------------------------------------------
 # Release 1.0's RTL and layout must fail release 1.1's bench, whose case
 # files the patched model wrote. The unit test must fail on release 1.0's
-# stage. Each build step edits the patched copy or the ECO build in place
-# and keeps the copy's done file, so make rebuilds nothing.
+# stage. The copy is brought up to date before its RTL patch is taken back,
+# so that make does not build it again under the test.
 [[fault]]
 name    = "release_1_0_rtl"
-build   = "patch -R -p1 -s -d build/llr_symmetric/src < eco/llr_symmetric/1-rtl.patch"
+build   = "make llr-source && patch -R -p1 -s -d build/llr_symmetric/src < eco/llr_symmetric/1-rtl.patch"
 fails   = "bench"
 release = true
 
 [[fault]]
 name    = "release_1_0_stage"
-build   = "patch -R -p1 -s -d build/llr_symmetric/src < eco/llr_symmetric/1-rtl.patch"
+build   = "make llr-source && patch -R -p1 -s -d build/llr_symmetric/src < eco/llr_symmetric/1-rtl.patch"
 command = "make llr-unit-check"
-says    = "FAIL llr_scale: llr_.. -32, expected -31"
+says    = "FAIL llr_scale: llr_im -32, expected -31"
 release = true
 
 [[fault]]
