@@ -131,9 +131,9 @@ Check                                      Release 1.0              Release 1.1
 Model tests of release 1.1                 2 of 16 fail             16 pass
 Unit test ``llr_scale_tb``                 fails (``llr_im`` -32,   passes, 24,400 pairs
                                            expected -31)
-Testbench, 12 runs, patched case files     every run fails on RTL   passes on RTL, the
-                                           and on the netlist       synthesized and the
-                                                                    final netlist
+Testbench, 12 runs, patched case files     every run fails on the   passes on RTL, the
+                                           RTL and on the final     synthesized and the
+                                           netlist                  final netlist
 Equivalence with the patched synthesis     -                        proved
 RTL comparison with the patched RTL        -                        passes
 ========================================== ======================== ========================
@@ -141,7 +141,8 @@ RTL comparison with the patched RTL        -                        passes
 ``make llr-unpatched-check`` runs the unit test on release 1.0's stage and the
 workload with the patched case files on release 1.0's RTL, and passes only when
 both fail. The sign-off configuration of release 1.1 plants the same two faults
-and release 1.0's netlist, which must fail the gate-level runs, at a release run.
+and release 1.0's netlist, which must fail the gate-level runs, at a release run
+(runs ``faults-llr-1`` and ``release-2``).
 
 ``make llr-saturation-check`` compares every run's case files with release 1.0's.
 Each LLR field differs only where -32 became -31. The workload holds 394 such

@@ -41,4 +41,5 @@ release-1      f06f882   signoff +40.9        0          +10.3     0          0 
 llr-eco-1      3dd3ed8   eco     +28.5        0          +10.3     0          0     7,361        release 1.1 ECO, 4 cells, 17 nets
 signoff-llr-1  3dd3ed8   signoff +40.9        0          +10.3     0          0     7,361        no record row
 signoff-llr-2  1c5a911   signoff +40.9        0          +10.3     0          0     7,361        ``--record``, PASS
+faults-llr-1   b9cb179   faults  -            -          -         -          -     -            2 of 3 faults caught, stale copy
 ============== ========= ======= ============ ========== ========= ========== ===== ============ ====================================
