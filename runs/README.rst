@@ -43,4 +43,5 @@ signoff-llr-1  3dd3ed8   signoff +40.9        0          +10.3     0          0 
 signoff-llr-2  1c5a911   signoff +40.9        0          +10.3     0          0     7,361        ``--record``, PASS
 faults-llr-1   b9cb179   faults  -            -          -         -          -     -            2 of 3 faults caught, stale copy
 signoff-8      c5a24e8   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, both releases
+release-2      c5a24e8   signoff +40.9        0          +10.3     0          0     7,361        ``--release`` of 1.1, 3 faults caught
 ============== ========= ======= ============ ========== ========= ========== ===== ============ ====================================
