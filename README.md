@@ -142,7 +142,7 @@ with its unit test, the failures expected on release 1.0's RTL and the
 comparison of the case files, then the flow through global placement and scan
 stitching, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early check on the stitched DEF and the floorplan check. It
-ends with a line such as `12 passed, 0 failed`, after about 6 minutes on this
+ends with a line such as `12 passed, 0 failed`, after about 4 minutes on this
 machine.
 
 `make signoff` rebuilds every stage of release 1.0 from synthesis through routing
