@@ -8,6 +8,7 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 SIGNOFF   := signoff/$(TOP).toml
+FUNC_SDC  ?= constraints/func.sdc
 PYTHON_EXE ?= python3
 
 LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -27,6 +28,12 @@ CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(MODEL_DIR)/asap7
                $(SEQ_MODEL) $(MODEL_DIR)/empty.v
 
 export BUILD_DIR
+
+# A speed grade's build names its layout settings file, which the layout
+# stages read after the release's settings.
+ifdef GRADE_SETTINGS
+export GRADE_SETTINGS RELEASE_DEF
+endif
 
 include tools/tools.mk
 include tools/checks.mk
@@ -51,21 +58,23 @@ all: place
 # ----------------------------------------------------------------------------
 # Each stage depends on a file of its inputs' hashes, which is rewritten only
 # when they change, so a stage reruns on content and not on dates. Each hash
-# file includes the one of the stage before.
+# file includes the one of the stage before. A third argument adds a line
+# of settings that the stage reads from make.
 define stamp
 @mkdir -p $(dir $(1))
 @sha256sum $(2) > $(1).new
+$(if $(3),@echo '$(3)' >> $(1).new)
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
+	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),$(if $(SYNTH_VTS),SYNTH_VTS=$(SYNTH_VTS)))
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
-	$(call stamp,$@,$< flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
+	$(call stamp,$@,$< flow/settings.tcl flow/vt_rule.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call stamp,$@,$< flow/settings.tcl flow/place.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/settings.tcl flow/place.tcl $(FUNC_SDC))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -73,7 +82,7 @@ $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
-	$(call synthesize,$(BUILD_DIR)/synth,constraints/func.sdc)
+	$(call synthesize,$(BUILD_DIR)/synth,$(FUNC_SDC))
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan swap and power grid
@@ -141,6 +150,7 @@ include flow/analysis.mk
 include flow/llr_symmetric.mk
 include flow/llr_layout.mk
 include flow/llr_views.mk
+include flow/grade_1100mhz.mk
 
 # ----------------------------------------------------------------------------
 # Checks of the routed block and of the RTL
@@ -154,6 +164,10 @@ FINAL_NETLIST  := $(ROUTED_NETLIST)
 SCAN_CHAINS    := $(BUILD_DIR)/stitch/scan_chains.txt
 VT_REPORT      := $(FINAL_DIR)/vt_mix.rpt
 LATENCY_RUN    ?= workload
+
+# The folder of case files that the bench runs read, where it is not
+# tests/cases (the 1.1 GHz grade reads release 1.1's)
+BENCH_CASES    ?=
 
 .PHONY: scan-check vt-check latency-check reset-check reset-netlist-check
 
@@ -171,12 +185,12 @@ latency-check:
 
 reset-check:
 	@mkdir -p $(CHECK_DIR)
-	@$(call reset_simulation,$(CHECK_DIR))
+	@$(call reset_simulation,$(CHECK_DIR),$(if $(BENCH_CASES),+cases=$(BENCH_CASES)))
 
 reset-netlist-check: $(ECO_DONE)
 	@mkdir -p $(CHECK_DIR)/reset_netlist
 	@python3 tests/reset/prepare_reset.py $(FINAL_NETLIST) $(CHECK_DIR)/reset_netlist/cell_models.v $(CELL_MODELS)
-	@$(call reset_netlist_simulation,$(CHECK_DIR)/reset_netlist,$(FINAL_NETLIST))
+	@$(call reset_netlist_simulation,$(CHECK_DIR)/reset_netlist,$(FINAL_NETLIST),$(BENCH_CASES))
 
 # ----------------------------------------------------------------------------
 # Unit tests and their mutants

@@ -53,3 +53,16 @@ handoff-report: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/eco/handoff_$(c
 $(BUILD_DIR)/eco/handoff_%.rpt: export HANDOFF_CORNER = $*
 $(BUILD_DIR)/eco/handoff_%.rpt: $(ECO_DONE) FORCE
 	$(call layout_stage,flow/handoff_report.tcl,,$(BUILD_DIR)/eco/handoff_$*.log)
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# Worst setup paths by class, failing endpoints and the Vt mix of one
+# stage's database (PATH_STAGE: place, stitch, cts, route or eco)
+PATH_STAGE ?= place
+
+.PHONY: path-classes
+
+path-classes: export PATH_STAGE := $(PATH_STAGE)
+path-classes: $(if $(filter place,$(PATH_STAGE)),$(PLACED_DEF),$(BUILD_DIR)/$(PATH_STAGE)/done)
+	$(call layout_stage,flow/path_classes.tcl,,$(BUILD_DIR)/$(PATH_STAGE)/path_classes.log)

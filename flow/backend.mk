@@ -23,7 +23,7 @@ $(STAMPS)/stitch.sha: $(STAMPS)/place.sha FORCE
 	$(call stamp,$@,$< flow/settings.tcl flow/scan_stitch.tcl)
 
 $(STAMPS)/cts.sha: $(STAMPS)/stitch.sha FORCE
-	$(call stamp,$@,$< flow/cts.tcl constraints/func.sdc $(ESTIMATE_HOOK))
+	$(call stamp,$@,$< flow/cts.tcl $(FUNC_SDC) $(ESTIMATE_HOOK))
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$@,$< flow/route.tcl)

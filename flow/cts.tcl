@@ -383,9 +383,12 @@ puts [read [open $out_dir/macro_lead.rpt]]
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+vt_rule_restrict
 repair_design
 repair_timing -setup
+apply_vt_rule cts
 repair_timing -hold -hold_margin 5.0
+vt_rule_release
 detailed_placement
 check_placement
 global_connect
@@ -408,6 +411,10 @@ report_worst_slack -min -digits 1 >> $out_dir/summary.rpt
 report_tns         -min -digits 1 >> $out_dir/summary.rpt
 report_design_area                >> $out_dir/summary.rpt
 puts [read [open $out_dir/summary.rpt]]
+
+set handle [open $out_dir/vt_mix.rpt w]
+puts $handle [join [vt_mix_lines "Vt mix after the clock tree and its repair"] "\n"]
+close $handle
 
 write_db  $out_dir/$top_module.odb
 write_def $out_dir/$top_module.def

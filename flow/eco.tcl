@@ -190,14 +190,17 @@ foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_mar
 }
 puts "ECO: $fill_removed fill cells taken out beside the registers that miss hold"
 
+vt_rule_restrict
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+apply_vt_rule eco
 
 # Hold cells of the slower threshold voltages, to keep SLVT down
 set fast_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $fast_cells
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $fast_cells
+vt_rule_release
 
 # ----------------------------------------------------------------------------
 # Changed cells

@@ -160,6 +160,50 @@ proc port_names {patterns} {
   return $names
 }
 
+# Every signal pin of the design at the place, layer and size that the given
+# DEF gives it. A pin that the DEF lacks, or a pin of the DEF that the design
+# lacks, stops the stage.
+proc place_pins_from_def {path} {
+  set dbu   [[ord::get_db_block] getDefUnits]
+  set text  [file_text $path]
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "Floorplan: $path has no PINS section"
+  }
+  set placed {}
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s} $entry -> name]} continue
+    if {[regexp {USE (POWER|GROUND)} $entry]} continue
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+        ![regexp {PLACED \( (-?\d+) (-?\d+) \) (\S+)} $entry -> px py orient]} {
+      error "Floorplan: cannot read pin $name of $path"
+    }
+    if {$orient ne "N"} {
+      error "Floorplan: pin $name of $path is turned ($orient)"
+    }
+    set name [string map {\\ {}} $name]
+    if {[llength [get_ports -quiet $name]] != 1} {
+      error "Floorplan: pin $name of $path is not a port of the design"
+    }
+    set cx [expr {($px + ($x0 + $x1) / 2.0) / $dbu}]
+    set cy [expr {($py + ($y0 + $y1) / 2.0) / $dbu}]
+    set w  [expr {($x1 - $x0) / double($dbu)}]
+    set h  [expr {($y1 - $y0) / double($dbu)}]
+    place_pin -pin_name $name -layer $layer -location [list $cx $cy] -pin_size [list $w $h]
+    foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+      $bpin setPlacementStatus PLACED
+    }
+    lappend placed $name
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {VDD VSS}} continue
+    if {$name ni $placed} {
+      error "Floorplan: port $name has no pin in $path"
+    }
+  }
+  puts "Floorplan: [llength $placed] pins placed as $path gives them"
+}
+
 # Regions by interface
 set band_span  [format "%.3f-%.3f" $band_bottom $band_top]
 set north_gap  [format "%.3f-%.3f" [expr {$core_x + $pair_width + $macro_halo_x}] \
@@ -172,7 +216,11 @@ set_io_pin_constraint -region right:$band_span  -pin_names [port_names {llr_* ca
 set_io_pin_constraint -region top:$north_gap    -pin_names [port_names {ring_*}]
 set_io_pin_constraint -region bottom:$south_gap -pin_names [port_names {clk rst_n scan_*}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_source_def eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  place_pins_from_def $pin_source_def
+}
 
 # ----------------------------------------------------------------------------
 # Results

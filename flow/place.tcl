@@ -26,6 +26,9 @@ if {[file size $out_dir/check_setup.rpt] > 0} {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Timing-driven placement resizes cells too, so the rule's restriction
+# holds from here to the end of the stage.
+vt_rule_restrict
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # The band's density limit serves global placement only. Its partial
@@ -54,6 +57,8 @@ check_power_grid -net VSS -error_file $out_dir/grid_VSS.rpt
 # Timing
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+apply_vt_rule place
+vt_rule_release
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} \
   -digits 1 > $out_dir/setup_paths.rpt
@@ -63,6 +68,10 @@ report_wns -digits 1 > $out_dir/summary.rpt
 report_tns -digits 1 >> $out_dir/summary.rpt
 report_design_area   >> $out_dir/summary.rpt
 puts [file_text $out_dir/summary.rpt]
+
+set handle [open $out_dir/vt_mix.rpt w]
+puts $handle [join [vt_mix_lines "Vt mix after placement"] "\n"]
+close $handle
 
 # ----------------------------------------------------------------------------
 # Results

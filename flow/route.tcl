@@ -38,9 +38,12 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M5-M6
 global_route -verbose -congestion_report_file $out_dir/congestion_overflow.rpt
 
 estimate_parasitics -global_routing
+vt_rule_restrict
 repair_design
 repair_timing -setup
+apply_vt_rule route
 repair_timing -hold -hold_margin 5.0
+vt_rule_release
 
 global_route -start_incremental
 detailed_placement

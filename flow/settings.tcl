@@ -55,6 +55,10 @@ set tap_distance     25
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
+# A DEF whose signal pins are copied, at their places, layers and sizes,
+# instead of being placed by the pin placer. Empty: the placer places them.
+set pin_source_def       ""
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
@@ -83,6 +87,15 @@ set place_density    0.60
 set place_seed       1
 
 # ----------------------------------------------------------------------------
+# Threshold voltages
+# ----------------------------------------------------------------------------
+# The margin in ps by stage of the rule in flow/vt_rule.tcl, which alone
+# places LVT and SLVT cells. Empty: synthesis and repair choose the Vt.
+set vt_rule_margin   {}
+set vt_rule_rounds   4
+set vt_rule_recover  {}
+
+# ----------------------------------------------------------------------------
 # Common procedures
 # ----------------------------------------------------------------------------
 proc read_kit {} {
@@ -105,4 +118,15 @@ proc stage_dir {name} {
   set dir $::build_dir/$name
   file mkdir $dir
   return $dir
+}
+
+source flow/vt_rule.tcl
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A speed grade's build names its own settings file, which is read last, so
+# that each setting it gives replaces the release's.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
 }

@@ -1,17 +1,6 @@
 # ----------------------------------------------------------------------------
-# mawenzi_pdcch.common.toml  -  modes, crossings and power of both releases
+# mawenzi_pdcch.common.toml  -  macro, crossings, scan and power of every build
 # ----------------------------------------------------------------------------
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

@@ -4,6 +4,20 @@
 include = ["signoff/mawenzi_pdcch.limits.toml", "signoff/mawenzi_pdcch.common.toml"]
 design  = "design.json"
 
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
 [files]
 synth = "build/synth/mawenzi_pdcch.v"
 def   = "build/eco/mawenzi_pdcch.def"

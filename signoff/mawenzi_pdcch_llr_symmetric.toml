@@ -4,6 +4,20 @@
 include = ["signoff/mawenzi_pdcch.limits.toml", "signoff/mawenzi_pdcch.common.toml"]
 design  = "build/llr_symmetric/design.json"
 
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
 [files]
 synth = "build/llr_symmetric/synth/mawenzi_pdcch.v"
 def   = "build/llr_symmetric/layout/mawenzi_pdcch.def"

@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# grade_1100mhz.mk  -  the 1.1 GHz speed grade: sources, layout and checks
+# ----------------------------------------------------------------------------
+# The grade is release 1.1's function closed at 909 ps. Its RTL is a copy of
+# release 1.1's patched RTL, with the grade's own patches from
+# eco/grade_1100mhz applied after release 1.1's, so the checkout's sources
+# keep their text. Its bench reads release 1.1's case files.
+#
+# Every layout stage and own check of the grade is the release's, run by a
+# second make in the grade's build folder with the grade's settings:
+#   - constraints/func_1100mhz.sdc, the functional constraints at 909 ps;
+#   - flow/grade_1100mhz.tcl, the layout settings, which the stages read
+#     after flow/settings.tcl (pins from release 1.0's ECO DEF, Vt rule);
+#   - synthesis to RVT cells alone (SYNTH_VTS);
+#   - release 1.1's case files for the bench runs (BENCH_CASES).
+
+GRADE_DIR       := $(BUILD_DIR)/grade_1100mhz
+GRADE_SRC       := $(GRADE_DIR)/src
+GRADE_SRC_DONE  := $(GRADE_SRC)/done
+GRADE_DESIGN    := $(GRADE_DIR)/design.json
+GRADE_SIGNOFF   := signoff/$(TOP)_1100mhz.toml
+GRADE_PATCHES   := $(sort $(wildcard eco/grade_1100mhz/*.patch))
+GRADE_SDC       := constraints/func_1100mhz.sdc
+GRADE_SETTINGS_FILE := flow/grade_1100mhz.tcl
+GRADE_CASES     := $(LLR_SRC)/tests/cases
+GRADE_RTL       := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+
+# The second make, in the grade's build folder
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES='$(GRADE_RTL)' \
+  FUNC_SDC=$(GRADE_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) RELEASE_DEF=$(FINAL_DEF) \
+  SYNTH_VTS=RVT BENCH_CASES=$(GRADE_CASES) VIEW_SET=grade_1100mhz
+
+# Own checks of the grade that make signoff runs, in the grade's build
+GRADE_CHECKS := clock-report check-floorplan scan-check vt-check latency-check reset-check \
+                reset-netlist-check views-check
+GRADE_SIGNOFF_STEPS := grade-cases-check $(addprefix grade-,$(GRADE_CHECKS))
+
+.PHONY: grade-source grade-signoff-run grade-signoff-ci grade-cases-check
+.PHONY: $(addprefix grade-,synth place stitch cts route eco gds views picture path-classes \
+          worst-paths handoff-report unit-map $(GRADE_CHECKS))
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+$(STAMPS)/grade_source.sha: $(STAMPS)/llr_source.sha FORCE
+	$(call stamp,$@,$< $(GRADE_PATCHES) flow/grade_design_json.py)
+
+grade-source: $(GRADE_SRC_DONE)
+
+$(GRADE_SRC_DONE): $(STAMPS)/grade_source.sha $(LLR_SRC_DONE)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(LLR_SRC)/rtl $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -F 0 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || exit 1; \
+	done
+	python3 flow/grade_design_json.py $(LLR_DESIGN) $(GRADE_SRC) $(GRADE_CASES) $(GRADE_SDC) $(GRADE_DESIGN)
+	touch $@
+
+$(GRADE_DESIGN): $(GRADE_SRC_DONE)
+
+# ----------------------------------------------------------------------------
+# Layout stages and own checks, in the grade's build
+# ----------------------------------------------------------------------------
+# The layout needs release 1.0's ECO DEF, whose pins it copies.
+grade-synth grade-latency-check grade-reset-check: $(GRADE_SRC_DONE)
+	+$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+$(addprefix grade-,place stitch cts route eco gds views picture path-classes worst-paths \
+    handoff-report unit-map clock-report check-floorplan scan-check vt-check \
+    reset-netlist-check views-check): $(GRADE_SRC_DONE) $(ECO_DONE)
+	+$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+# ----------------------------------------------------------------------------
+# Case files of the bench
+# ----------------------------------------------------------------------------
+# Every bench run of the grade must read release 1.1's case files, which
+# release 1.1's patched model wrote, and no grade patch may touch the model,
+# the vector generator or a case file.
+grade-cases-check: $(GRADE_SRC_DONE)
+	@python3 flow/grade_cases_check.py $(GRADE_DESIGN) $(GRADE_CASES) tests/cases $(GRADE_PATCHES)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+grade-signoff-run:
+	signoff run $(GRADE_SIGNOFF) -j 4 --out $(GRADE_DIR)/signoff
+
+grade-signoff-ci: $(GRADE_SRC_DONE)
+	signoff run $(GRADE_SIGNOFF) --only lock,design,bench -j 8 --out $(GRADE_DIR)/signoff-ci
