@@ -125,7 +125,8 @@ signoff-ci:
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := signoff-ci unit-check unit-mutants llr-signoff-ci llr-unit-check llr-unpatched-check \
-            llr-saturation-check place stitch equiv early check-floorplan
+            llr-saturation-check grade-signoff-ci grade-cases-check place stitch equiv early \
+            check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -231,17 +232,19 @@ unit-mutants:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage of both releases is rebuilt as its inputs require. Release
-# 1.0's own checks and sign-off run come first, then release 1.1's. Each is
-# run even when one before it fails, and the target fails if any did.
+# Every stage of both releases and of the 1.1 GHz grade is rebuilt as its
+# inputs require. Release 1.0's own checks and sign-off run come first, then
+# release 1.1's, then the grade's. Each is run even when one before it
+# fails, and the target fails if any did.
 SIGNOFF_STEPS := clock-report check-floorplan scan-check vt-check latency-check reset-check \
                  reset-netlist-check views-check
 
 .PHONY: signoff-run llr-signoff-run
 
-signoff: gds views llr-synth llr-gds llr-views
+signoff: gds views llr-synth llr-gds llr-views grade-gds grade-views
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) signoff-run $(LLR_SIGNOFF_STEPS) llr-signoff-run; do \
+	for step in $(SIGNOFF_STEPS) signoff-run $(LLR_SIGNOFF_STEPS) llr-signoff-run \
+	            $(GRADE_SIGNOFF_STEPS) grade-signoff-run; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
@@ -259,4 +262,4 @@ llr-signoff-run:
 	signoff run $(LLR_SIGNOFF) -j 4 --out $(LLR_DIR)/signoff
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route eco final lib checks views view_work signoff llr_symmetric $(TOP).png)
+	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route eco final lib checks views view_work signoff llr_symmetric grade_1100mhz $(TOP).png)

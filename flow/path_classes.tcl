@@ -66,6 +66,13 @@ proc class_of {name} {
   return [string range $name 0 [expr {$dot - 1}]]
 }
 
+proc unit_title {class} {
+  set module [lindex [split $class .] 0]
+  set part [expr {[dict exists $::module_parts $module] ? [dict get $::module_parts $module] : "other"}]
+  set unit [unit_of_part $part]
+  dict get $::unit_titles $unit
+}
+
 proc vt_of {master} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
     return [dict get {R RVT L LVT SL SLVT} $vt]
@@ -149,16 +156,16 @@ lappend lines [format "Worst setup slack  %8.1f ps" [sta::worst_slack -max]]
 lappend lines [format "Setup TNS          %8.1f ps" $tns]
 lappend lines [format "Failing endpoints  %8d" [llength $ends]]
 lappend lines ""
-lappend lines "Failing endpoints by class"
+lappend lines "Failing endpoints by unit and class"
 foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $failing] {
-  lappend lines [format "  %6d  %s" $count $class]
+  lappend lines [format "  %6d  %-28s %s" $count [unit_title $class] $class]
 }
 lappend lines ""
 lappend lines "The $path_count worst paths, one per endpoint (depth: cells between the registers; Vt: RVT/LVT/SLVT cells of those)"
-lappend lines [format "%8s  %-36s  %5s  %-11s  %s" slack_ps class depth vt "startpoint -> endpoint"]
+lappend lines [format "%8s  %-20s  %-36s  %5s  %-11s  %s" slack_ps unit class depth vt "startpoint -> endpoint"]
 foreach row $rows {
   lassign $row slack class start endpoint depth vt
-  lappend lines [format "%8s  %-36s  %5d  %-11s  %s -> %s" $slack $class $depth $vt $start $endpoint]
+  lappend lines [format "%8s  %-20s  %-36s  %5d  %-11s  %s -> %s" $slack [unit_title $class] $class $depth $vt $start $endpoint]
 }
 lappend lines ""
 lappend lines "Vt mix of $cells standard cells (fill, decap and taps left out)"
