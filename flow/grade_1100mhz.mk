@@ -10,7 +10,8 @@
 # second make in the grade's build folder with the grade's settings:
 #   - constraints/func_1100mhz.sdc, the functional constraints at 909 ps;
 #   - flow/grade_1100mhz.tcl, the layout settings, which the stages read
-#     after flow/settings.tcl (pins from release 1.0's ECO DEF, Vt rule);
+#     after flow/settings.tcl (pins from release 1.0's ECO DEF, Vt rule,
+#     abstract open at the pins);
 #   - synthesis to RVT cells alone (SYNTH_VTS);
 #   - release 1.1's case files for the bench runs (BENCH_CASES).
 
@@ -71,6 +72,24 @@ $(addprefix grade-,place stitch cts route eco gds views picture path-classes wor
     handoff-report unit-map clock-report check-floorplan scan-check vt-check \
     reset-netlist-check views-check): $(GRADE_SRC_DONE) $(ECO_DONE)
 	+$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+# ----------------------------------------------------------------------------
+# Notes of the hand-off views
+# ----------------------------------------------------------------------------
+# The second make names the grade's view set, which gives the views' README
+# the grade's title and opening paragraph.
+GRADE_VIEW_TITLE := $(TOP) hand-off views, 1.1 GHz speed grade (release 1.1 at 909 ps)
+GRADE_VIEW_INTRO := The views of the routed block $(TOP) in its 1.1 GHz speed grade, \
+  written by make grade-views from the database of the grade's post-route ECO stage. \
+  make grade-views-check reads them back. The grade has the function of release 1.1, \
+  closed at SS with the core clock at 909 ps, and its signal pins keep release 1.1's \
+  places, layers and sizes, so the block is pin-compatible with release 1.1. Unlike \
+  the releases' abstracts, the LEF leaves each signal pin open on its own layer, from \
+  the pin to the die's edge, and blocks every layer elsewhere.
+
+ifeq ($(VIEW_SET),grade_1100mhz)
+VIEW_README_NOTES = --title "$(GRADE_VIEW_TITLE)" --intro "$(GRADE_VIEW_INTRO)"
+endif
 
 # ----------------------------------------------------------------------------
 # Case files of the bench

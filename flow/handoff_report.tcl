@@ -189,9 +189,10 @@ lappend lines {*}[group_rows {scan_en clk {scan_en}} free]
 # Each reset is bounded to one period of its clock into its synchronizer.
 lappend lines ""
 lappend lines [format "%-14s %10s %10s %10s" reset bound_ps slack_ps path_ps]
-foreach {port clock bound} {rst_n clk 1000 ring_rst_n ring_clk 10000} {
+foreach {port clock} {rst_n clk ring_rst_n ring_clk} {
+  set bound [get_property [get_clocks $clock] period]
   set slack [worst_slack [get_ports $port] $clock max]
-  lappend lines [format "%-14s %10d %10.1f %10.1f" $port $bound $slack [expr {$bound - $slack}]]
+  lappend lines [format "%-14s %10.0f %10.1f %10.1f" $port $bound $slack [expr {$bound - $slack}]]
 }
 
 set handle [open $report_path w]

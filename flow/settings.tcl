@@ -96,6 +96,17 @@ set vt_rule_rounds   4
 set vt_rule_recover  {}
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The abstract blocks every layer over the whole die, pins included
+# (closed), or leaves each signal pin's layer open from the pin to the die's
+# edge (open). The opening clears the pin by the kit's spacing between wide
+# metal and a minimum-width wire on M4 and M5, because the obstruction
+# around it is wide metal.
+set abstract_pin_access     closed
+set abstract_pin_clearance  0.072
+
+# ----------------------------------------------------------------------------
 # Common procedures
 # ----------------------------------------------------------------------------
 proc read_kit {} {
@@ -118,6 +129,70 @@ proc stage_dir {name} {
   set dir $::build_dir/$name
   file mkdir $dir
   return $dir
+}
+
+# The parts of an area that no rectangle covers, as rectangles of integer
+# coordinates {x0 y0 x1 y1}
+proc uncovered {area rects} {
+  lassign $area x0 y0 x1 y1
+  set ys [list $y0 $y1]
+  foreach rect $rects {
+    foreach y [list [lindex $rect 1] [lindex $rect 3]] {
+      if {$y > $y0 && $y < $y1} {
+        lappend ys $y
+      }
+    }
+  }
+  set ys [lsort -integer -unique $ys]
+
+  # Free spans of each band, merged with the same span of the band below
+  set pieces {}
+  set open [dict create]
+  foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
+    set covered {}
+    foreach rect $rects {
+      lassign $rect rx0 ry0 rx1 ry1
+      if {$ry0 <= $low && $ry1 >= $high && $rx1 > $x0 && $rx0 < $x1} {
+        lappend covered [list [expr {max($rx0, $x0)}] [expr {min($rx1, $x1)}]]
+      }
+    }
+    set next [dict create]
+    set x $x0
+    foreach span [lsort -integer -index 0 $covered] {
+      lassign $span start end
+      if {$start > $x} {
+        dict set next [list $x $start] $low
+      }
+      set x [expr {max($x, $end)}]
+    }
+    if {$x < $x1} {
+      dict set next [list $x $x1] $low
+    }
+    dict for {span start} $open {
+      if {[dict exists $next $span]} {
+        dict set next $span $start
+      } else {
+        lappend pieces [list [lindex $span 0] $start [lindex $span 1] $low]
+      }
+    }
+    set open $next
+  }
+  dict for {span start} $open {
+    lappend pieces [list [lindex $span 0] $start [lindex $span 1] $y1]
+  }
+  return [lsort -integer -index 1 [lsort -integer -index 0 $pieces]]
+}
+
+# The opening of a pin shape on the die's edge: the shape grown by the
+# clearance within the die. Empty for a shape off the edges.
+proc pin_opening {shape die clearance} {
+  lassign $shape x0 y0 x1 y1
+  lassign $die die_x0 die_y0 die_x1 die_y1
+  if {$x0 != $die_x0 && $y0 != $die_y0 && $x1 != $die_x1 && $y1 != $die_y1} {
+    return {}
+  }
+  return [list [expr {max($x0 - $clearance, $die_x0)}] [expr {max($y0 - $clearance, $die_y0)}] \
+               [expr {min($x1 + $clearance, $die_x1)}] [expr {min($y1 + $clearance, $die_y1)}]]
 }
 
 source flow/vt_rule.tcl

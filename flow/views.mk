@@ -22,8 +22,8 @@ views: $(VIEW_FILES) $(VIEW_DIR)/README.txt
 # Input hashes
 # ----------------------------------------------------------------------------
 $(STAMPS)/views.sha: $(STAMPS)/eco.sha FORCE
-	$(call stamp,$@,$< flow/settings.tcl flow/views.tcl flow/views_sdc.tcl flow/vt_mix.py \
-	  flow/views_readme.py constraints/func.sdc constraints/shift.sdc)
+	$(call stamp,$@,$< flow/settings.tcl $(GRADE_SETTINGS) flow/views.tcl flow/views_sdc.tcl \
+	  flow/vt_mix.py flow/views_readme.py $(FUNC_SDC) constraints/shift.sdc,$(if $(VIEW_SET),VIEW_SET=$(VIEW_SET)))
 
 # ----------------------------------------------------------------------------
 # Abstract, netlists and timing views
@@ -98,7 +98,7 @@ $(VIEW_DIR)/vt_mix.rpt: $(STAMPS)/views.sha $(ECO_DONE)
 	python3 flow/vt_mix.py $(FINAL_DEF) $@ $(KIT_LEFS) || [ $$? -eq 1 ]
 
 $(VIEW_DIR)/README.txt: $(STAMPS)/views.sha $(VIEW_FILES) $(VIEW_SLACKS)
-	$(PYTHON_EXE) flow/views_readme.py $(VIEW_DIR) $(VIEW_WORK) $(TOP)
+	$(PYTHON_EXE) flow/views_readme.py $(VIEW_DIR) $(VIEW_WORK) $(TOP) $(VIEW_README_NOTES)
 
 # ----------------------------------------------------------------------------
 # Read-back

@@ -59,7 +59,8 @@ switch -- $view {
     # Each layer that the block uses is blocked over the whole die, so that
     # a top router can neither cross the block nor meet its wires. The pins
     # lie on the die's edges, where a router reaches them through the
-    # blockage, as the read-back's top shows.
+    # blockage, or through an opening with open pin access, as the
+    # read-back's top shows.
     read_db $database
     set lef $out_dir/$top_module.lef
     write_abstract_lef -bloat_occupied_layers $lef
@@ -120,8 +121,64 @@ switch -- $view {
     }
 
     # ------------------------------------------------------------------------
+    # Pin openings
+    # ------------------------------------------------------------------------
+    # With open pin access, each signal pin's layer is cut out of the
+    # obstruction around the pin, up to the die's edge, so that a top router
+    # reaches the pin by a wire on that layer. The other layers stay whole.
+    set die_box  [list 0 0 [$die dx] [$die dy]]
+    set openings [dict create]
+    set pin_rects [dict create]
+    if {$abstract_pin_access ni {closed open}} {
+      error "Abstract: pin access $abstract_pin_access is neither closed nor open"
+    }
+    if {$abstract_pin_access eq "open"} {
+      set clearance [expr {round($abstract_pin_clearance * $dbu)}]
+      foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set rect [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+                           [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+            set opening [pin_opening $rect $die_box $clearance]
+            if {![llength $opening]} {
+              lappend failures "[$bterm getName] is off the die's edges"
+              continue
+            }
+            dict lappend openings $layer $opening
+            dict lappend pin_rects $layer [list [$bterm getName] $rect]
+          }
+        }
+      }
+
+      # The writer gives each layer one rectangle over the die, which is
+      # replaced by the die less the layer's openings.
+      set obs_start [string first "\n  OBS\n" $text]
+      set obs_text  [string range $text $obs_start end]
+      dict for {layer rects} $openings {
+        set lines {}
+        foreach rect [uncovered $die_box $rects] {
+          lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+            {*}[lmap value $rect {expr {$value / double($dbu)}}]]
+        }
+        if {![regsub "(\n    LAYER $layer ;\n)     RECT  \[^\n\]*\n" $obs_text \
+              "\\1[join $lines \n]\n" obs_text]} {
+          lappend failures "$layer has no obstruction to open"
+        }
+      }
+      set text [string cat [string range $text 0 [expr {$obs_start - 1}]] $obs_text]
+      set handle [open $lef w]
+      puts -nonewline $handle $text
+      close $handle
+    }
+
+    # ------------------------------------------------------------------------
     # Obstructions
     # ------------------------------------------------------------------------
+    # A layer without openings must be blocked by one rectangle over the die.
+    # On a layer with openings, no pin may lie under the obstruction, and
+    # the obstruction must cover the die outside the openings.
     set routing_layers {}
     foreach layer [[ord::get_db_tech] getLayers] {
       if {[$layer getType] eq "ROUTING"} {
@@ -130,6 +187,7 @@ switch -- $view {
       if {[$layer getName] eq $supply_layer} break
     }
     set blocked {}
+    set obstructions [dict create]
     foreach shape [lef_shapes $text "  OBS\n" "  END\n"] {
       lassign $shape layer rect
       set whole 1
@@ -141,13 +199,40 @@ switch -- $view {
       if {$whole} {
         lappend blocked $layer
       }
+      dict lappend obstructions $layer [lmap value $rect {expr {round($value * $dbu)}}]
     }
+    set opened {}
     foreach layer $routing_layers {
-      if {$layer ni $blocked} {
-        lappend failures "$layer is not blocked over the die"
+      if {![dict exists $openings $layer]} {
+        if {$layer ni $blocked} {
+          lappend failures "$layer is not blocked over the die"
+        }
+        continue
       }
+      lappend opened $layer
+      set rects [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+      set covered {}
+      foreach pin [dict get $pin_rects $layer] {
+        lassign $pin name rect
+        if {[uncovered $rect $rects] ne [list $rect]} {
+          lappend covered $name
+        }
+      }
+      if {[llength $covered]} {
+        lappend failures "[llength $covered] pins under the $layer obstruction ([join [lrange $covered 0 4] {, }])"
+      }
+      set stray 0
+      foreach piece [uncovered $die_box $rects] {
+        incr stray [llength [uncovered $piece [dict get $openings $layer]]]
+      }
+      if {$stray} {
+        lappend failures "$layer open outside the pin openings in $stray places"
+      }
+      puts [format "Abstract: %s open at %d pins, %d obstruction rectangles" \
+        $layer [llength [dict get $pin_rects $layer]] [llength $rects]]
     }
-    puts "Abstract: [join $routing_layers {, }] blocked over the die"
+    set described [lmap layer $routing_layers {expr {$layer in $opened ? "$layer (open at pins)" : $layer}}]
+    puts "Abstract: [join $described {, }] blocked over the die"
 
     if {[llength $failures]} {
       error "Abstract: [join $failures {; }]"

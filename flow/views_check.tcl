@@ -20,6 +20,11 @@ proc view_file {name} {
   return $path
 }
 
+proc shifted {rect x y} {
+  lassign $rect x0 y0 x1 y1
+  return [list [expr {$x0 + $x}] [expr {$y0 + $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]]
+}
+
 proc summary {text} {
   set handle [open $::check_dir/$::part.txt w]
   puts $handle $text
@@ -55,7 +60,7 @@ if {$part in {func shift}} {
   # --------------------------------------------------------------------------
   # Every driver whose net has a load must be annotated. Drivers without a
   # load, such as unused SRAM outputs and carry outputs, have no wire in the
-  # extraction and are counted apart.
+  # extraction and are counted apart, as are outputs left unconnected.
   read_spef [view_file $top_module.spef]
   with_output_to_variable report {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
@@ -68,7 +73,7 @@ if {$part in {func shift}} {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
-    if {[llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] > 1} {
+    if {$net ne "NULL" && [llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] > 1} {
       lappend loaded $name
     } else {
       incr open_drivers
@@ -145,6 +150,7 @@ if {$part in {func shift}} {
   set supplies  [dict create]
   set on_edge   [dict create west 0 east 0 north 0 south 0]
   set misplaced {}
+  set pin_shapes [dict create]
   set supply_layer [lindex $supply_layers end]
   foreach mterm [$master getMTerms] {
     set name [$mterm getName]
@@ -179,6 +185,8 @@ if {$part in {func shift}} {
     }
     set placed 0
     foreach box $boxes {
+      dict lappend pin_shapes [[$box getTechLayer] getName] \
+        [list $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
       set at [dict create \
         west  [expr {[$box xMin] == 0}]      east  [expr {[$box xMax] == $width}] \
         south [expr {[$box yMin] == 0}]      north [expr {[$box yMax] == $height}]]
@@ -204,12 +212,19 @@ if {$part in {func shift}} {
   # Obstructions
   # --------------------------------------------------------------------------
   # Every routing layer up to the supply straps' must be blocked over the
-  # whole die, so that a top router cannot cross the block.
+  # whole die, so that a top router cannot cross the block. With open pin
+  # access, a layer with signal pins is blocked instead everywhere but in
+  # the pins' openings, and no pin may lie under its obstruction. Those
+  # findings are held until the top is routed, whose wires to the pins
+  # show the same fault from the router's side.
   set blocked {}
+  set obstructions [dict create]
   foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
     if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-      lappend blocked [[$box getTechLayer] getName]
+      lappend blocked $layer
     }
+    dict lappend obstructions $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set routing_layers {}
   foreach layer [[ord::get_db_tech] getLayers] {
@@ -218,14 +233,45 @@ if {$part in {func shift}} {
     }
     if {[$layer getName] eq $supply_layer} break
   }
+  set access_failures {}
+  set opened [expr {$abstract_pin_access eq "open" ? [lsort [dict keys $pin_shapes]] : {}}]
   set open_layers {}
   foreach layer $routing_layers {
-    if {$layer ni $blocked} {
+    if {$layer ni $blocked && $layer ni $opened} {
       lappend open_layers $layer
     }
   }
   if {[llength $open_layers]} {
     lappend failures "layers not blocked over the die: [join $open_layers {, }]"
+  }
+
+  set die_box   [list 0 0 $width $height]
+  set clearance [expr {round($abstract_pin_clearance * $dbu)}]
+  foreach layer $opened {
+    set rects [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    set openings {}
+    set covered  {}
+    foreach pin [dict get $pin_shapes $layer] {
+      lassign $pin name rect
+      set opening [pin_opening $rect $die_box $clearance]
+      if {[llength $opening]} {
+        lappend openings $opening
+      }
+      if {[uncovered $rect $rects] ne [list $rect]} {
+        lappend covered $name
+      }
+    }
+    if {[llength $covered]} {
+      lappend access_failures "pins under the $layer obstruction ([llength $covered]): [join [lrange $covered 0 4] {, }]"
+    }
+    set stray {}
+    foreach piece [uncovered $die_box $rects] {
+      lappend stray {*}[uncovered $piece $openings]
+    }
+    if {[llength $stray]} {
+      lappend access_failures "$layer open outside the pin openings in [llength $stray] places, first at\
+        ([join [lmap value [lindex $stray 0] {format %.3f [expr {$value / double($dbu)}]}] { }])"
+    }
   }
 
   # --------------------------------------------------------------------------
@@ -330,15 +376,119 @@ if {$part in {func shift}} {
     }
   }
   if {$violations || [llength $unrouted]} {
-    error "the top has $violations routing violations and [llength $unrouted] unrouted nets\
+    lappend access_failures "the top has $violations routing violations and [llength $unrouted] unrouted nets\
       ([join [lrange $unrouted 0 4] {, }])"
   }
 
-  summary [format "LEF %.3f x %.3f um, %d signal pins (west %d, east %d, north %d, south %d) as in the netlist and the Liberty at %s, VDD and VSS on %s, %s blocked, top routed to all %d nets" \
+  # --------------------------------------------------------------------------
+  # Wires through the openings
+  # --------------------------------------------------------------------------
+  # The router may run a wire over a block's obstruction onto its pin
+  # without reporting it, so the wires are measured here. Each signal pin
+  # must be touched by a wire of its net on the pin's layer, and no wire or
+  # via of the top may come nearer the obstruction than its layer's spacing.
+  if {[llength $opened]} {
+    lassign [$instance getLocation] offset_x offset_y
+
+    # Shapes of each top net by layer, vias as their boxes
+    set wire_shapes [dict create]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set iterator [odb::dbWireShapeItr]
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {![$shape isVia]} {
+          dict lappend wire_shapes [$net getName] \
+            [list [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        set dx [expr {[$shape xMin] - [$via_box xMin]}]
+        set dy [expr {[$shape yMin] - [$via_box yMin]}]
+        foreach box [$via getBoxes] {
+          dict lappend wire_shapes [$net getName] [list [[$box getTechLayer] getName] \
+            [shifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $dx $dy]]
+        }
+      }
+    }
+
+    set unreached {}
+    set crossing  {}
+    foreach iterm [$instance getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set name [$mterm getName]
+      set net  [$iterm getNet]
+      set shapes [expr {$net ne "NULL" && [dict exists $wire_shapes [$net getName]]
+                        ? [dict get $wire_shapes [$net getName]] : {}}]
+
+      # A wire on the pin's layer that overlaps or abuts the pin shape
+      set touched 0
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [[$box getTechLayer] getName]
+          lassign [shifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $offset_x $offset_y] px0 py0 px1 py1
+          foreach item $shapes {
+            lassign $item wire_layer rect
+            lassign $rect wx0 wy0 wx1 wy1
+            if {$wire_layer eq $layer && $wx0 <= $px1 && $wx1 >= $px0 && $wy0 <= $py1 && $wy1 >= $py0
+                && (min($wx1, $px1) > max($wx0, $px0) || min($wy1, $py1) > max($wy0, $py0))} {
+              set touched 1
+            }
+          }
+        }
+      }
+      if {!$touched} {
+        lappend unreached $name
+      }
+
+      # Distance of every shape of the net to the obstruction of its layer
+      foreach item $shapes {
+        lassign $item wire_layer rect
+        if {![dict exists $obstructions $wire_layer]} continue
+        set spacing [[[ord::get_db_tech] findLayer $wire_layer] getSpacing]
+        lassign $rect wx0 wy0 wx1 wy1
+        foreach obstruction [dict get $obstructions $wire_layer] {
+          lassign [shifted $obstruction $offset_x $offset_y] ox0 oy0 ox1 oy1
+          set gap_x [expr {max($ox0 - $wx1, $wx0 - $ox1, 0)}]
+          set gap_y [expr {max($oy0 - $wy1, $wy0 - $oy1, 0)}]
+          if {$gap_x * $gap_x + $gap_y * $gap_y < $spacing * $spacing} {
+            lappend crossing $name
+            break
+          }
+        }
+      }
+    }
+    set crossing [lsort -unique $crossing]
+    if {[llength $unreached]} {
+      lappend access_failures "pins that no wire of their net reaches on their layer ([llength $unreached]):\
+        [join [lrange $unreached 0 4] {, }]"
+    }
+    if {[llength $crossing]} {
+      lappend access_failures "pins whose net runs into the obstruction ([llength $crossing]):\
+        [join [lrange $crossing 0 4] {, }]"
+    }
+  }
+
+  if {[llength $access_failures]} {
+    error "[join $access_failures {; }]"
+  }
+
+  set described "[lindex $routing_layers 0] to [lindex $routing_layers end] blocked"
+  if {[llength $opened]} {
+    append described " except the pin openings on [join $opened { and }],\
+      every pin reached through its opening"
+  }
+  summary [format "LEF %.3f x %.3f um, %d signal pins (west %d, east %d, north %d, south %d) as in the netlist and the Liberty at %s, VDD and VSS on %s, %s, top routed to all %d nets" \
     [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [dict size $lef_ports] \
     [dict get $on_edge west] [dict get $on_edge east] [dict get $on_edge north] [dict get $on_edge south] \
-    [join $corners {, }] $supply_layer \
-    "[lindex $routing_layers 0] to [lindex $routing_layers end]" [llength [$block getNets]]]
+    [join $corners {, }] $supply_layer $described [llength [$block getNets]]]
 
 } else {
   error "no part $part"

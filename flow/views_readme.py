@@ -47,7 +47,8 @@ def gds_figures(path, top):
 
 
 def lef_figures(path):
-    """Size, signal pins by layer, and layers blocked over the whole die."""
+    """Size, signal pins by layer, metal layers of the obstruction, and those
+    of them left open at the pins instead of blocked over the whole die."""
     lef = text(path)
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef, re.M)
     if not size:
@@ -63,7 +64,9 @@ def lef_figures(path):
     blocked = re.findall(r"LAYER (M\d+) ;\s*RECT\s+" + re.escape(whole), obstruction)
     if not blocked:
         raise ValueError(f"{path} blocks no metal layer over the die")
-    return size.groups(), pins, blocked
+    layers = sorted(set(re.findall(r"LAYER (M\d+) ;", obstruction)), key=lambda name: int(name[1:]))
+    opened = [layer for layer in layers if layer not in blocked]
+    return size.groups(), pins, layers, opened
 
 
 def instances(path):
@@ -105,7 +108,7 @@ def main():
 
     try:
         srams = gds_figures(view(f"{top}.gds"), top)
-        (width, height), pins, blocked = lef_figures(view(f"{top}.lef"))
+        (width, height), pins, layers, opened = lef_figures(view(f"{top}.lef"))
         netlist, _ = instances(view(f"{top}.v"))
         physical_netlist, physical = instances(view(f"{top}_physical.v"))
         corners = {}
@@ -132,10 +135,13 @@ def main():
     ss_largest = max(pair[1] for pair in spread["ss"])
     agreement = "exactly" if ss_largest < 0.0005 else f"to within {ss_largest:.3f} ps"
     pin_text = ", ".join(f"{count} on {layer}" for layer, count in sorted(pins.items()))
+    obstruction_text = f"{layers[0]} to {layers[-1]} blocked over the die"
+    if opened:
+        obstruction_text += f" but for an opening at each pin on {' and '.join(opened)}"
     files = [
         (f"{top}.gds", f"layout, {float(width):.3f} x {float(height):.3f} um, with {srams} SRAMs as empty {SRAM} cells"),
         (f"{top}.lef", f"abstract, {sum(pins.values())} signal pins ({pin_text}), VDD and VSS on M9, "
-                       f"{blocked[0]} to {blocked[-1]} blocked over the die"),
+                       + obstruction_text),
         (f"{top}.v", f"routed netlist, {netlist} instances, without fill, decap and tap cells"),
         (f"{top}_physical.v", f"routed netlist, {physical_netlist} instances, {physical} of them fill, "
                               "decap and tap, with supply connections"),
