@@ -39,3 +39,78 @@ gds   = "build/grade_1100mhz/final/mawenzi_pdcch.gds"
 start  = "build/eco/mawenzi_pdcch.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is a drop-in replacement for release 1.1, whose pins and outline are release 1.0's"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The grade's own checks must fail on release 1.0's faults planted in the
+# grade's build, and its case check on release 1.0's case files. The RTL
+# patches go into rtl/ of the copy, from which make builds release 1.1's
+# patched copy and then the grade's, and each build step shows that the patch
+# reached the grade's RTL. The case fault brings the grade's sources up to
+# date first, so that make does not write its design description again under
+# the check.
+[[fault]]
+name    = "release_1_0_cases"
+build   = "make grade-source && BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py release_1_0_cases"
+command = "make grade-cases-check"
+says    = "reads tests/cases, expected build/llr_symmetric/src/tests/cases"
+release = true
+
+[[fault]]
+name    = "broken_scan_chain"
+build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py broken_scan_chain"
+command = "make grade-scan-check"
+says    = "chains do not shift their input to their output"
+release = true
+
+[[fault]]
+name    = "netlist_reset"
+build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py netlist_reset"
+command = "make grade-reset-netlist-check"
+says    = "FAIL reset_netlist"
+release = true
+
+[[fault]]
+name    = "macro_turned"
+build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py macro_turned"
+command = "make grade-check-floorplan"
+says    = 'FAIL     macros         u_packer.g_macro\[0\].u_llr.u_macro MY'
+release = true
+
+[[fault]]
+name    = "pin_wrong_edge"
+build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py pin_wrong_edge"
+command = "make grade-check-floorplan"
+says    = "FAIL     pins           1 off their edge: fft_valid (wants west)"
+release = true
+
+[[fault]]
+name    = "slvt_share"
+build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py slvt_share"
+command = "make grade-vt-check"
+says    = "FAIL vt_mix: SLVT"
+release = true
+
+[[fault]]
+name    = "weak_macro_branch"
+build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py weak_macro_branch"
+command = "make grade-clock-report"
+says    = "port register skews or macro leads miss their limits"
+release = true
+
+[[fault]]
+name    = "lane_output_stages"
+patch   = "tests/faults/lane_output_stages.patch"
+build   = "make grade-source && patch -R --dry-run -p1 -s -F 0 -d build/grade_1100mhz/src < tests/faults/lane_output_stages.patch"
+command = "make grade-latency-check"
+says    = "cycles after the read of its last data RE, bound 18"
+release = true
+
+[[fault]]
+name    = "event_pointer_reset"
+patch   = "tests/faults/event_pointer_reset.patch"
+build   = "make grade-source && patch -R --dry-run -p1 -s -F 0 -d build/grade_1100mhz/src < tests/faults/event_pointer_reset.patch"
+command = "make grade-reset-check"
+says    = "FAIL reset_four_state"
+release = true

@@ -5,9 +5,10 @@
 
 Usage: damage_build.py FAULT
 
-Run from the root of the copy. Every file keeps its dates, so that make
-rebuilds no stage and the check reads the damaged file. Exits 2 when the
-fault cannot be planted.
+Run from the root of the copy. The build folder is BUILD_DIR, else build,
+relative to the root (build/grade_1100mhz for the 1.1 GHz grade). Every file
+keeps its dates, so that make rebuilds no stage and the check reads the
+damaged file. Exits 2 when the fault cannot be planted.
 """
 
 import os
@@ -15,11 +16,13 @@ import re
 import sys
 
 TOP = "mawenzi_pdcch"
-NETLIST = f"build/eco/{TOP}.v"
-PLACED_DEF = f"build/place/{TOP}.def"
-FINAL_DEF = f"build/eco/{TOP}.def"
-SPEF = f"build/eco/{TOP}.spef"
-CHAINS = "build/stitch/scan_chains.txt"
+BUILD = os.environ.get("BUILD_DIR", "build")
+NETLIST = f"{BUILD}/eco/{TOP}.v"
+PLACED_DEF = f"{BUILD}/place/{TOP}.def"
+FINAL_DEF = f"{BUILD}/eco/{TOP}.def"
+SPEF = f"{BUILD}/eco/{TOP}.spef"
+CHAINS = f"{BUILD}/stitch/scan_chains.txt"
+DESIGN = f"{BUILD}/design.json"
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) \((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -264,6 +267,14 @@ def late_port_register(text):
 
 
 # ----------------------------------------------------------------------------
+# Generated design description
+# ----------------------------------------------------------------------------
+def release_1_0_cases(text):
+    """Takes +cases out of every bench run, which then reads tests/cases."""
+    return re.sub(r" \+cases=[^\s\"]+", "", text)
+
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 FAULTS = {
@@ -275,6 +286,7 @@ FAULTS = {
     "slvt_share":           [(FINAL_DEF, slvt_over_share)],
     "weak_macro_branch":    [(SPEF, weak_macro_branch)],
     "late_port_register":   [(SPEF, late_port_register)],
+    "release_1_0_cases":    [(DESIGN, release_1_0_cases)],
 }
 
 
