@@ -15,14 +15,7 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Threshold voltages that synthesis may map to, all three unless SYNTH_VTS
-# names fewer
-set vts {RVT LVT SLVT}
-if {[info exists ::env(SYNTH_VTS)] && $::env(SYNTH_VTS) ne ""} {
-  set vts $::env(SYNTH_VTS)
-}
-
-foreach vt $vts {
+foreach vt {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]] 0]
   }

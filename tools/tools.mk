@@ -11,11 +11,10 @@ space := $(empty) $(empty)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,OUT_DIR,SDC); SYNTH_VTS, where set, names the threshold
-# voltages that synthesis may use
+# $(call synthesize,OUT_DIR,SDC)
 define synthesize
 mkdir -p $(1)
-SYNTH_VTS='$(SYNTH_VTS)' gatesyn tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+gatesyn tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log
 endef
