@@ -58,17 +58,15 @@ all: place
 # ----------------------------------------------------------------------------
 # Each stage depends on a file of its inputs' hashes, which is rewritten only
 # when they change, so a stage reruns on content and not on dates. Each hash
-# file includes the one of the stage before. A third argument adds a line
-# of settings that the stage reads from make.
+# file includes the one of the stage before.
 define stamp
 @mkdir -p $(dir $(1))
 @sha256sum $(2) > $(1).new
-$(if $(3),@echo '$(3)' >> $(1).new)
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),$(if $(SYNTH_VTS),SYNTH_VTS=$(SYNTH_VTS)))
+	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC))
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$@,$< flow/settings.tcl flow/vt_rule.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)

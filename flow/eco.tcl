@@ -200,6 +200,7 @@ set fast_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $fast_cells
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $fast_cells
+apply_vt_rule eco
 vt_rule_release
 
 # ----------------------------------------------------------------------------

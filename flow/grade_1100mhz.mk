@@ -12,7 +12,6 @@
 #   - flow/grade_1100mhz.tcl, the layout settings, which the stages read
 #     after flow/settings.tcl (pins from release 1.0's ECO DEF, Vt rule,
 #     abstract open at the pins);
-#   - synthesis to RVT cells alone (SYNTH_VTS);
 #   - release 1.1's case files for the bench runs (BENCH_CASES).
 
 GRADE_DIR       := $(BUILD_DIR)/grade_1100mhz
@@ -29,7 +28,7 @@ GRADE_RTL       := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 # The second make, in the grade's build folder
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES='$(GRADE_RTL)' \
   FUNC_SDC=$(GRADE_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) RELEASE_DEF=$(FINAL_DEF) \
-  SYNTH_VTS=RVT BENCH_CASES=$(GRADE_CASES) VIEW_SET=grade_1100mhz
+  BENCH_CASES=$(GRADE_CASES) VIEW_SET=grade_1100mhz
 
 # Own checks of the grade that make signoff runs, in the grade's build
 GRADE_CHECKS := clock-report check-floorplan scan-check vt-check latency-check reset-check \

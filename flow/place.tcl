@@ -29,6 +29,7 @@ if {[file size $out_dir/check_setup.rpt] > 0} {
 # Timing-driven placement resizes cells too, so the rule's restriction
 # holds from here to the end of the stage.
 vt_rule_restrict
+vt_rule_reset
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # The band's density limit serves global placement only. Its partial

@@ -1,26 +1,14 @@
 # ----------------------------------------------------------------------------
 # vt_rule.tcl  -  the written rule that places LVT and SLVT cells
 # ----------------------------------------------------------------------------
-# Where vt_rule_margin gives each stage's margin (the 1.1 GHz grade), synthesis maps to RVT
-# alone, and timing repair may use RVT cells only. LVT and SLVT then come
-# only from this rule, which each layout stage applies after its repair:
-#
-#   1. Every standard cell whose output has a setup slack at SS below the
-#      stage's margin moves one step faster, RVT to LVT. The design is timed
-#      again and the step repeats, at most vt_rule_rounds times.
-#   2. The same for LVT to SLVT, on what still misses the margin.
-#   3. In the stages that vt_rule_recover names, every cell whose output
-#      has more than that stage's recovery slack in ps moves one step
-#      slower again, SLVT to LVT and LVT to RVT, and those whose paths then
-#      miss the margin move back. (Not done while
-#      step 1 or 2 left a miss.)
-#
-# A Vt twin has the same footprint and pins, so the swap moves nothing and
-# routes nothing again. Clock tree cells and the clock gates are left as
-# the tree builder chose them, and hold cells stay as the hold repair chose
-# them. With vt_rule_margin empty (the releases) nothing here acts.
-# The stages call vt_rule_restrict before repair, vt_rule_release after it
-# and apply_vt_rule with their name.
+# Where vt_rule_margin names the stages' margins, every logic cell is set to
+# RVT before placement, whatever synthesis chose, and repair may use RVT
+# cells only. LVT and SLVT then come from apply_vt_rule alone, which moves
+# a cell one step faster while the setup slack at SS through its outputs is
+# under the stage's margin, and in the stages that vt_rule_recover names,
+# one step slower where the slack is over that stage's figure and stays
+# over the margin. The clock tree, the clock gates and the hold cells keep
+# the Vt that the tree and the hold repair gave them.
 
 proc vt_rule_active {} {
   expr {[llength $::vt_rule_margin] > 0}
@@ -96,6 +84,21 @@ proc vt_swap {cell to} {
   return 1
 }
 
+# Every cell that the rule may swap goes to RVT, whatever Vt synthesis chose
+proc vt_rule_reset {} {
+  if {![vt_rule_active]} {
+    return
+  }
+  set swapped 0
+  foreach candidate [vt_rule_candidates] {
+    set cell [lindex $candidate 0]
+    if {[vt_suffix [get_property $cell ref_name]] ne "R"} {
+      incr swapped [vt_swap $cell R]
+    }
+  }
+  puts "Vt rule: $swapped cells set to RVT"
+}
+
 # Returns a dict of the swaps made: R_L, L_SL, SL_L and L_R
 proc apply_vt_rule {stage} {
   set counts [dict create R_L 0 L_SL 0 SL_L 0 L_R 0]
@@ -103,6 +106,10 @@ proc apply_vt_rule {stage} {
     return $counts
   }
   set margin [dict get $::vt_rule_margin $stage]
+
+  # The later stages leave scan_en free for hold repair, which leaves the
+  # clock gates' registers untimed, so the rule times the functional mode.
+  set_case_analysis 0 [get_ports scan_en]
 
   # The stage holds the faster cells back from repair, and the swaps here
   # are the one place that puts them in.
@@ -163,6 +170,9 @@ proc apply_vt_rule {stage} {
   puts [format "Vt rule (%s, margin %.1f ps): %d RVT to LVT, %d LVT to SLVT, %d SLVT to LVT, %d LVT to RVT; worst setup slack %.1f ps" \
     $stage $margin [dict get $counts R_L] [dict get $counts L_SL] [dict get $counts SL_L] [dict get $counts L_R] \
     [sta::worst_slack -max]]
+  if {$stage ne "place"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   return $counts
 }
 
