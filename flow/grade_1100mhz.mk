@@ -65,12 +65,14 @@ $(GRADE_DESIGN): $(GRADE_SRC_DONE)
 # ----------------------------------------------------------------------------
 # The layout needs release 1.0's ECO DEF, whose pins it copies.
 grade-synth grade-latency-check grade-reset-check: $(GRADE_SRC_DONE)
-	+$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+	@echo "make $(patsubst grade-%,%,$@) in $(GRADE_DIR)"
+	@+$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 $(addprefix grade-,place stitch cts route eco gds views picture path-classes worst-paths \
     handoff-report unit-map clock-report check-floorplan scan-check vt-check \
     reset-netlist-check views-check): $(GRADE_SRC_DONE) $(ECO_DONE)
-	+$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+	@echo "make $(patsubst grade-%,%,$@) in $(GRADE_DIR)"
+	@+$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 # ----------------------------------------------------------------------------
 # Notes of the hand-off views

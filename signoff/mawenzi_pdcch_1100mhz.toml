@@ -114,3 +114,10 @@ build   = "make grade-source && patch -R --dry-run -p1 -s -F 0 -d build/grade_11
 command = "make grade-reset-check"
 says    = "FAIL reset_four_state"
 release = true
+
+[[fault]]
+name    = "pin_opening_filled"
+build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_view.py opening"
+command = "make grade-views-check"
+says    = "FAIL views_check: abstract: pins under the M4 obstruction (1): fft_first"
+release = true

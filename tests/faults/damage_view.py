@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 """Deliberate test bug: damage one view in the build's views folder.
 
-Usage: damage_view.py [sdc|lef|spef]
+Usage: damage_view.py [sdc|lef|spef|opening]
 
 sdc, the default, renames the port fft_first to fft_start throughout the
 functional SDC. lef takes the pin fft_first out of the LEF abstract, and spef
-deletes the SPEF. make views-check must then fail. The build folder is
+deletes the SPEF. opening fills the opening of fft_first in an abstract that
+leaves its pins open, by an obstruction over the pin on its layer. make
+views-check must then fail. The build folder is
 BUILD_DIR, else build, relative to the project's root. Exits 1 when the view
 is missing or does not hold what is to be damaged.
 """
@@ -27,6 +29,7 @@ def main():
         "sdc": os.path.join(view_dir, "mawenzi_pdcch_func.sdc"),
         "lef": os.path.join(view_dir, "mawenzi_pdcch.lef"),
         "spef": os.path.join(view_dir, "mawenzi_pdcch.spef"),
+        "opening": os.path.join(view_dir, "mawenzi_pdcch.lef"),
     }
     if kind not in paths or len(sys.argv) > 2:
         raise SystemExit(__doc__)
@@ -42,7 +45,17 @@ def main():
 
     with open(path) as handle:
         text = handle.read()
-    if kind == "sdc":
+    if kind == "opening":
+        pin = re.search(r"^  PIN " + PORT + r"\n.*?LAYER (\S+) ;\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;",
+                        text, flags=re.M | re.S)
+        if not pin:
+            print(f"damage_view.py: {path} has no shape of {PORT}")
+            return 1
+        layer, x0, y0, x1, y1 = pin.groups()
+        cover = f"    LAYER {layer} ;\n     RECT  {x0} {y0} {x1} {y1} ;\n"
+        damaged, count = re.subn(r"^  OBS\n", lambda match: match.group(0) + cover, text, flags=re.M)
+        what = f"covered the pin {PORT} by an obstruction on {layer}"
+    elif kind == "sdc":
         damaged, count = re.subn(r"\{" + PORT + r"\}", "{" + RENAMED + "}", text)
         what = f"renamed {PORT} to {RENAMED} {count} times"
     else:
@@ -50,7 +63,7 @@ def main():
                                  flags=re.M | re.S)
         what = f"took the pin {PORT} out"
     if count == 0:
-        print(f"damage_view.py: {path} does not name {PORT}")
+        print(f"damage_view.py: {path} does not name {PORT} or has no obstruction")
         return 1
     with open(path, "w") as handle:
         handle.write(damaged)
