@@ -15,6 +15,22 @@ mawenzi_pdcch,slot_lane_cycles,22860
 mawenzi_pdcch,synth_cells,48835
 mawenzi_pdcch,timed_endpoints,36984
 mawenzi_pdcch,wire_length_um,413738
+mawenzi_pdcch_1100mhz,bench_lanes,1
+mawenzi_pdcch_1100mhz,bench_slot_cycles,23116
+mawenzi_pdcch_1100mhz,cell_area_um2,7594.96
+mawenzi_pdcch_1100mhz,core_area_um2,33679.2
+mawenzi_pdcch_1100mhz,die_area_um2,34498.7
+mawenzi_pdcch_1100mhz,excepted_endpoints,904
+mawenzi_pdcch_1100mhz,exceptions,15
+mawenzi_pdcch_1100mhz,hold_slack_ns,0.010139
+mawenzi_pdcch_1100mhz,max_delays_ns,10.909
+mawenzi_pdcch_1100mhz,period_ns,0.909
+mawenzi_pdcch_1100mhz,power_mw,90.283
+mawenzi_pdcch_1100mhz,setup_slack_ns,0.024209
+mawenzi_pdcch_1100mhz,slot_lane_cycles,22860
+mawenzi_pdcch_1100mhz,synth_cells,48911
+mawenzi_pdcch_1100mhz,timed_endpoints,36984
+mawenzi_pdcch_1100mhz,wire_length_um,432918
 mawenzi_pdcch_llr_symmetric,bench_lanes,1
 mawenzi_pdcch_llr_symmetric,bench_slot_cycles,23116
 mawenzi_pdcch_llr_symmetric,cell_area_um2,7360.86
