@@ -1,29 +1,20 @@
 # ----------------------------------------------------------------------------
 # grade_1100mhz.mk  -  the 1.1 GHz speed grade: sources, layout and checks
 # ----------------------------------------------------------------------------
-# The grade is release 1.1's function closed at 909 ps. Its RTL is a copy of
-# release 1.1's patched RTL, with the grade's own patches from
-# eco/grade_1100mhz applied after release 1.1's, so the checkout's sources
-# keep their text. Its bench reads release 1.1's case files.
-#
-# Every layout stage and own check of the grade is the release's, run by a
-# second make in the grade's build folder with the grade's settings:
-#   - constraints/func_1100mhz.sdc, the functional constraints at 909 ps;
-#   - flow/grade_1100mhz.tcl, the layout settings, which the stages read
-#     after flow/settings.tcl (pins from release 1.0's ECO DEF, Vt rule,
-#     abstract open at the pins);
-#   - release 1.1's case files for the bench runs (BENCH_CASES).
+# The grade's own patches go onto release 1.1's patched copy, so the
+# checkout's sources keep their text. Its stages and checks are the
+# release's, run by a second make in the grade's build folder.
 
-GRADE_DIR       := $(BUILD_DIR)/grade_1100mhz
-GRADE_SRC       := $(GRADE_DIR)/src
-GRADE_SRC_DONE  := $(GRADE_SRC)/done
-GRADE_DESIGN    := $(GRADE_DIR)/design.json
-GRADE_SIGNOFF   := signoff/$(TOP)_1100mhz.toml
-GRADE_PATCHES   := $(sort $(wildcard eco/grade_1100mhz/*.patch))
-GRADE_SDC       := constraints/func_1100mhz.sdc
+GRADE_DIR           := $(BUILD_DIR)/grade_1100mhz
+GRADE_SRC           := $(GRADE_DIR)/src
+GRADE_SRC_DONE      := $(GRADE_SRC)/done
+GRADE_DESIGN        := $(GRADE_DIR)/design.json
+GRADE_SIGNOFF       := signoff/$(TOP)_1100mhz.toml
+GRADE_PATCHES       := $(sort $(wildcard eco/grade_1100mhz/*.patch))
+GRADE_SDC           := constraints/func_1100mhz.sdc
 GRADE_SETTINGS_FILE := flow/grade_1100mhz.tcl
-GRADE_CASES     := $(LLR_SRC)/tests/cases
-GRADE_RTL       := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_CASES         := $(LLR_SRC)/tests/cases
+GRADE_RTL           := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 
 # The second make, in the grade's build folder
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES='$(GRADE_RTL)' \

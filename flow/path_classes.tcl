@@ -1,10 +1,8 @@
 # ----------------------------------------------------------------------------
 # path_classes.tcl  -  worst setup paths by class, failing endpoints, Vt mix
 # ----------------------------------------------------------------------------
-# Reads one stage's database at SS in the functional mode and writes
-# path_classes.rpt beside it. The stage is PATH_STAGE (place, stitch, cts,
-# route or eco). A stage without parasitics is timed on placement estimates,
-# and the placement stage with ideal clocks, as the stage itself times it.
+# A stage without parasitics is timed on placement estimates, and placement
+# with ideal clocks, as the stage itself times them.
 source flow/settings.tcl
 source flow/units.tcl
 

@@ -1,14 +1,9 @@
 # ----------------------------------------------------------------------------
 # vt_rule.tcl  -  the written rule that places LVT and SLVT cells
 # ----------------------------------------------------------------------------
-# Where vt_rule_margin names the stages' margins, every logic cell is set to
-# RVT before placement, whatever synthesis chose, and repair may use RVT
-# cells only. LVT and SLVT then come from apply_vt_rule alone, which moves
-# a cell one step faster while the setup slack at SS through its outputs is
-# under the stage's margin, and in the stages that vt_rule_recover names,
-# one step slower where the slack is over that stage's figure and stays
-# over the margin. The clock tree, the clock gates and the hold cells keep
-# the Vt that the tree and the hold repair gave them.
+# Where vt_rule_margin is set, the Vt of every logic cell comes from this
+# rule alone. Repair is held to RVT, and the clock tree, the clock gates and
+# the hold cells keep the Vt they were given.
 
 proc vt_rule_active {} {
   expr {[llength $::vt_rule_margin] > 0}
