@@ -183,3 +183,101 @@ below keeps the faults found and their fixes.
      - The configuration transfer takes up to eight ring cycles, not seven.
      - The interface datasheet says five to eight.
      - Run ``ring`` (commit offsets)
+
+4. Review of the 1.1 GHz grade
+==============================
+
+4.1 Risks of the grade
+----------------------
+
+The 1.1 GHz grade (*Mawenzi-PDCCH release 1.2: the 1.1 GHz speed grade*) keeps
+release 1.1's RTL, outline, pins and macros and shortens the core clock to
+909 ps. The following table keeps the risks that the shorter period brings,
+each with the run or check that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Risk
+     - Outcome
+     - Covered by
+   * - 25
+     - high
+     - Faster cells buy the period, and SLVT could pass its 35 % bar before the hold repair and the post-route ECO have had theirs.
+     - RVT by default, and LVT and SLVT only where the rule finds a path under its margin. SLVT is 10.8 % of the cells (10.1 % of their area) at sign-off, with setup at SS met by +24.2 ps.
+     - Vt check of the grade's build, the rule's log in each stage, runs ``grade-2`` and ``grade-3``
+   * - 26
+     - high
+     - The port budgets stay in picoseconds, so the block keeps less of the period at its ports. By the integration notes' insertion delay and input setup at 1 ns, the west inputs would keep about 22 ps at 909 ps.
+     - The grade's input logic is faster. The ``fft_*`` inputs need 107.0 ps of setup at the port against 143.1 ps, and by the grade's own figures keep about 50 ps at SS (*Mawenzi-PDCCH release 1.2: the 1.1 GHz speed grade*, section 4).
+     - Sign-off slack check of the grade, ``make grade-handoff-report``
+   * - 27
+     - medium
+     - Faster cells shorten hold paths at FF.
+     - The ECO stage repairs hold to 10 ps at FF in RVT and HB cells.
+     - Sign-off hold at FF, +10.1 ps (run ``signoff-grade-1``)
+   * - 28
+     - medium
+     - The drop grows with the grade's power, and the macros are taken at 4.4 mW.
+     - 2.13 % at sign-off, against 2.05 % for release 1.1 and the 3 % limit.
+     - Sign-off ir check of the grade (run ``signoff-grade-1``)
+   * - 29
+     - medium
+     - The solver runs 60 of the 64 cycles that the specification allows a solve, so a pipeline stage on its chain would leave four spare steps.
+     - No RTL change. The solver's multipliers meet 909 ps by Vt and sizing (worst +13.5 ps by the router in run ``grade-3``), and its step table is release 1.1's.
+     - Runs ``grade-1`` and ``grade-3`` (path classes), bench runs ``two_reg`` and ``bundles`` on the grade's netlist
+   * - 30
+     - medium
+     - The 18-cycle read-to-write bound leaves the lane one spare cycle for a new stage.
+     - No RTL change. The lane keeps 17 cycles.
+     - Latency check of the grade's build
+   * - 31
+     - medium
+     - A new netlist or a moved macro moves the pins that the pin placer chooses.
+     - The grade's pins are copied from release 1.0's ECO DEF, and no macro moves.
+     - Frozen check of the grade's sign-off (ports, pins, pin order, outline against release 1.0's ECO DEF)
+
+4.2 Plan review of the grade
+----------------------------
+
+The grade's plan was reviewed once, against the requirements, the limits and
+the released project, before work began. The following table keeps its five
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The common sign-off file's ``func`` mode reads the release's SDC at 1,000 ps, and an included file cannot be overridden, while editing that SDC re-times releases 1.0 and 1.1.
+     - The grade has its own functional SDC at 909 ps with crossing and ``rst_n`` bounds of one period, and the modes moved from the common file into each configuration.
+     - Sign-off sdc and slack checks of the grade, and the byte-equal ECO DEFs of releases 1.0 and 1.1 in run ``signoff-9``
+   * - G2
+     - high
+     - The pin placer chooses slots from the macro rows and the connectivity, so a new netlist or a moved macro moves the pins.
+     - The pins are placed at release 1.0's coordinates and layers, read from its ECO DEF. The M9 straps and the macros stay.
+     - Frozen check of the grade (ports, pins, pin order, outline)
+   * - G3
+     - high
+     - The locked bench sets no parameters, so a parameter default in ``rtl/`` would test release 1.0's configuration, an ``rtl/`` edit would shift release 1.1's patch, and a port timing change could not be checked.
+     - The grade is built from release 1.1's patched copy, with its own patches applied after, and needs none. No port's cycle timing changes.
+     - The locked bench on the grade's RTL and netlist, and release 1.1's patches applying in run ``signoff-9``
+   * - G4
+     - medium
+     - A grade patch to the model would pass the locked bench with other LLRs, and the locked pending list would let any check be listed.
+     - No grade patch touches the model, the generator, a case file or the bench, and nothing is pending.
+     - ``make grade-cases-check``, and the ``--release`` run of every configuration with nothing open
+   * - G5
+     - medium
+     - Opening the abstract in the one view script would change the releases' LEFs under the same names.
+     - The opening is a setting of the grade's views alone. The releases' views stay byte-equal, and the grade's read-back routes a wire onto every pin through its opening.
+     - ``make grade-views-check``, and the releases' views in run ``signoff-9``

@@ -68,7 +68,8 @@ its path. The following table gives each file with its contents and its caveats.
      - Every layer from M1 to M9 is blocked over the whole die, so a top
        router neither crosses the block nor meets its wires. The pins lie on
        the die's edges, where the read-back's top reaches all 423 of them
-       through the blockage. The drop figure of section 6.3 holds only when
+       through the blockage. The 1.1 GHz grade's abstract leaves each pin open
+       on its layer (section 10). The drop figure of section 6.3 holds only when
        the top feeds the M9 pins as section 6.2 describes.
    * - ``mawenzi_pdcch_ss.lib``, ``mawenzi_pdcch_tt.lib``,
        ``mawenzi_pdcch_ff.lib``
@@ -441,3 +442,31 @@ GDS, netlists, SPEF                     the four added cells and their nets
 ``vt_mix.rpt``                          55,085 cells, four more LVT cells, the
                                         shares unchanged
 ======================================= ===========================================
+
+10. The 1.1 GHz grade
+=====================
+
+The 1.1 GHz grade of release 1.2 (*Mawenzi-PDCCH release 1.2: the 1.1 GHz speed
+grade*) has release 1.1's function with the core clock at 909 ps at SS. Its
+outline, pins, supply pins, macros, scan chains and port budgets in
+picoseconds are those of the sections above, so it replaces release 1.1
+without change at the pins. Its clock insertion delay and port timing at 909 ps
+are given in that document (section 4).
+
+``make grade-views`` writes the grade's views into ``build/grade_1100mhz/views/``
+in the same set and formats as section 2, and ``make grade-views-check`` reads
+them back. The builds differ in their abstracts as the following table gives.
+
+============= ================================ =========================================
+Build         Views                            Abstract
+============= ================================ =========================================
+Release 1.0   ``build/views``                  every layer blocked over the whole die,
+                                               pins included
+Release 1.1   ``build/llr_symmetric/views``    as release 1.0, byte for byte
+1.1 GHz grade ``build/grade_1100mhz/views``    every layer blocked, except each signal
+                                               pin's layer (M4 or M5) from the pin to
+                                               the die's edge, 0.072 um around it
+============= ================================ =========================================
+
+A top router can reach the grade's pins through their openings. The releases'
+pins lie under the obstruction, which a router that honours it cannot enter.

@@ -464,6 +464,18 @@ cost 36 ps of setup at placement, so no region is used.
 The placement picture (``doc/placement.png``, written by ``make
 placement-picture``) shows the placed cells coloured by unit.
 
+7.6 The 1.1 GHz grade
+---------------------
+
+The 1.1 GHz grade uses this floorplan unchanged: the outline, the macro places
+and orientations, the band's density limit, the power grid and the pin
+regions. Its pins are not placed again. The floorplan stage copies each signal
+pin's place, layer and size from release 1.0's ECO DEF, which release 1.1
+keeps. The grade's runs (``grade-1`` to ``grade-3``) showed no path or congestion
+that the floorplan caused, so no macro moved and no channel or blockage
+changed. Its cells take 6,212 um^2 at the floorplan, against release 1.0's
+6,209 um^2, and the utilization is 56.0 %.
+
 8. Clocks, resets and test
 ==========================
 
