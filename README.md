@@ -4,45 +4,95 @@ Mawenzi-PDCCH is a dual-TCI SFN PDCCH demodulator for one downlink carrier. It
 stores the CORESET of a slot, estimates the gain of each of two transmission
 points at four receive antennas from the DMRS, combines the antennas by
 maximum-ratio combining and writes 6-bit QPSK LLRs for the blind decoder. It is a
-flat ASAP7 block (`mawenzi_pdcch`) with nine `fakeram_256x128` macros, clocked at
-1.0 GHz at the slow corner, with a 100 MHz register ring on its own clock.
+flat ASAP7 block (`mawenzi_pdcch`) with nine `fakeram_256x128` macros and a
+100 MHz register ring on its own clock. Releases 1.0 and 1.1 are clocked at
+1.0 GHz at the slow corner, and release 1.2 adds a speed grade of release 1.1
+at 1.1 GHz with the same outline and pins.
 
-<img src="doc/layout.png" alt="Routed layout of release 1.0, to which release 1.1 adds four cells, supply straps hidden" width="200">
+<img src="doc/layout_1100mhz.png" alt="Routed layout of the 1.1 GHz grade, written by make grade-picture, supply straps hidden" width="200">
 
 ## Targets
 
 The following table gives each target of the requirements against the measured
-figure of release 1.1. Every figure comes from run `signoff-8`, the clean `make
-signoff` of commit `c5a24e8`, which signed off both releases. Where one of the
-project's own checks measured a figure, the last column names it. Release 1.0's
-figures are the same except where a row says otherwise.
+figures of release 1.1 and of the 1.1 GHz grade. Every figure comes from run
+`signoff-9`, the clean `make signoff` of commit `f502d36`, which signed off
+releases 1.0 and 1.1 and the grade. Where one of the project's own checks
+measured a figure, the last column names it. Release 1.0's figures are release
+1.1's except where a row says otherwise.
 
-| Target | Requirement | Measured | Run, commit |
-|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup slack +40.9 ps (func), +4.58 ns (shift) | signoff-8, `c5a24e8` |
-| Hold | met at every corner, also FF | +10.3 ps at FF, +17.0 ps at TT, +28.5 ps at SS | signoff-8, `c5a24e8` |
-| Cells | about 50,000 | 49,209 standard cells synthesized from the patched RTL (release 1.0: 48,835), 55,085 placed (release 1.0: 55,081), no fill, tap or decap counted | signoff-8, `c5a24e8` |
-| Utilization | 56 % at floorplan | 56.0 % at floorplan, 59.9 % routed | signoff-8, `c5a24e8` |
-| Outline | die 147.204 x 234.360 um, 34,450 to 34,550 um^2 | die 34,499 um^2, core 145.04 x 232.20 um (1.601:1) | signoff-8, `c5a24e8` |
-| Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | (23,116 - 256) x 1 = 22,860 | signoff-8 (bench workload), `c5a24e8` |
-| RE-buffer read to LLR write | at most 18 cycles | 17 cycles | signoff-8 (llr-latency-check), `c5a24e8` |
-| Port budgets | as in the requirements, scan ports in both modes (integration notes, section 4.1) | met in both modes, port-register skew 6.9 ps | signoff-8, `c5a24e8` |
-| Static IR drop | within 3 % per rail | 2.05 % (VSS), VDD lower | signoff-8, `c5a24e8` |
-| Vt mix | SLVT <= 35 %, RVT >= 30 % | SLVT 11.2 %, RVT 66.2 %, LVT 22.6 % of the cells (7.2 %, 72.3 % and 20.5 % of their area) | signoff-8 (llr-vt-check), `c5a24e8` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | signoff-8, `c5a24e8` |
-| Scan | shift at 100 MHz | 8 chains (7 on clk, 1 on ring_clk) shift correctly | signoff-8 (llr-scan-check), `c5a24e8` |
-| Power | not bounded | 81.2 mW on the workload at TT, 61.4 mW of it macros (estimate) | signoff-8, `c5a24e8` |
-| ECO size (release 1.1) | at most 20 cells added, none moved or removed, at most 40 nets rerouted | 4 cells added, 0 moved, 0 removed, 17 nets rerouted | signoff-8 (frozen), `c5a24e8` |
-| ECO timing (release 1.1) | setup at SS and hold at FF at most 1 ps below release 1.0's | setup +40.9 ps, hold +10.3 ps, both unchanged | signoff-8, `c5a24e8` |
+| Target | Requirement | Release 1.1 | 1.1 GHz grade | Run, check |
+|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, 1.1 GHz for the grade | setup +40.9 ps (func), +4.58 ns (shift) | setup +24.2 ps (func), +4.55 ns (shift) | signoff-9 |
+| Hold | met at every corner, also FF | +10.3 ps at FF, +17.0 at TT, +28.5 at SS | +10.1 ps at FF, +16.0 at TT, +24.2 at SS | signoff-9 |
+| Cells | about 50,000 | 49,209 synthesized from the patched RTL (release 1.0: 48,835), 55,085 placed (release 1.0: 55,081) | 48,911 synthesized, 56,666 placed | signoff-9 |
+| Utilization | 56 % at floorplan | 56.0 % at floorplan, 59.9 % routed | 56.0 % at floorplan, 60.6 % routed | signoff-9 (check-floorplan) |
+| Outline | die 147.204 x 234.360 um, 34,450 to 34,550 um^2 | die 34,499 um^2, core 145.04 x 232.20 um (1.601:1) | the same | signoff-9 |
+| Pins of the grade | release 1.1's, at the same places | - | ports, pins, pin order and outline equal to release 1.0's ECO DEF | signoff-9 (frozen) |
+| Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | (23,116 - 256) x 1 = 22,860 | 22,860 | signoff-9 (bench workload) |
+| RE-buffer read to LLR write | at most 18 cycles | 17 cycles | 17 cycles | signoff-9 (latency checks) |
+| Port budgets | as in the requirements, scan ports in both modes (integration notes, section 4.1) | met in both modes, port-register skew 6.9 ps | met in both modes, port-register skew 5.2 ps | signoff-9 |
+| Static IR drop | within 3 % per rail | 2.05 % (VSS) | 2.13 % (VSS), macros at 4.4 mW | signoff-9 |
+| Vt mix | SLVT <= 35 %, RVT >= 30 % | SLVT 11.2 %, RVT 66.2 %, LVT 22.6 % of the cells (7.2, 72.3 and 20.5 % of their area) | SLVT 10.8 %, RVT 72.2 %, LVT 17.0 % of the cells (10.1, 75.3 and 14.6 % of their area) | signoff-9 (Vt checks) |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | the same | signoff-9 |
+| Scan | shift at 100 MHz | 8 chains (7 on clk, 1 on ring_clk) shift correctly | the same | signoff-9 (scan checks) |
+| Power | not bounded | 81.2 mW on the workload at TT, 61.4 mW of it macros (estimate) | 90.3 mW, 67.4 mW of it macros (estimate) | signoff-9 |
+| ECO size (release 1.1) | at most 20 cells added, none moved or removed, at most 40 nets rerouted | 4 cells added, 0 moved, 0 removed, 17 nets rerouted | - | signoff-9 (frozen) |
+| ECO timing (release 1.1) | setup at SS and hold at FF at most 1 ps below release 1.0's | setup +40.9 ps, hold +10.3 ps, both unchanged | - | signoff-9 |
+
+## Release 1.2
+
+Release 1.2 adds the 1.1 GHz speed grade
+([doc/release_1_2.rst](doc/release_1_2.rst)). The grade has release 1.1's
+function and closes the core clock at 909 ps at SS, on release 1.1's outline
+with its pins at the same places, layers and sizes and the same nine macros, so
+it can replace release 1.1 in a chip. No cycle timing at any port changes.
+Release 1.2 is commit `f502d36`, and the commits after it touch only this file,
+`doc/` and `runs/`.
+
+- The grade's RTL is release 1.1's patched copy. Grade patches would go into
+  `eco/grade_1100mhz/` and apply after release 1.1's, but none was needed.
+  The bench is the locked testbench, on release 1.1's case files.
+- Its constraints are `constraints/func_1100mhz.sdc`, with the crossing and
+  `rst_n` bounds of one period at 909 ps. Its layout settings are in
+  `flow/grade_1100mhz.tcl`, which the release's stages read after their own,
+  and `flow/grade_1100mhz.mk` runs the release's stages and own checks in
+  `build/grade_1100mhz` as the `grade-*` targets.
+- The pins are copied from release 1.0's ECO DEF, and the floorplan, macros
+  and power grid are release 1.0's.
+- The Vt is set by a written rule (`flow/vt_rule.tcl`). Every logic cell is
+  set to RVT before placement, repair may use RVT only, and the rule makes a
+  cell LVT and then SLVT where the paths through it miss the stage's margin.
+  The baseline missed 909 ps by 30 ps at placement on lane paths (run
+  `grade-1`). RVT synthesis met the clock but grew the cells to 57.8 %
+  utilization (run `grade-2`). The rule on synthesis's own structure met it at
+  56.0 % (run `grade-3`), so neither the floorplan nor the RTL was changed.
+- The grade's abstract leaves each signal pin open on its layer and blocks
+  every layer elsewhere. Its read-back routes a wire onto every pin through its
+  opening. The releases' abstracts are unchanged (integration notes,
+  section 10).
+- `signoff/mawenzi_pdcch_1100mhz.toml` includes the grade's locked limits, and
+  its frozen check against release 1.0's ECO DEF keeps the ports, pins, pin
+  order and outline. The modes now stand in each configuration, no longer in
+  the common file.
+
+`make signoff` on a clean checkout of `f502d36` with an empty home folder rebuilt
+release 1.0, whose ECO DEF equals run `signoff-7`'s byte for byte, release 1.1,
+whose ECO DEF equals run `signoff-8`'s, and then the grade. It ran every build's own checks
+and gave SIGNOFF PASS for all three configurations in 84 minutes (run
+`signoff-9`). Release 1.0's and 1.1's views equal those of `signoff-8`'s build
+byte for byte, except the dates in the GDS files. `signoff run
+signoff/mawenzi_pdcch_1100mhz.toml --release` on that build gave SIGNOFF PASS
+with nothing open, and its ten planted faults were caught (run
+`release-grade-2`).
 
 ## Release 1.1
 
 Release 1.1 is release 1.0 with symmetric LLR saturation: every LLR now lies
 from -31 to +31, because the blind decoder negates LLRs and -32 has no 6-bit
 negation ([doc/release_1_1.rst](doc/release_1_1.rst)). It is commit
-`c5a24e8`, and the commits after it touch only this file, `doc/` and `runs/`.
-The change was made as an ECO, as the requirements ask for a change after the
-freeze:
+`c5a24e8`. The current checkout rebuilds it unchanged with `make llr-gds
+llr-views`, and a checkout of `c5a24e8` rebuilds it as it was. The change was
+made as an ECO, as the requirements ask for a change after the freeze:
 
 - The release 1.0 RTL, tests and scripts stay in the checkout as they were, and
   make still rebuilds release 1.0's layout byte for byte.
@@ -85,13 +135,16 @@ SIGNOFF PASS (run `signoff-7`), and `signoff run signoff/mawenzi_pdcch.toml
 --release` on the same build passed with all eleven planted faults caught (run
 `release-1`). On the current checkout, `make gds views` rebuilds release 1.0's
 layout and views unchanged in `build/`, `make signoff-run` signs it off, and a
-checkout of `f06f882` rebuilds the release exactly as it was. The RTL is frozen
+checkout of `f06f882` rebuilds the release exactly as it was. Signed off beside
+today's lock, a checkout of `f06f882` or `c5a24e8` fails only the sign-off
+command's lock check, because the lock now also holds the grade's limits file
+beside the release's limits and the testbench, which are unchanged. The RTL is frozen
 from commit `3b2a1a2`, with one change since that left the netlist as it was (run
 `syn-3`), and the outline is fixed in the specification (section 10).
 `runs/README.rst` lists every run.
 
-Chip integration takes the block from `make views`, or `make llr-views` for
-release 1.1, and the integration notes
+Chip integration takes the block from `make views`, `make llr-views` for
+release 1.1 or `make grade-views` for the 1.1 GHz grade, and the integration notes
 ([doc/integration.rst](doc/integration.rst)), which give each view with its
 caveats, the pin map, the supply pins and the feed that the drop figure assumes,
 clock insertion delay and port timing at SS and FF, the resets, scan and the ring
@@ -114,13 +167,16 @@ Open, or thin, none of which fails a check:
   SS. At TT and FF single port slacks differ from the committed constraints' by
   up to 14.2 ps (integration notes, section 2.1).
 - The view read-back does not read the physical netlist or the GDS.
-- The LEF blocks every layer over the whole die, the pins included. The
-  read-back's small top routed to all 423 pins through it, and a top router that
-  cannot reach a pin under a blockage would need the blockage cut back around
-  the pins.
-- The stage stamps are rewritten in place, so several check targets run at once
-  in one build folder (make's -j) can collide on them. make signoff runs its
-  checks one after another.
+- The LEF of releases 1.0 and 1.1 blocks every layer over the whole die, the
+  pins included. The read-back's small top routed to all 423 pins through it,
+  but the router reports no violation for a wire over an obstruction, so a top
+  router that honours the blockage may not reach them. The grade's LEF leaves
+  each pin open on its layer, and its read-back measures the wires itself.
+- The stage stamps and the patched copies are rewritten in place, so several
+  targets run at once in one build folder can collide. A sign-off run of the
+  grade failed two gate-level runs while other targets rewrote release 1.1's
+  copy and case files under it (run `signoff-grade-1`). make signoff runs its
+  steps one after another.
 - The floorplan check's chain item does not look at the flops' clocks. The scan
   shift check catches a chain that crosses domains once it is wired.
 - Release 1.1's own checks leave out the floorplan check. It measures the placed
@@ -133,17 +189,29 @@ Open, or thin, none of which fails a check:
   survivor of sign-off's earlier draw was bit 2 of `low_q[1]`. The testbench now
   catches both.
 
+- The grade keeps 24.2 ps of setup at SS and 10.1 ps of hold at FF, the ECO
+  stage's margin. The rule sets the Vt coarsely at placement, where one round
+  took 27,960 cells to LVT and a later one took 10,375 back.
+- The lane latency bench reads release 1.0's case files in every build,
+  the grade's too. It counts cycles and reads no LLR, so the figure holds, but
+  the grade's case check does not cover it.
+- The equivalence check of `make equiv` runs on release 1.0's placed netlist
+  only. Sign-off's equivalence and RTL checks passed on the grade.
+- The views' GDS files carry the date of the run, so a rebuilt GDS equals the
+  earlier one only with its date records masked. Every other view of releases
+  1.0 and 1.1 was rebuilt byte for byte (run `signoff-9`).
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, the unit tests and
 their mutants, release 1.1's lock, design and bench checks on the patched copy
 with its unit test, the failures expected on release 1.0's RTL and the
-comparison of the case files, then the flow through global placement and scan
-stitching, the equivalence check of the placed netlist against the RTL, the
-sign-off command's early check on the stitched DEF and the floorplan check. It
-ends with a line such as `12 passed, 0 failed`, after about 4 minutes on this
-machine.
+comparison of the case files, the grade's lock, design and bench checks and its
+case check, then the flow through global placement and scan stitching, the
+equivalence check of the placed netlist against the RTL, the sign-off command's
+early check on the stitched DEF and the floorplan check. It ends with a line
+such as `14 passed, 0 failed`, after about 5 minutes on this machine.
 
 `make signoff` rebuilds every stage of release 1.0 from synthesis through routing
 and the post-route ECO to the GDS and the hand-off views, then release 1.1's
@@ -153,12 +221,15 @@ shift, Vt mix, latency, four-state reset on the RTL and on the final netlist, an
 the views' read-back) and sign-off run, then release 1.1's (its unit test, the
 failures expected on release 1.0, the case file comparison, latency and reset on
 the patched RTL, and the clock report, scan shift, Vt mix, netlist reset and
-read-back of its build) and sign-off run. `make views` and `make llr-views` write
-the hand-off views, and the integration notes
+read-back of its build) and sign-off run, then the grade's build, its own checks
+(the case check and release 1.0's checks in the grade's build) and sign-off
+run. `make views`, `make llr-views` and `make grade-views` write the hand-off
+views, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) describe them. `make
 handoff-report`, `make unit-map`, `make placement-picture` and `make worst-paths`
 report the clock insertion and port timing, where each unit is placed and the
-worst paths of release 1.0.
+worst paths of release 1.0, and `make path-classes` the worst paths by class
+and the Vt mix of one stage. Each has a `grade-` twin for the grade.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and KLayout.
@@ -170,13 +241,13 @@ writes under `build/`, and nothing there is committed.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface datasheet, integration notes, design review, release 1.1 |
+| `doc/` | specification, interface datasheet, integration notes, design review, releases 1.1 and 1.2 |
 | `eco/` | release 1.1's patches, the design description of its copy and the case file comparison |
 | `model/` | bit-exact C reference model, its tests and the vector generator |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `tests/` | self-checking testbench, generated vectors, scan, reset and latency checks, unit tests, planted faults |
-| `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS, views and their read-back |
-| `signoff/` | sign-off configurations of both releases, their common part and the locked limits |
+| `constraints/` | SDC of the functional mode of each clock rate and of scan shift |
+| `flow/` | floorplan, power grid, scan, placement, Vt rule, clock tree, routing, ECO, GDS, views and their read-back, the grade's settings and make file |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1 and of the grade, their common part and the locked limits |
 | `runs/` | table of implementation runs, their records and the sign-off figures |
 | `tools/` | tool commands, synthesis script and tool notes |
