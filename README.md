@@ -154,8 +154,8 @@ Open, or thin, none of which fails a check:
 
 - Hold at FF has the post-route ECO's 10 ps margin and no more. The worst hold
   paths are scan chain hops between abutting flops.
-- The static drop is 2.05 % on VSS, at the clock root's row in the channel south of
-  RE1 and RE2, against the 3 % limit.
+- The static drop is 2.05 % on VSS, 2.13 % in the grade, at the clock root's row
+  in the channel south of RE1 and RE2, against the 3 % limit.
 - The ingest's centroid lies 82 um from the FFT pins, because its control and Gold
   generators follow their links north-east, while its data registers lie at the
   pins (specification, section 7.5).
@@ -188,7 +188,6 @@ Open, or thin, none of which fails a check:
 - The reconstruction stage's unit mutant sets bit 2 of `low_q[2]`, while the
   survivor of sign-off's earlier draw was bit 2 of `low_q[1]`. The testbench now
   catches both.
-
 - The grade keeps 24.2 ps of setup at SS and 10.1 ps of hold at FF, the ECO
   stage's margin. The rule sets the Vt coarsely at placement, where one round
   took 27,960 cells to LVT and a later one took 10,375 back.
@@ -197,6 +196,10 @@ Open, or thin, none of which fails a check:
   the grade's case check does not cover it.
 - The equivalence check of `make equiv` runs on release 1.0's placed netlist
   only. Sign-off's equivalence and RTL checks passed on the grade.
+- The grade's layout faults assume a build that is up to date with its
+  checkout, as make signoff leaves it. In a stale build make rebuilds the
+  damaged files in each fault's copy before the check reads them, and a
+  release run on such a build missed six faults (run `release-grade-1`).
 - The views' GDS files carry the date of the run, so a rebuilt GDS equals the
   earlier one only with its date records masked. Every other view of releases
   1.0 and 1.1 was rebuilt byte for byte (run `signoff-9`).
