@@ -22,10 +22,13 @@ endef
 # ----------------------------------------------------------------------------
 # Lane latency on the RTL
 # ----------------------------------------------------------------------------
-# $(call latency_simulation,DIR,RUN)
+# CASES, when given, is the folder of case files that the bench reads
+# instead of tests/cases.
+# $(call latency_simulation,DIR,RUN[,CASES])
 define latency_simulation
 poppy sim --top lane_latency_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(RTL_FILES) \
-  tb/fakeram_256x128.sv tests/latency/lane_latency_tb.sv +test=$(2) > $(1)/lane_latency.log 2>&1; \
+  tb/fakeram_256x128.sv tests/latency/lane_latency_tb.sv +test=$(2) $(if $(3),+cases=$(3)) \
+  > $(1)/lane_latency.log 2>&1; \
   status=$$?; grep -h '^PASS lane_latency\|^FAIL lane_latency' $(1)/lane_latency.log; \
   if [ $$status -ne 0 ] || ! grep -q '^PASS lane_latency' $(1)/lane_latency.log; then \
     grep -h 'error' $(1)/lane_latency.log | head -5; echo "FAIL lane_latency: see $(1)/lane_latency.log"; exit 1; fi
@@ -35,11 +38,13 @@ endef
 # Four-state core reset run of the testbench
 # ----------------------------------------------------------------------------
 # The run passes only when the simulator exits 0 and the log's last line is
-# BENCH PASS.
-# $(call reset_simulation,DIR[,PLUSARGS])
+# BENCH PASS. BENCH_DIR, when given, is the folder of the testbench instead
+# of tb.
+# $(call reset_simulation,DIR[,PLUSARGS[,BENCH_DIR]])
 define reset_simulation
 poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(RTL_FILES) \
-  tb/fakeram_256x128.sv tb/mawenzi_pdcch_tb.sv +test=core_reset $(2) > $(1)/core_reset.log 2>&1; \
+  $(or $(3),tb)/fakeram_256x128.sv $(or $(3),tb)/mawenzi_pdcch_tb.sv +test=core_reset $(2) \
+  > $(1)/core_reset.log 2>&1; \
   status=$$?; last=$$(tail -n 1 $(1)/core_reset.log); \
   if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
     echo "PASS reset_four_state: core_reset ends with BENCH PASS, exit 0"; \
@@ -102,8 +107,24 @@ endef
 # One run of the testbench, whatever its verdict
 # ----------------------------------------------------------------------------
 # The caller judges the log, which ends with the testbench's verdict line.
-# $(call bench_simulation,DIR,RUN,RTL,PLUSARGS)
+# BENCH_DIR, when given, is the folder of the testbench instead of tb.
+# $(call bench_simulation,DIR,RUN,RTL,PLUSARGS[,BENCH_DIR])
 define bench_simulation
 poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(3) \
-  tb/fakeram_256x128.sv tb/mawenzi_pdcch_tb.sv +test=$(2) $(4) > $(1)/$(2).log 2>&1
+  $(or $(5),tb)/fakeram_256x128.sv $(or $(5),tb)/mawenzi_pdcch_tb.sv +test=$(2) $(4) \
+  > $(1)/$(2).log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# One testbench run on a final netlist
+# ----------------------------------------------------------------------------
+# As the four-state reset run of the netlist, for any run, testbench folder
+# and case folder. The caller judges the log, which ends with the testbench's
+# verdict line.
+# $(call netlist_simulation,DIR,NETLIST,RUN,BENCH_DIR,CASES)
+define netlist_simulation
+timeout $(RESET_NETLIST_TIMEOUT) poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -nospecify \
+  $(addprefix -v ,$(CELL_MODELS) $(1)/cell_models.v) $(filter %_pkg.sv,$(RTL_FILES)) \
+  $(4)/fakeram_256x128.sv $(2) $(4)/mawenzi_pdcch_tb.sv +test=$(3) +cases=$(5) +period_ns=0.909 \
+  > $(1)/$(3).log 2>&1
 endef

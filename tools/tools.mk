@@ -40,6 +40,15 @@ ESTIMATE_HOOK := tools/extraction_estimates.tcl
 # no routing step applies (DRT-9890), so the strict mode lets that one pass.
 ROUTE_ALLOWED := DRT-9890
 
+# The metal-only ECO routes its scratch session without timing, which global
+# routing notes (GRT-0300, GRT-0301), so that session lets those pass too.
+METAL_ECO_ALLOWED := $(ROUTE_ALLOWED),GRT-0300,GRT-0301
+
+# The router mends the markers of the ECO's scratch session with a command
+# of its own, kept in a hook.
+ROUTE_MEND_HOOK := tools/route_mend.tcl
+export ROUTE_MEND_HOOK
+
 # A timing model cannot hold the constraints' clock to clock exceptions,
 # which it notes and leaves out (LPN-0006), so the view stages let that pass.
 VIEW_ALLOWED := LPN-0006
