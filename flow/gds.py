@@ -10,10 +10,16 @@ SRAM macro has no layout in the kit, so its cell is left empty, as in the
 stock flow, and sign-off takes it as a black box drawn from its LEF. Its LEF
 pins are not drawn here, because the rule deck would then judge them as
 metal, and many lie 24 nm from the macro's own supply pins (M4.S.2).
+
+The library and cell headers carry the time of the checkout's last commit,
+or SOURCE_DATE_EPOCH where it is set, so two builds of one commit write the
+same bytes.
 """
 
 import os
+import subprocess
 import sys
+import time
 
 import klayout.db as db
 
@@ -26,6 +32,7 @@ LEFS = [os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")] + [
 CELL_GDS = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in VTS]
 TECHNOLOGY = os.path.join(PLATFORM, "KLayout", "asap7.lyt")
 PIN_DATATYPE, DRAWN_DATATYPE = 251, 0
+BGNLIB, BGNSTR = b"\x01\x02", b"\x05\x02"
 
 
 def read_def(path):
@@ -74,19 +81,76 @@ def draw_port_pins(layout, top):
         top.shapes(drawn).insert(top.shapes(index))
 
 
+def commit_time():
+    """Seconds since 1970 of SOURCE_DATE_EPOCH, or else of the last commit."""
+    value = os.environ.get("SOURCE_DATE_EPOCH", "")
+    if not value:
+        result = subprocess.run(["git", "log", "-1", "--format=%ct"],
+                                capture_output=True, text=True)
+        value = result.stdout.strip()
+    if not value.isdigit():
+        raise SystemExit("gds.py: no commit date, set SOURCE_DATE_EPOCH outside a git checkout")
+    return int(value)
+
+
+def set_dates(path, seconds):
+    """Write the time into every BGNLIB and BGNSTR record, as the modification
+    and the access date, in UTC."""
+    stamp = time.gmtime(seconds)
+    fields = (stamp.tm_year, stamp.tm_mon, stamp.tm_mday,
+              stamp.tm_hour, stamp.tm_min, stamp.tm_sec) * 2
+    date = b"".join(field.to_bytes(2, "big") for field in fields)
+    with open(path, "r+b") as handle:
+        data = bytearray(handle.read())
+        position = count = 0
+        while position + 4 <= len(data):
+            length = int.from_bytes(data[position:position + 2], "big")
+            if length < 4:
+                break
+            if data[position + 2:position + 4] in (BGNLIB, BGNSTR):
+                if length != 4 + len(date):
+                    raise SystemExit(f"gds.py: date record of {length} bytes at {position} in {path}")
+                data[position + 4:position + length] = date
+                count += 1
+            position += length
+        if not count:
+            raise SystemExit(f"gds.py: no library header in {path}")
+        handle.seek(0)
+        handle.write(data)
+    return count
+
+
+def write_gds(layout, path, seconds):
+    """Write beside the target and rename, so that a reader never meets a
+    half-written file."""
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    partial = f"{path}.{os.getpid()}"
+    try:
+        layout.write(partial, options)
+        dated = set_dates(partial, seconds)
+        os.replace(partial, path)
+    finally:
+        if os.path.exists(partial):
+            os.remove(partial)
+    return dated
+
+
 def main():
     if len(sys.argv) != 4:
         raise SystemExit(__doc__)
     def_path, gds_path, top_name = sys.argv[1:]
     if not os.path.isfile(def_path):
         raise SystemExit(f"gds.py: cannot read {def_path}")
+    seconds = commit_time()
     layout = read_def(def_path)
     if not layout.has_cell(top_name):
         raise SystemExit(f"gds.py: {def_path} holds no cell {top_name}")
     replace_cells(layout, top_name)
     draw_port_pins(layout, layout.cell(top_name))
-    layout.write(gds_path)
-    print(f"gds.py: wrote {gds_path}, {layout.cells()} cells")
+    dated = write_gds(layout, gds_path, seconds)
+    print(f"gds.py: wrote {gds_path}, {layout.cells()} cells, {dated} headers dated from the commit")
 
 
 if __name__ == "__main__":

@@ -39,15 +39,21 @@ $(STAMPS)/grade_source.sha: $(STAMPS)/llr_source.sha FORCE
 grade-source: $(GRADE_SRC_DONE)
 
 $(GRADE_SRC_DONE): $(STAMPS)/grade_source.sha $(LLR_SRC_DONE)
-	rm -rf $(GRADE_SRC)
-	mkdir -p $(GRADE_SRC)
-	cp -r $(LLR_SRC)/rtl $(GRADE_SRC)/
+ifndef COPY_LOCKED
+	$(copy_under_lock)
+else
+	rm -rf $(GRADE_SRC).new
+	mkdir -p $(GRADE_SRC).new
+	cp -r $(LLR_SRC)/rtl $(GRADE_SRC).new/
 	for patch in $(GRADE_PATCHES); do \
 	  echo "applying $$patch"; \
-	  patch -p1 -F 0 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || exit 1; \
+	  patch -p1 -F 0 --no-backup-if-mismatch -s -d $(GRADE_SRC).new < $$patch || exit 1; \
 	done
-	python3 flow/grade_design_json.py $(LLR_DESIGN) $(GRADE_SRC) $(GRADE_CASES) $(GRADE_SDC) $(GRADE_DESIGN)
+	$(call replace_folder,$(GRADE_SRC))
+	python3 flow/grade_design_json.py $(LLR_DESIGN) $(GRADE_SRC) $(GRADE_CASES) $(GRADE_SDC) $(GRADE_DESIGN).new
+	mv $(GRADE_DESIGN).new $(GRADE_DESIGN)
 	touch $@
+endif
 
 $(GRADE_DESIGN): $(GRADE_SRC_DONE)
 
@@ -100,3 +106,11 @@ grade-signoff-run:
 
 grade-signoff-ci: $(GRADE_SRC_DONE)
 	signoff run $(GRADE_SIGNOFF) --only lock,design,bench -j 8 --out $(GRADE_DIR)/signoff-ci
+
+# Steps of make signoff
+SIGNOFF_GROUPS += grade
+
+grade.after  := release
+grade.build  := grade-gds grade-views
+grade.checks := $(GRADE_SIGNOFF_STEPS)
+grade.run    := grade-signoff-run

@@ -46,18 +46,24 @@ $(STAMPS)/llr_synth.sha: $(STAMPS)/llr_source.sha FORCE
 llr-source: $(LLR_SRC_DONE)
 
 $(LLR_SRC_DONE): $(STAMPS)/llr_source.sha
-	rm -rf $(LLR_SRC) $(LLR_DIR)/model
-	mkdir -p $(LLR_SRC)
-	tar -cf - $(LLR_COPIED) | tar -xf - -C $(LLR_SRC)
+ifndef COPY_LOCKED
+	$(copy_under_lock)
+else
+	rm -rf $(LLR_SRC).new $(LLR_DIR)/model
+	mkdir -p $(LLR_SRC).new
+	tar -cf - $(LLR_COPIED) | tar -xf - -C $(LLR_SRC).new
 	for patch in $(LLR_PATCHES); do \
 	  echo "applying $$patch"; \
-	  patch -p1 -F 0 --no-backup-if-mismatch -s -d $(LLR_SRC) < $$patch || exit 1; \
+	  patch -p1 -F 0 --no-backup-if-mismatch -s -d $(LLR_SRC).new < $$patch || exit 1; \
 	done
-	$(MAKE) --no-print-directory -s -C $(LLR_SRC)/model test cases BUILD=$(REAL_BUILD)/llr_symmetric/model \
+	$(MAKE) --no-print-directory -s -C $(LLR_SRC).new/model test cases BUILD=$(REAL_BUILD)/llr_symmetric/model \
 	  > $(LLR_DIR)/model.log 2>&1 || { tail -20 $(LLR_DIR)/model.log; exit 1; }
 	tail -n 1 $(LLR_DIR)/model.log
-	python3 eco/llr_symmetric/design_json.py design.json $(LLR_SRC) $(LLR_DESIGN)
+	$(call replace_folder,$(LLR_SRC))
+	python3 eco/llr_symmetric/design_json.py design.json $(LLR_SRC) $(LLR_DESIGN).new
+	mv $(LLR_DESIGN).new $(LLR_DESIGN)
 	touch $@
+endif
 
 $(LLR_DESIGN): $(LLR_SRC_DONE)
 
@@ -107,7 +113,7 @@ llr-saturation-check: $(LLR_SRC_DONE)
 llr-latency-check: RTL_FILES := $(LLR_RTL)
 llr-latency-check: $(LLR_SRC_DONE)
 	@mkdir -p $(LLR_CHECKS)
-	@$(call latency_simulation,$(LLR_CHECKS),$(LATENCY_RUN))
+	@$(call latency_simulation,$(LLR_CHECKS),$(LATENCY_RUN),$(LLR_SRC)/tests/cases)
 
 llr-reset-check: RTL_FILES := $(LLR_RTL)
 llr-reset-check: $(LLR_SRC_DONE)

@@ -189,3 +189,13 @@ llr-reset-netlist-check: $(LLR_DONE) $(LLR_SRC_DONE)
 	@mkdir -p $(LLR_CHECKS)/reset_netlist
 	@python3 tests/reset/prepare_reset.py $(LLR_NETLIST) $(LLR_CHECKS)/reset_netlist/cell_models.v $(CELL_MODELS)
 	@$(call reset_netlist_simulation,$(LLR_CHECKS)/reset_netlist,$(LLR_NETLIST),$(LLR_CASES))
+
+# ----------------------------------------------------------------------------
+# Sign-off steps
+# ----------------------------------------------------------------------------
+SIGNOFF_GROUPS += llr
+
+llr.after  := release
+llr.build  := llr-synth llr-gds llr-views
+llr.checks := $(LLR_SIGNOFF_STEPS)
+llr.run    := llr-signoff-run

@@ -117,6 +117,7 @@ module lane_latency_tb;
   // Case files
   // ==========================================================================
   string test_name = "workload";
+  string case_dir  = "tests/cases";
   int    slot_count;
 
   logic [31:0]  run_info  [0:15];
@@ -140,14 +141,14 @@ module lane_latency_tb;
   endfunction
 
   function automatic string case_file(int k, string kind);
-    return $sformatf("tests/cases/%s/s%0d_%s.hex", test_name, k, kind);
+    return $sformatf("%s/%s/s%0d_%s.hex", case_dir, test_name, k, kind);
   endfunction
 
   // Only runs of plain slots are taken: every slot committed, sent whole,
   // with its list offered from the first beat.
   task automatic load_case();
     string run_file;
-    run_file = {"tests/cases/", test_name, "/run.hex"};
+    run_file = {case_dir, "/", test_name, "/run.hex"};
     foreach (run_info[i]) run_info[i] = '1;
     $readmemh(run_file, run_info);
     if ($isunknown(run_info[0]) || run_info[0] == '1)
@@ -365,6 +366,7 @@ module lane_latency_tb;
   // ==========================================================================
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
     load_case();
 
     repeat (6) @(posedge ring_clk);
@@ -393,8 +395,8 @@ module lane_latency_tb;
     foreach (read_mask[i])
       if (read_mask[i] != '0)
         fail($sformatf("word %0d never written after data REs %b were read", i, read_mask[i]));
-    $display("PASS lane_latency: %s, %0d words, at most %0d cycles (word %0d) from the last data RE read to the word write, bound %0d; first RE wait at most %0d cycles",
-             test_name, words_written, latency_max, worst_word, LATENCY_BOUND, first_wait_max);
+    $display("PASS lane_latency: %s, %0d words, at most %0d cycles (word %0d) from the last data RE read to the word write, bound %0d; first RE wait at most %0d cycles; cases from %s",
+             test_name, words_written, latency_max, worst_word, LATENCY_BOUND, first_wait_max, case_dir);
     $finish;
   end
 
