@@ -154,6 +154,7 @@ clock_tree_synthesis \
   -sink_clustering_size         24 \
   -sink_clustering_max_diameter 40
 
+hold_spare_flops
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -95,6 +95,15 @@ set vt_rule_margin   {}
 set vt_rule_rounds   4
 set vt_rule_recover  {}
 
+# Instance name patterns that the rule never swaps
+set vt_rule_keep     {}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Name prefix of the spare cells. Empty: the build has none.
+set spare_prefix     ""
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -196,6 +205,22 @@ proc pin_opening {shape die clearance} {
 }
 
 source flow/vt_rule.tcl
+
+# Spare flops join the clock tree as free sinks, and are then held so that
+# no repair changes their masters. Spare logic is held from its creation.
+proc hold_spare_flops {} {
+  if {$::spare_prefix eq ""} {
+    return
+  }
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${::spare_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "Spares: $held spare flops held"
+}
 
 # ----------------------------------------------------------------------------
 # Speed grade

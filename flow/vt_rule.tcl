@@ -33,6 +33,15 @@ proc vt_suffix {master_name} {
   return ""
 }
 
+proc vt_rule_kept {name} {
+  foreach pattern $::vt_rule_keep {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The cells the rule may swap: standard logic cells and registers, not the
 # clock tree, clock gates, hold delay cells, taps, fill or decap. Returns
 # a list of timer cells, each with its output pins.
@@ -41,6 +50,7 @@ proc vt_rule_candidates {} {
   foreach cell [get_cells *] {
     set name [get_property $cell ref_name]
     if {[vt_suffix $name] eq "" || [regexp {^(TAPCELL|FILLER|DECAP|ICG|HB)} $name]} continue
+    if {[vt_rule_kept [get_full_name $cell]]} continue
     set inst [sta::sta_to_db_inst $cell]
     set clock 0
     foreach iterm [$inst getITerms] {
