@@ -58,11 +58,35 @@ all: place
 # ----------------------------------------------------------------------------
 # Each stage depends on a file of its inputs' hashes, which is rewritten only
 # when they change, so a stage reruns on content and not on dates. Each hash
-# file includes the one of the stage before.
+# file includes the one of the stage before. The hashes are written to a
+# file named by the shell's process number and renamed under the folder's
+# lock, so two make processes in one build folder never share a file.
 define stamp
 @mkdir -p $(dir $(1))
-@sha256sum $(2) > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@sha256sum $(2) > $(1).$$$$ || { rm -f $(1).$$$$; exit 1; }; \
+  flock $(dir $(1)).lock sh -c 'if cmp -s "$$1" "$$2"; then rm "$$1"; else mv "$$1" "$$2"; fi' stamp $(1).$$$$ $(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Patched copies
+# ----------------------------------------------------------------------------
+# Two make processes in one build folder can both find a copy out of date.
+# The recipe of a copy therefore runs make again under the folder's copy
+# lock, and that make rebuilds the copy only if it is still out of date. The
+# copy is built in FOLDER.new and renamed into place.
+COPY_LOCK := $(BUILD_DIR)/copies.lock
+
+define copy_under_lock
++@mkdir -p $(BUILD_DIR)
++@flock $(COPY_LOCK) $(MAKE) --no-print-directory COPY_LOCKED=1 $@
+endef
+
+# $(call replace_folder,FOLDER)
+define replace_folder
+rm -rf $(1).old
+if [ -d $(1) ]; then mv $(1) $(1).old; fi
+mv $(1).new $(1)
+rm -rf $(1).old
 endef
 
 $(STAMPS)/synth.sha: FORCE
@@ -72,7 +96,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$@,$< flow/settings.tcl flow/vt_rule.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call stamp,$@,$< flow/settings.tcl flow/place.tcl $(FUNC_SDC))
+	$(call stamp,$@,$< flow/settings.tcl flow/place.tcl $(FUNC_SDC) $(SPARE_PLAN))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -101,6 +125,7 @@ place: $(PLACED_DEF)
 $(PLACED_DEF): $(STAMPS)/place.sha $(FLOORPLAN_DB)
 	@mkdir -p $(BUILD_DIR)/place
 	$(call layout_stage,flow/place.tcl,placement power_grid clocked timed,$(BUILD_DIR)/place/place.log)
+	$(if $(SPARE_PLAN),$(call layout_stage,$(SPARE_PLAN),placement power_grid,$(BUILD_DIR)/place/spare_plan.log))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -143,13 +168,22 @@ ci:
 # ----------------------------------------------------------------------------
 # Scan stitching, clock trees, routing and GDS
 # ----------------------------------------------------------------------------
+# Configurations of make signoff, release 1.0 first. The make file of every
+# further build adds its own.
+SIGNOFF_GROUPS := release
+
 include flow/backend.mk
 include flow/views.mk
 include flow/analysis.mk
 include flow/llr_symmetric.mk
 include flow/llr_layout.mk
 include flow/llr_views.mk
+include flow/metal_eco.mk
 include flow/grade_1100mhz.mk
+include flow/spares.mk
+include flow/spare_check.mk
+include flow/status_fallback.mk
+include flow/status_fallback_layout.mk
 
 # ----------------------------------------------------------------------------
 # Checks of the routed block and of the RTL
@@ -180,7 +214,7 @@ vt-check: $(ECO_DONE)
 
 latency-check:
 	@mkdir -p $(CHECK_DIR)
-	@$(call latency_simulation,$(CHECK_DIR),$(LATENCY_RUN))
+	@$(call latency_simulation,$(CHECK_DIR),$(LATENCY_RUN),$(BENCH_CASES))
 
 reset-check:
 	@mkdir -p $(CHECK_DIR)
@@ -230,27 +264,88 @@ unit-mutants:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage of both releases and of the 1.1 GHz grade is rebuilt as its
-# inputs require. Release 1.0's own checks and sign-off run come first, then
-# release 1.1's, then the grade's. Each is run even when one before it
-# fails, and the target fails if any did.
+# Every configuration is built as its inputs require, and its own checks and
+# sign-off run follow its build. Each step is a make of its own with its log
+# in build/signoff_logs, and the steps of the configurations run side by
+# side, SIGNOFF_JOBS at a time, each tool on four threads. A step whose build
+# failed is not run and counts as failed, so that two makes never rebuild one
+# stage. Every other step runs whatever failed before it.
 SIGNOFF_STEPS := clock-report check-floorplan scan-check vt-check latency-check reset-check \
                  reset-netlist-check views-check
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_LOGS  := $(BUILD_DIR)/signoff_logs
 
 .PHONY: signoff-run llr-signoff-run
 
-signoff: gds views llr-synth llr-gds llr-views grade-gds grade-views
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) signoff-run $(LLR_SIGNOFF_STEPS) llr-signoff-run \
-	            $(GRADE_SIGNOFF_STEPS) grade-signoff-run; do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
-	done; \
+# Steps of a configuration NAME:
+#   NAME.layout  targets of the database that other configurations start from
+#   NAME.build   targets of the rest of the build, made after NAME.layout
+#   NAME.checks  own checks, each one step
+#   NAME.run     the sign-off run
+#   NAME.after   configurations whose layout must be built first
+release.layout := eco
+release.build  := gds views
+release.checks := $(SIGNOFF_STEPS)
+release.run    := signoff-run
+
+# The targets of one step are made one after another, because two grade-*
+# targets would start two makes in one build folder.
+# $(call signoff_step,STEP,TARGETS,NEEDS)
+define signoff_step
+mkdir -p $(dir $(SIGNOFF_LOGS)/$(1)); log=$(SIGNOFF_LOGS)/$(1).log; : > $$log; \
+for need in $(3); do \
+  grep -qx passed $(SIGNOFF_LOGS)/$$need.result || echo "not run: $$need did not pass" >> $$log; \
+done; \
+start=$$(date +%s); result=failed; \
+if [ ! -s $$log ]; then \
+  result=passed; \
+  for target in $(2); do \
+    $(MAKE) --no-print-directory $$target >> $$log 2>&1 || { result=failed; break; }; \
+  done; \
+fi; \
+echo $$result > $@; \
+echo "=== $(1) $$result in $$(( $$(date +%s) - start )) s: $$(tail -n 1 $$log)"
+endef
+
+# $(call signoff_step_rule,STEP,TARGETS,NEEDS)
+define signoff_step_rule
+$(SIGNOFF_LOGS)/$(1).result: $(foreach need,$(3),$(SIGNOFF_LOGS)/$(need).result)
+	+@$$(call signoff_step,$(1),$(2),$(3))
+SIGNOFF_RESULTS += $(SIGNOFF_LOGS)/$(1).result
+endef
+
+# The step that a configuration's dependants wait for
+base_step = $(1)/$(if $($(1).layout),layout,build)
+
+$(foreach group,$(SIGNOFF_GROUPS),$(if $($(group).layout), \
+  $(eval $(call signoff_step_rule,$(group)/layout,$($(group).layout), \
+    $(foreach after,$($(group).after),$(call base_step,$(after)))))))
+
+$(foreach group,$(SIGNOFF_GROUPS), \
+  $(eval $(call signoff_step_rule,$(group)/build,$($(group).build), \
+    $(if $($(group).layout),$(group)/layout,$(foreach after,$($(group).after),$(call base_step,$(after)))))))
+
+$(foreach group,$(SIGNOFF_GROUPS),$(foreach step,$($(group).checks) $($(group).run), \
+  $(eval $(call signoff_step_rule,$(group)/$(step),$(step),$(group)/build))))
+
+# Sign-off runs go in SIGNOFF_RUNS lanes, each after the run that stands
+# SIGNOFF_RUNS places before it in SIGNOFF_GROUPS, because one run of this
+# block takes several gigabytes.
+SIGNOFF_RUNS ?= 2
+
+RUN_RESULTS := $(foreach group,$(SIGNOFF_GROUPS),$(if $($(group).run),$(SIGNOFF_LOGS)/$(group)/$($(group).run).result))
+LATER_RUNS  := $(wordlist $(shell expr $(SIGNOFF_RUNS) + 1),$(words $(RUN_RESULTS)),$(RUN_RESULTS))
+$(foreach pair,$(join $(addsuffix :,$(LATER_RUNS)),$(wordlist 1,$(words $(LATER_RUNS)),$(RUN_RESULTS))), \
+  $(eval $(pair)))
+
+signoff:
+	+@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(SIGNOFF_RESULTS); \
+	passed=$$(cat $(SIGNOFF_RESULTS) 2>/dev/null | grep -cx passed); \
+	failed=$$(( $(words $(SIGNOFF_RESULTS)) - passed )); \
+	seconds=$$(( $$(date +%s) - start )); \
 	echo "$$passed passed, $$failed failed"; \
+	echo "make signoff took $$((seconds / 3600)) h $$((seconds / 60 % 60)) min ($$seconds s)"; \
 	test $$failed -eq 0
 
 signoff-run:
@@ -260,4 +355,4 @@ llr-signoff-run:
 	signoff run $(LLR_SIGNOFF) -j 4 --out $(LLR_DIR)/signoff
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route eco final lib checks views view_work signoff llr_symmetric grade_1100mhz $(TOP).png)
+	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route eco final lib checks views view_work signoff signoff_logs llr_symmetric grade_1100mhz spares status_fallback copies.lock $(TOP).png)

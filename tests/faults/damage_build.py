@@ -23,6 +23,7 @@ FINAL_DEF = f"{BUILD}/eco/{TOP}.def"
 SPEF = f"{BUILD}/eco/{TOP}.spef"
 CHAINS = f"{BUILD}/stitch/scan_chains.txt"
 DESIGN = f"{BUILD}/design.json"
+ECO_DEF = f"{BUILD}/layout/{TOP}.def"
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) \((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -174,6 +175,51 @@ def slvt_over_share(text):
     return text[:start] + logic_cell.sub(swap, text[start:end]) + text[end:]
 
 
+def spare_untied(text, net="scan_en"):
+    """Moves one spare NAND input from its island's tie net onto another net."""
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    tie_net = re.compile(r"^\s*- spare_(i\d+)_low (.*?)(?= \+ | ;)", re.M | re.S)
+    for tie in tie_net.finditer(text, start, end):
+        pin = re.search(r"\( spare_" + tie.group(1) + r"_nand2_\d+ \w+ \) ?", tie.group(2))
+        if pin:
+            break
+    else:
+        raise DamageError(f"no tie net holds a spare NAND input in {FINAL_DEF}")
+    other = re.compile(r"^\s*- " + re.escape(net) + r" ", re.M).search(text, start, end)
+    if not other:
+        raise DamageError(f"{FINAL_DEF} has no net {net}")
+    cut = (tie.start(2) + pin.start(), tie.start(2) + pin.end())
+    moved = text[cut[0]:cut[1]].rstrip() + " "
+    if other.end() > cut[1]:
+        return text[:cut[0]] + text[cut[1]:other.end()] + moved + text[other.end():]
+    return text[:other.end()] + moved + text[other.end():cut[0]] + text[cut[1]:]
+
+
+def eco_wire_on_m5(text, prefix="eco_"):
+    """Adds an M5 segment to the first net that the metal-only ECO created."""
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    routed = re.compile(r"^\s*- (" + prefix + r"\w+) .*?\+ ROUTED \w+ \( (\d+) (\d+) ", re.M | re.S)
+    found = routed.search(text, start, end)
+    if not found:
+        raise DamageError(f"no net named {prefix}* is routed in {ECO_DEF}")
+    x, y = int(found.group(2)), int(found.group(3))
+    insert = text.index("\n", found.end())
+    segment = f"\n      NEW M5 ( {x} {y} ) ( {x + 864} * )"
+    return text[:insert] + segment + text[insert:]
+
+
+def used_spare_vt_swapped(text, instance="spare_i36_aoi22_0"):
+    """Gives one spare that the ECO took the master of another Vt."""
+    swaps = {"R": "L", "L": "R", "SL": "L"}
+    cell = re.compile(r"^(\s*- " + re.escape(instance) + r" \w+_ASAP7_75t_)(R|L|SL)(?= )", re.M)
+    found = cell.search(text)
+    if not found:
+        raise DamageError(f"{ECO_DEF} has no cell {instance}")
+    return text[:found.start(2)] + swaps[found.group(2)] + text[found.end(2):]
+
+
 # ----------------------------------------------------------------------------
 # Scan chain file
 # ----------------------------------------------------------------------------
@@ -284,9 +330,12 @@ FAULTS = {
     "pin_wrong_edge":       [(PLACED_DEF, pin_on_wrong_edge)],
     "chains_merged":        [(CHAINS, chains_merged)],
     "slvt_share":           [(FINAL_DEF, slvt_over_share)],
+    "spare_untied":         [(FINAL_DEF, spare_untied)],
     "weak_macro_branch":    [(SPEF, weak_macro_branch)],
     "late_port_register":   [(SPEF, late_port_register)],
     "release_1_0_cases":    [(DESIGN, release_1_0_cases)],
+    "eco_wire_m5":          [(ECO_DEF, eco_wire_on_m5)],
+    "spare_vt_swapped":     [(ECO_DEF, used_spare_vt_swapped)],
 }
 
 

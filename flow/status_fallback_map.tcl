@@ -1,0 +1,240 @@
+# ----------------------------------------------------------------------------
+# status_fallback_map.tcl  -  STATUS FALLBACK mapped onto the base's spares
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+set out_dir   $::env(FALLBACK_LAYOUT)
+set base_dir  $::env(SPARES_BUILD)
+file mkdir $out_dir
+
+read_db $base_dir/eco/$top_module.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc register {name} {
+  foreach inst [$::block getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {[string equal -length [string length "$name\$"] "$name\$" $plain]} {
+      return $inst
+    }
+  }
+  error "ECO map: no register $name"
+}
+
+# ----------------------------------------------------------------------------
+# Nets to join
+# ----------------------------------------------------------------------------
+# Each target's nets come from flow/net_functions.py. Of those with the wanted
+# polarity, the ECO takes the one with a pin nearest the gate that joins it.
+set taps [dict create]
+set handle [open $out_dir/taps.txt]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line target net polarity
+  dict lappend taps "$target $polarity" $net
+}
+close $handle
+
+# A net driven by a hold delay cell is left out, because a new branch
+# would load a cell that is slow by design.
+proc slow_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tap {target polarity x y} {
+  if {![dict exists $::taps "$target $polarity"]} {
+    error "ECO map: no net gives $target in $polarity polarity"
+  }
+  set best ""
+  set best_gap 1e30
+  foreach name [dict get $::taps "$target $polarity"] {
+    set net [$::block findNet $name]
+    if {[slow_driver $net]} continue
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] pin_x pin_y
+      set gap [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$gap < $best_gap} {
+        set best_gap $gap
+        set best $name
+      }
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Islands
+# ----------------------------------------------------------------------------
+set islands {}
+set handle [open $base_dir/place/spare_islands.rpt]
+gets $handle
+while {[gets $handle line] >= 0} {
+  lassign $line name x y clock vt
+  lappend islands [list $name $x $y $clock $vt]
+}
+close $handle
+
+proc nearest_islands {x y clock count} {
+  set ranked {}
+  foreach island $::islands {
+    lassign $island name island_x island_y island_clock
+    if {$island_clock ne $clock} continue
+    lappend ranked [list [expr {hypot($island_x - $x, $island_y - $y)}] $name]
+  }
+  lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] { lindex $entry 1 }
+}
+
+proc centroid {names} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach name $names {
+    lassign [center [register $name]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+}
+
+# The slot start comes late on an input path that has little slack, so the
+# flag and its gate on the start stand by the start's driver, where the
+# branch adds the least load. The flag's set term is formed by the event
+# port's registers, and the holding bit sits by the status mirror's core
+# side.
+set start_net ""
+foreach name [dict get $taps "slot_start true"] {
+  if {![slow_driver [$block findNet $name]]} {
+    set start_net $name
+    break
+  }
+}
+if {$start_net eq ""} {
+  error "ECO map: every net of the slot start has a hold delay driver"
+}
+foreach iterm [[$block findNet $start_net] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [center [$iterm getInst]] flag_x flag_y
+  }
+}
+set flag_island [lindex [nearest_islands $flag_x $flag_y clk 1] 0]
+lassign [center [register u_events.llr_evt_flags[3]]] set_x set_y
+set set_island [lindex [nearest_islands $set_x $set_y clk 1] 0]
+lassign [centroid {u_cfg_core.st_data[8] u_cfg_core.st_req}] hold_x hold_y
+set hold_island [lindex [nearest_islands $hold_x $hold_y clk 1] 0]
+set hold_number [expr {$hold_island eq $flag_island ? 1 : 0}]
+
+# The mirror bit and the read path sit by the ring side of the mirror and
+# the ring output register of bit 3.
+lassign [centroid {u_ring_node.core_status[8] u_ring_node.ring_out_data[3]}] ring_x ring_y
+lassign [nearest_islands $ring_x $ring_y ring_clk 2] ring_island ring_second
+
+proc spare {island kind number} {
+  set name ${::spare_prefix}${island}_${kind}_$number
+  if {[$::block findInst $name] eq "NULL"} {
+    error "ECO map: no spare $name"
+  }
+  return $name
+}
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+# The three new registers keep the RTL's polarity, so each spare flop stores
+# the RTL register's value and its QN gives the complement.
+set flag_flop     [spare $flag_island flop 0]
+set hold_flop     [spare $hold_island flop $hold_number]
+set mirror_flop   [spare $ring_island flop 0]
+set read_register [register u_ring_node.ring_out_data[3]]
+set flag_n        [[[$block findInst $flag_flop] findITerm QN] getNet]
+set hold_n        [[[$block findInst $hold_flop] findITerm QN] getNet]
+set mirror_n      [[[$block findInst $mirror_flop] findITerm QN] getNet]
+set read_old      [[$read_register findITerm D] getNet]
+
+set flag_n        [$flag_n getName]
+set hold_n        [$hold_n getName]
+set mirror_n      [$mirror_n getName]
+set read_old      [$read_old getName]
+
+# Each gate: instance, then pin and net pairs, output last
+# The slot start, the latest input, reaches the flag through one gate.
+set gates [list \
+  [list [spare $set_island nor2 0] \
+     A [tap core_reset true $set_x $set_y] B [tap event_fallback complement $set_x $set_y] Y eco_fallback_set] \
+  [list [spare $set_island inv 0] A eco_fallback_set Y eco_fallback_set_n] \
+  [list [spare $flag_island nor2 1] A [tap core_reset true $flag_x $flag_y] B $flag_n Y eco_fallback_kept] \
+  [list [spare $flag_island inv 1] A eco_fallback_kept Y eco_fallback_kept_n] \
+  [list [spare $flag_island oai21 0] A1 eco_fallback_kept_n A2 $start_net B eco_fallback_set_n Y eco_fallback_d] \
+  [list $flag_flop D eco_fallback_d] \
+  [list [spare $hold_island aoi22 0] \
+     A1 [tap store true $hold_x $hold_y] A2 $flag_n B1 [tap store complement $hold_x $hold_y] B2 $hold_n \
+     Y eco_hold_d] \
+  [list $hold_flop D eco_hold_d] \
+  [list [spare $ring_island nor2 0] A $hold_n B [tap ring_reset true $ring_x $ring_y] Y eco_mirror_new] \
+  [list [spare $ring_island inv 0] A eco_mirror_new Y eco_mirror_new_n] \
+  [list [spare $ring_island inv 1] A [tap mirror_hold true $ring_x $ring_y] Y eco_mirror_take] \
+  [list [spare $ring_island aoi22 0] \
+     A1 [tap mirror_hold true $ring_x $ring_y] A2 $mirror_n B1 eco_mirror_take B2 eco_mirror_new_n \
+     Y eco_mirror_d] \
+  [list $mirror_flop D eco_mirror_d] \
+  [list [spare $ring_island nor2 1] \
+     A [tap read_hit complement $ring_x $ring_y] B [tap status_address complement $ring_x $ring_y] \
+     Y eco_status_read] \
+  [list [spare $ring_second inv 0] A $mirror_n Y eco_mirror_q] \
+  [list [spare $ring_island aoi21 0] A1 eco_status_read A2 eco_mirror_q B $read_old Y eco_read_bit_n] \
+  [list [spare $ring_second inv 1] A eco_read_bit_n Y eco_read_bit]]
+
+# ----------------------------------------------------------------------------
+# Edit list
+# ----------------------------------------------------------------------------
+set edits {}
+set new_nets {}
+foreach gate $gates {
+  set name [lindex $gate 0]
+  set inst [$block findInst $name]
+  if {[$inst isDoNotTouch]} {
+    lappend edits "release $name"
+  }
+  foreach {pin net} [lrange $gate 1 end] {
+    if {[string match eco_* $net] && $net ni $new_nets} {
+      lappend new_nets $net
+      lappend edits "create_net $net"
+    }
+    if {[[$inst findITerm $pin] getNet] ne "NULL"} {
+      lappend edits "disconnect $name $pin"
+    }
+    lappend edits "connect $name $pin $net"
+  }
+}
+lappend edits "disconnect [$read_register getName] D"
+lappend edits "connect [$read_register getName] D eco_read_bit"
+
+set handle [open $out_dir/edits.txt w]
+puts $handle "# STATUS FALLBACK on the base's spares, written by flow/status_fallback_map.tcl"
+puts $handle [join $edits "\n"]
+close $handle
+
+set handle [open $out_dir/mapping.rpt w]
+puts $handle [format "flag island %s by %.1f %.1f um, set island %s by %.1f %.1f um" \
+  $flag_island $flag_x $flag_y $set_island $set_x $set_y]
+puts $handle [format "holding island %s by %.1f %.1f um" $hold_island $hold_x $hold_y]
+puts $handle [format "ring islands %s and %s by %.1f %.1f um" $ring_island $ring_second $ring_x $ring_y]
+foreach gate $gates {
+  set inst [$block findInst [lindex $gate 0]]
+  puts $handle [format "%-24s %-20s %s" [lindex $gate 0] [[$inst getMaster] getName] [lrange $gate 1 end]]
+}
+close $handle
+puts [file_text $out_dir/mapping.rpt]
+puts "ECO map: [llength $gates] cells, [llength $new_nets] new nets, [llength $edits] edits"

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# mawenzi_pdcch_status_fallback.toml  -  sign-off of the metal-only ECO
+# ----------------------------------------------------------------------------
+# STATUS bit 3 (FALLBACK) made on the base's routed database by rewiring
+# spare cells. make fallback-source writes the design description, which
+# names the patched RTL copy, its bench and its case files.
+include = ["signoff/mawenzi_pdcch_1100mhz.limits.toml", "signoff/mawenzi_pdcch.common.toml"]
+design  = "build/status_fallback/design.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1100mhz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+# The equivalence reference is the patched RTL's netlist.
+[files]
+synth = "build/status_fallback/synth/mawenzi_pdcch.v"
+def   = "build/status_fallback/layout/mawenzi_pdcch.def"
+gds   = "build/status_fallback/final/mawenzi_pdcch.gds"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# The new bit of the status word is held in a spare flop of the core's
+# island, and crosses in the status mirror's transfer.
+[[crossing]]
+scheme = "qualified"
+from   = ["spare_i28_flop_1"]
+reason = "bit 9 of the status mirror's held word, held stable from request to acknowledge and taken on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+# The same cells in the same places, fill included, and every shape from M5
+# up unchanged, so only the masks of M1 to M4 and V0 to V3 differ.
+[frozen]
+start  = "build/spares/eco/mawenzi_pdcch.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "a metal-only ECO on the base: the base's cells, places and fill, and its masks above M4, stay as they are"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40

@@ -172,11 +172,12 @@ Open, or thin, none of which fails a check:
   but the router reports no violation for a wire over an obstruction, so a top
   router that honours the blockage may not reach them. The grade's LEF leaves
   each pin open on its layer, and its read-back measures the wires itself.
-- The stage stamps and the patched copies are rewritten in place, so several
-  targets run at once in one build folder can collide. A sign-off run of the
-  grade failed two gate-level runs while other targets rewrote release 1.1's
-  copy and case files under it (run `signoff-grade-1`). make signoff runs its
-  steps one after another.
+- make signoff runs the steps of its configurations side by side, three at a
+  time and at most two sign-off runs at once (`SIGNOFF_JOBS`, `SIGNOFF_RUNS`),
+  with each step's log in `build/signoff_logs`. The stage stamps and the
+  patched copies are safe against a second make in one build folder, but two
+  `grade-*` targets given to one `make -j` still start two makes in the grade's
+  build. A step whose build failed is not run and counts as failed.
 - The floorplan check's chain item does not look at the flops' clocks. The scan
   shift check catches a chain that crosses domains once it is wired.
 - Release 1.1's own checks leave out the floorplan check. It measures the placed
@@ -191,18 +192,16 @@ Open, or thin, none of which fails a check:
 - The grade keeps 24.2 ps of setup at SS and 10.1 ps of hold at FF, the ECO
   stage's margin. The rule sets the Vt coarsely at placement, where one round
   took 27,960 cells to LVT and a later one took 10,375 back.
-- The lane latency bench reads release 1.0's case files in every build,
-  the grade's too. It counts cycles and reads no LLR, so the figure holds, but
-  the grade's case check does not cover it.
 - The equivalence check of `make equiv` runs on release 1.0's placed netlist
   only. Sign-off's equivalence and RTL checks passed on the grade.
 - The grade's layout faults assume a build that is up to date with its
   checkout, as make signoff leaves it. In a stale build make rebuilds the
   damaged files in each fault's copy before the check reads them, and a
   release run on such a build missed six faults (run `release-grade-1`).
-- The views' GDS files carry the date of the run, so a rebuilt GDS equals the
-  earlier one only with its date records masked. Every other view of releases
-  1.0 and 1.1 was rebuilt byte for byte (run `signoff-9`).
+- Every GDS carries the date of the commit that it was built from, or
+  `SOURCE_DATE_EPOCH` where that is set. A GDS whose inputs did not change
+  keeps an earlier commit's date in a build kept across commits, so only GDS
+  files of fresh builds of one commit are equal byte for byte.
 
 ## Building and testing
 
