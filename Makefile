@@ -148,8 +148,9 @@ signoff-ci:
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := signoff-ci unit-check unit-mutants llr-signoff-ci llr-unit-check llr-unpatched-check \
-            llr-saturation-check grade-signoff-ci grade-cases-check place stitch equiv early \
-            check-floorplan
+            llr-saturation-check grade-signoff-ci grade-cases-check spares-signoff-ci \
+            fallback-signoff-ci fallback-unit-check fallback-unit-mutants fallback-unpatched-check \
+            place stitch equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

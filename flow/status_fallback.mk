@@ -120,7 +120,7 @@ fallback-unpatched-check: $(FALLBACK_SRC_DONE)
 fallback-latency-check: RTL_FILES := $(FALLBACK_RTL)
 fallback-latency-check: $(FALLBACK_SRC_DONE)
 	@mkdir -p $(FALLBACK_CHECKS)
-	@$(call latency_simulation,$(FALLBACK_CHECKS),$(LATENCY_RUN))
+	@$(call latency_simulation,$(FALLBACK_CHECKS),$(LATENCY_RUN),$(FALLBACK_CASES))
 
 fallback-reset-check: RTL_FILES := $(FALLBACK_RTL)
 fallback-reset-check: $(FALLBACK_SRC_DONE)

@@ -13,12 +13,13 @@ FALLBACK_GDS     := $(FALLBACK_DIR)/final/$(TOP).gds
 FALLBACK_SIGNOFF := signoff/$(TOP)_status_fallback.toml
 SPARES_BASE      := $(SPARES_DIR)/eco
 SPARES_SS_LIBS   := $(filter %.lib.gz,$(SLOW_LIBS))
+SPARE_PREFIX     := spare_
 
 FALLBACK_LAYOUT_ENV := FALLBACK_LAYOUT=$(FALLBACK_LAYOUT) SPARES_BUILD=$(SPARES_DIR) \
   GRADE_SETTINGS=$(SPARES_SETTINGS) RELEASE_DEF=$(FINAL_DEF)
 
 .PHONY: fallback-eco fallback-gds fallback-scan-check fallback-netlist-check fallback-signoff-run
-.PHONY: fallback-compare fallback-bad-inputs
+.PHONY: fallback-compare fallback-bad-inputs fallback-spare-check
 .PHONY: fallback-signoff-ci
 
 # ----------------------------------------------------------------------------
@@ -112,6 +113,13 @@ fallback-compare: $(FALLBACK_DONE)
 	  --touched $(FALLBACK_LAYOUT)/touched.txt --report $(FALLBACK_CHECKS)/compare.rpt \
 	  --lef $(METAL_ECO_LEFS) | grep '^PASS\|^FAIL\|^COMPONENTS\|^nets rerouted\|^layers\|^M5'
 
+# The spare check of the base, on the ECO's database, with the spares that
+# the ECO took named as used
+fallback-spare-check: $(FALLBACK_DONE)
+	@$(MAKE) --no-print-directory spares-spare-check SPARE_DATABASE=$(REAL_BUILD)/status_fallback/layout/$(TOP).odb \
+	  SPARE_USED="$$(awk '$$1 == "connect" && $$2 ~ /^$(SPARE_PREFIX)/ { print $$2 }' $(FALLBACK_LAYOUT)/edits.txt \
+	  | sort -u | tr '\n' ' ')"
+
 fallback-bad-inputs: $(FALLBACK_DONE)
 	@$(MAKE) --no-print-directory metal-eco-bad-inputs METAL_ECO_BASE=$(SPARES_BASE) \
 	  METAL_ECO_DIR=$(FALLBACK_LAYOUT) | grep '^PASS\|^FAIL'
@@ -128,7 +136,7 @@ fallback-signoff-ci: $(FALLBACK_SRC_DONE)
 # Steps of make signoff
 FALLBACK_SIGNOFF_STEPS := fallback-unit-check fallback-unit-mutants fallback-unpatched-check \
                           fallback-latency-check fallback-reset-check fallback-scan-check \
-                          fallback-netlist-check fallback-compare fallback-bad-inputs
+                          fallback-netlist-check fallback-compare fallback-bad-inputs fallback-spare-check
 
 SIGNOFF_GROUPS += fallback
 

@@ -34,7 +34,7 @@ gds   = "build/status_fallback/final/mawenzi_pdcch.gds"
 # island, and crosses in the status mirror's transfer.
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_i28_flop_1"]
+from   = ["spare_i32_flop_0"]
 reason = "bit 9 of the status mirror's held word, held stable from request to acknowledge and taken on the synchronized request"
 
 # ----------------------------------------------------------------------------
@@ -63,3 +63,41 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 40
+
+# Setup at SS and hold at FF no more than 1 ps worse than the base's
+# (run spares-signoff-2: +25.421 ps and +9.667 ps)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.024421
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.008667
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# A spare input left on its tie must fail the ECO's netlist run, and a wire
+# on M5 or a used spare of another Vt must fail the comparison with the base.
+# The layout faults damage the ECO's final DEF, and assume a build that is up
+# to date with the checkout.
+[[fault]]
+name    = "spare_input_on_tie"
+patch   = "tests/faults/spare_input_on_tie.patch"
+command = "make fallback-netlist-check"
+says    = "FAIL fallback_netlist: the ECO's netlist"
+release = true
+
+[[fault]]
+name    = "eco_wire_m5"
+build   = "BUILD_DIR=build/status_fallback python3 tests/faults/damage_build.py eco_wire_m5"
+command = "make fallback-compare"
+says    = "FAIL M5-M9 or V4-V8 differ on 1 nets"
+release = true
+
+[[fault]]
+name    = "spare_vt_swapped"
+build   = "BUILD_DIR=build/status_fallback python3 tests/faults/damage_build.py spare_vt_swapped"
+command = "make fallback-compare"
+says    = "FAIL COMPONENTS differs from the base"
+release = true
