@@ -6,7 +6,14 @@ set out_dir   $::env(FALLBACK_LAYOUT)
 set base_dir  $::env(SPARES_BUILD)
 file mkdir $out_dir
 
+foreach lib $slow_libs {
+  read_liberty $lib
+}
 read_db $base_dir/eco/$top_module.odb
+read_spef $base_dir/eco/$top_module.spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -44,36 +51,54 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-# A net driven by a hold delay cell is left out, because a new branch
-# would load a cell that is slow by design.
-proc slow_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
+# Each target's nets come from flow/net_functions.py. A new branch loads the
+# net's driver, so a tap goes on the nearest net of the wanted polarity among
+# those whose paths keep at least the tap slack at SS, or, where none does,
+# on the net with the most slack.
+set tap_slack   100.0
+set tap_choices {}
+
+proc driver_slack {net} {
+  set slack 1e30
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] {
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value]} {
+      set slack [expr {min($slack, $value)}]
     }
   }
-  return 0
+  return $slack
 }
 
 proc tap {target polarity x y} {
   if {![dict exists $::taps "$target $polarity"]} {
     error "ECO map: no net gives $target in $polarity polarity"
   }
-  set best ""
-  set best_gap 1e30
+  set candidates {}
   foreach name [dict get $::taps "$target $polarity"] {
     set net [$::block findNet $name]
-    if {[slow_driver $net]} continue
+    set gap 1e30
     foreach iterm [$net getITerms] {
       lassign [center [$iterm getInst]] pin_x pin_y
-      set gap [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$gap < $best_gap} {
-        set best_gap $gap
-        set best $name
-      }
+      set gap [expr {min($gap, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+    lappend candidates [list $name [driver_slack $net] $gap]
+  }
+  set best_slack [tcl::mathfunc::max {*}[lmap candidate $candidates { lindex $candidate 1 }]]
+  set floor [expr {min($best_slack, $::tap_slack)}]
+  set chosen ""
+  set chosen_gap 1e30
+  foreach candidate $candidates {
+    lassign $candidate name slack gap
+    if {$slack >= $floor && $gap < $chosen_gap} {
+      set chosen $name
+      set chosen_gap $gap
     }
   }
-  return $best
+  set slack [lindex [lindex $candidates [lsearch -index 0 $candidates $chosen]] 1]
+  if {"$target $polarity $chosen" ni $::tap_choices} {
+    lappend ::tap_choices "$target $polarity $chosen" [format "%.1f ps" $slack]
+  }
+  return $chosen
 }
 
 # ----------------------------------------------------------------------------
@@ -114,16 +139,7 @@ proc centroid {names} {
 # branch adds the least load. The flag's set term is formed by the event
 # port's registers, and the holding bit sits by the status mirror's core
 # side.
-set start_net ""
-foreach name [dict get $taps "slot_start true"] {
-  if {![slow_driver [$block findNet $name]]} {
-    set start_net $name
-    break
-  }
-}
-if {$start_net eq ""} {
-  error "ECO map: every net of the slot start has a hold delay driver"
-}
+set start_net [tap slot_start true 0 0]
 foreach iterm [[$block findNet $start_net] getITerms] {
   if {[$iterm isOutputSignal]} {
     lassign [center [$iterm getInst]] flag_x flag_y
@@ -231,6 +247,9 @@ puts $handle [format "flag island %s by %.1f %.1f um, set island %s by %.1f %.1f
   $flag_island $flag_x $flag_y $set_island $set_x $set_y]
 puts $handle [format "holding island %s by %.1f %.1f um" $hold_island $hold_x $hold_y]
 puts $handle [format "ring islands %s and %s by %.1f %.1f um" $ring_island $ring_second $ring_x $ring_y]
+foreach {choice slack} $tap_choices {
+  puts $handle [format "tap %-46s slack %s" $choice $slack]
+}
 foreach gate $gates {
   set inst [$block findInst [lindex $gate 0]]
   puts $handle [format "%-24s %-20s %s" [lindex $gate 0] [[$inst getMaster] getName] [lrange $gate 1 end]]

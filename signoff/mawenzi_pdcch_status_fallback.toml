@@ -41,7 +41,7 @@ reason = "bit 9 of the status mirror's held word, held stable from request to ac
 # Metal-only change
 # ----------------------------------------------------------------------------
 # The same cells in the same places, fill included, and every shape from M5
-# up unchanged, so only the masks of M1 to M4 and V0 to V3 differ.
+# up unchanged, so only the masks of M1 to M4 and V0 to V3 may differ.
 [frozen]
 start  = "build/spares/eco/mawenzi_pdcch.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
