@@ -18,8 +18,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Supply straps and signal wires hidden, so that the islands show over the
+# cells
 gui::set_display_controls {Nets/*} visible false
 gui::set_display_controls {Layers/*} visible false
+gui::set_display_controls {Layers/M1} visible true
 gui::set_display_controls {Misc/Instances/Names} visible false
 gui::set_display_controls {Misc/Instances/Pins} visible false
 

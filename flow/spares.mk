@@ -35,6 +35,22 @@ $(addprefix spares-,place stitch cts route eco gds views picture path-classes wo
 	@+$(SPARES_MAKE) $(patsubst spares-%,%,$@)
 
 # ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The routed base with its islands marked, committed as doc/layout_spares.png
+SPARE_PICTURE ?= doc/layout_spares.png
+
+.PHONY: spare-picture spares-spare-picture
+
+spare-picture: $(ECO_DONE)
+	SPARE_PICTURE=$(SPARE_PICTURE) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/spare_picture.tcl \
+	  > $(FINAL_DIR)/spare_picture.log 2>&1 || { tail -20 $(FINAL_DIR)/spare_picture.log; exit 1; }
+	grep -h 'Spare picture:' $(FINAL_DIR)/spare_picture.log
+
+spares-spare-picture: $(GRADE_SRC_DONE) $(ECO_DONE)
+	@+$(SPARES_MAKE) spare-picture SPARE_PICTURE=$(abspath $(SPARE_PICTURE))
+
+# ----------------------------------------------------------------------------
 # Notes of the hand-off views
 # ----------------------------------------------------------------------------
 SPARES_VIEW_TITLE := $(TOP) hand-off views, base with spare cells (1.1 GHz grade)

@@ -47,3 +47,35 @@ mawenzi_pdcch_llr_symmetric,slot_lane_cycles,22860
 mawenzi_pdcch_llr_symmetric,synth_cells,49209
 mawenzi_pdcch_llr_symmetric,timed_endpoints,36984
 mawenzi_pdcch_llr_symmetric,wire_length_um,413752
+mawenzi_pdcch_spares,bench_lanes,1
+mawenzi_pdcch_spares,bench_slot_cycles,23116
+mawenzi_pdcch_spares,cell_area_um2,7683.85
+mawenzi_pdcch_spares,core_area_um2,33679.2
+mawenzi_pdcch_spares,die_area_um2,34498.7
+mawenzi_pdcch_spares,excepted_endpoints,904
+mawenzi_pdcch_spares,exceptions,15
+mawenzi_pdcch_spares,hold_slack_ns,0.009667
+mawenzi_pdcch_spares,max_delays_ns,10.909
+mawenzi_pdcch_spares,period_ns,0.909
+mawenzi_pdcch_spares,power_mw,90.5003
+mawenzi_pdcch_spares,setup_slack_ns,0.025421
+mawenzi_pdcch_spares,slot_lane_cycles,22860
+mawenzi_pdcch_spares,synth_cells,48911
+mawenzi_pdcch_spares,timed_endpoints,37192
+mawenzi_pdcch_spares,wire_length_um,436025
+mawenzi_pdcch_status_fallback,bench_lanes,1
+mawenzi_pdcch_status_fallback,bench_slot_cycles,23116
+mawenzi_pdcch_status_fallback,cell_area_um2,7683.85
+mawenzi_pdcch_status_fallback,core_area_um2,33679.2
+mawenzi_pdcch_status_fallback,die_area_um2,34498.7
+mawenzi_pdcch_status_fallback,excepted_endpoints,908
+mawenzi_pdcch_status_fallback,exceptions,15
+mawenzi_pdcch_status_fallback,hold_slack_ns,0.009665
+mawenzi_pdcch_status_fallback,max_delays_ns,10.909
+mawenzi_pdcch_status_fallback,period_ns,0.909
+mawenzi_pdcch_status_fallback,power_mw,90.5532
+mawenzi_pdcch_status_fallback,setup_slack_ns,0.023985
+mawenzi_pdcch_status_fallback,slot_lane_cycles,22860
+mawenzi_pdcch_status_fallback,synth_cells,48991
+mawenzi_pdcch_status_fallback,timed_endpoints,37198
+mawenzi_pdcch_status_fallback,wire_length_um,436412
