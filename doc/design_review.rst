@@ -281,3 +281,166 @@ findings.
      - Opening the abstract in the one view script would change the releases' LEFs under the same names.
      - The opening is a setting of the grade's views alone. The releases' views stay byte-equal, and the grade's read-back routes a wire onto every pin through its opening.
      - ``make grade-views-check``, and the releases' views in run ``signoff-9``
+
+5. Review of release 1.3
+========================
+
+5.1 Risks of the spare cells and the metal-only ECO
+---------------------------------------------------
+
+Release 1.3 (*Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*)
+lays the 1.1 GHz grade out again with spare islands, and then makes STATUS
+bit 3 FALLBACK by rewiring spares on M1 to M4. The following table keeps the
+risks that the two builds bring, each with the run or check that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Risk
+     - Outcome
+     - Covered by
+   * - 32
+     - high
+     - The spares take area and routing from the grade and cost it the 909 ps clock.
+     - 87.2 um^2 (1.13 %) and 0.2 % of utilization. Setup at SS +25.4 ps against the grade's +24.2 ps, and no route overflow.
+     - Sign-off of the base (runs ``spares-signoff-2`` and ``spares-signoff-3``), run ``spares-3``
+   * - 33
+     - high
+     - Repair or the Vt rule changes a spare's master, which no later metal change can undo.
+     - The spare logic is don't-touch from its creation, the flops from the clock tree on, and the Vt rule skips every spare.
+     - Spare check, islands item (each cell in its island's Vt), which failed in run ``spares-2``
+   * - 34
+     - high
+     - A spare input floats, or a spare output drives logic.
+     - Every spare input on its island's tie net, every spare logic output open.
+     - Spare check, tied and outputs items, and the planted fault ``spare_untied``
+   * - 35
+     - medium
+     - The spare flops break the scan chains or the shift timing.
+     - 104 spare flops in the chains of their clock, 1,392 shift cycles, shift setup +4.55 ns.
+     - ``make spares-scan-check``, ``make fallback-scan-check`` on the ECO's netlist
+   * - 36
+     - high
+     - The ECO changes a cell, a place or a layer above M4, so it would need more masks than M1 to M4 and V1 to V3.
+     - COMPONENTS, PINS and SPECIALNETS identical, M5 to M9 and V4 to V8 unchanged on every net, 61,523 nets byte-identical.
+     - ``make fallback-compare`` and its bad inputs, the sign-off frozen check and its goals of no cell added, removed or moved
+   * - 37
+     - high
+     - The rewired spares compute something other than the patched RTL.
+     - The ``fallback`` bench run fails on the base's netlist and passes on the ECO's. The patched RTL's unit tests catch six mutants.
+     - ``make fallback-netlist-check``, ``fallback-unit-mutants``, and the sign-off equivalence check against the patched RTL's synthesis
+   * - 38
+     - medium
+     - The new branches slow paths of the base.
+     - Open. At the router's extraction setup at SS is +17.3 ps as in the base, and hold at FF unchanged. At sign-off setup at SS is +23.985 ps against +25.421 ps, 0.44 ps beyond the goal of 1 ps, because the slot start's branch loads the ``fft_first`` input path.
+     - The ECO's timing stage (at most 1 ps lost), sign-off's slack check and its setup goal, runs ``fallback-6`` to ``fallback-8`` and ``signoff-fallback-1``
+   * - 39
+     - medium
+     - The holding bit now crosses from ``clk`` to ``ring_clk`` in a spare flop that the crossing check does not know.
+     - The sign-off configuration names ``spare_i32_flop_0`` as a qualified crossing, as the RTL's holding register is.
+     - Sign-off crossings check of the ECO
+   * - 40
+     - medium
+     - The ECO's wiring breaks a spacing or an access rule beside a crowded island.
+     - The router's mending leaves 0 markers, the result read afresh passes the routing stage's checks, and sign-off's routing check passes. Sign-off's DRC and LVS checks ran on a GDS older than the layout and failed, so they must run again.
+     - Run ``fallback-7``, the sign-off routing, DRC and LVS checks of the ECO (run ``signoff-fallback-1``)
+   * - 41
+     - low
+     - A register lies too far from any island for a useful ECO.
+     - Every register within 22 um of an island, the worst at 21.6 um.
+     - Spare check, reach item
+   * - 42
+     - high
+     - The ECO stage's timing, on the router's extraction, passes a tap that sign-off's timing fails.
+     - Seen in run ``fallback-6``, whose slot start tap cost 1.0 ps at the router and 5.4 ps at sign-off on the ``fft_first`` input path. Each ECO build since has been judged by sign-off's slack and goals checks.
+     - Sign-off goals ``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns``, runs ``fallback-6`` to ``fallback-8``
+
+5.2 Plan review of release 1.3
+------------------------------
+
+The plan of release 1.3 was reviewed against the requirements, the locked
+limits and the released project. The following table keeps its findings, each
+with its outcome (done, open or accepted) and where it is settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 33 33 23
+
+   * - #
+     - Severity
+     - Finding
+     - Outcome
+     - Where
+   * - S1
+     - high
+     - The island's Vt rests on an assumed ECO delay, three gates and two reach lengths (110 ps in RVT, 80 ps in LVT). A longer ECO, or one on an island's worst paths, can need a faster island than the plan gave.
+     - Accepted. The ECO's own timing is the check, and the STATUS ECO kept +137.3 ps on its paths in RVT, LVT and SLVT islands.
+     - ``flow/spares.tcl``, run ``fallback-7``
+   * - S2
+     - high
+     - A rule on the worst slack within reach makes every island SLVT, because the Vt rule brings the worst path of every area to its margin.
+     - Done. The lower quartile of the slacks within reach sets the Vt, which gives 8 RVT, 4 LVT and 40 SLVT islands.
+     - Runs ``spares-1`` and ``spares-3``
+   * - S3
+     - medium
+     - Islands of 16 cells in two rows crowd the router around them, and their tie nets run to 16 or more pins.
+     - Done. One island for each 32 um square outside the control areas, no route overflow, and the ECO routes a cut tie net again whole.
+     - Runs ``spares-3`` and ``fallback-3``
+   * - S4
+     - high
+     - A tie net loses pins in the middle of its wiring, where the cut pin can carry the net on to others.
+     - Done. A net that loses a pin and lies wholly on M1 to M4 is routed again whole. A net with wiring above M4 stops the plan.
+     - ``flow/def_wiring.py`` (plan), runs ``fallback-1`` and ``fallback-3``
+   * - S5
+     - high
+     - One tap per net, from its driver, can be long, and loads drivers that were sized for short nets.
+     - Open. The mapping places each gate by the driver it taps, and takes each tap on the nearest net whose paths keep 100 ps at SS, or else on the net with the most slack. The longest tap is 29.5 um, the flag's own output. The slot start's branch is 3.1 um and still costs 1.4 ps at sign-off, so the ECO is open on its setup goal.
+     - ``flow/status_fallback_map.tcl``, runs ``fallback-4`` to ``fallback-8``
+   * - S6
+     - low
+     - The spares add 1.1 % of the cell area and their leakage.
+     - Accepted. 87.2 um^2, utilization 60.8 % against 60.6 %, leakage 1.21 mW as the grade's.
+     - Sign-off of the base (run ``spares-signoff-2``)
+   * - S7
+     - low
+     - Spare flops in the chains lengthen them, and their short hops within an island need hold cells.
+     - Accepted. 13 or 14 flops more for each chain, 1,392 shift cycles against 1,379, and 82 hold cells at the ECO stage against the grade's 46.
+     - Run ``spares-3``, ``make spares-scan-check``
+   * - S8
+     - high
+     - A metal-only ECO cannot add a port or a clock, and a ring-clock change has only the ring node's islands.
+     - Accepted. STATUS FALLBACK needs neither. Seven islands (14 flops) serve ``ring_clk``, and the ECO used two of them.
+     - *Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*, section 3.3
+   * - S9
+     - medium
+     - The hold cell of an island has the island's Vt, so in an SLVT island it gives little delay at FF.
+     - Accepted. The STATUS ECO needed no hold cell (+28.4 ps on its paths at FF). A later ECO with a short path may need a hold cell from an RVT island.
+     - Run ``fallback-7``
+   * - S10
+     - high
+     - The mapping finds nets by their function and needs one net for each target. Synthesis or repair can fold a function into a complex gate, so that no net computes it.
+     - Done for this ECO, where every target had a candidate (one for the STATUS address). A target without one stops the ECO, and would then need its function rebuilt from spares.
+     - ``flow/net_functions.py``, ``flow/status_fallback_taps.txt``
+   * - S11
+     - medium
+     - The spare check fails on spares that an ECO has taken.
+     - Done in the flow. The check takes a list of used spares (``SPARE_USED``), which the tie and output items skip. It has not yet been run on the ECO's database.
+     - ``flow/spare_check.mk``, ``make fallback-spare-check``
+   * - S12
+     - medium
+     - A spare flop joins the clock tree as a sink, but the repair after the tree can change it.
+     - Done. Spare flops are held don't-touch right after the tree is built.
+     - ``hold_spare_flops`` in ``flow/settings.tcl``, runs ``spares-2`` and ``spares-3``
+   * - S13
+     - medium
+     - The ECO has no Liberty or LEF of its own, so a chip-level run with the base's views does not see its paths.
+     - Open. The base's abstract serves the ECO, and its DEF, netlist and SPEF can stand in for timing.
+     - *Mawenzi-PDCCH integration notes*, section 11.1
+   * - S14
+     - high
+     - The ECO stage times the ECO with the router's extraction, which differs from sign-off's. On an input path with little slack the two can disagree by more than the 1 ps allowance.
+     - Open. The router's extraction saw 1.0 ps lost in run ``fallback-6`` and none in run ``fallback-7``, where sign-off saw 5.4 ps and 1.44 ps on the ``fft_first`` path. Sign-off's goals are the judge, and the setup goal is open by 0.44 ps. An RTL form of the flag whose clear needs no combinational slot start would keep the ECO off that path.
+     - Runs ``fallback-6`` to ``fallback-8``, ``signoff/pending``

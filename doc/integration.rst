@@ -470,3 +470,69 @@ Release 1.1   ``build/llr_symmetric/views``    as release 1.0, byte for byte
 
 A top router can reach the grade's pins through their openings. The releases'
 pins lie under the obstruction, which a router that honours it cannot enter.
+
+11. Release 1.3
+===============
+
+11.1 Builds and views
+---------------------
+
+Release 1.3 (*Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*) has
+two builds. The base is the 1.1 GHz grade laid out again with 52 islands of
+spare cells, and the ECO changes the base's M1 to M4 and V1 to V3 to make
+STATUS bit 3 read the FALLBACK flag. Both keep the grade's outline, pins,
+supply pins, macros, clocks and port budgets, so section 10 holds for them.
+Their views are given in the following table.
+
+============= ============================ ================================================
+Build         Views                        Abstract and timing
+============= ============================ ================================================
+Base          ``build/spares/views``       The grade's open abstract, each signal pin's
+                                           layer open from the pin to the die's edge.
+                                           Timing views of the base's own layout
+ECO           none of its own              The base's abstract serves, because no cell or
+                                           pin moves and every change lies under the
+                                           blocked area. The base's timing views do not
+                                           hold the ECO's paths
+============= ============================ ================================================
+
+``make spares-views`` writes the base's views in the set and formats of
+section 2, and ``make spares-views-check`` reads them back. The read-back times
+both modes on 57,468 cells and routes a top onto all 423 pins through their
+openings. The base's netlist has 832 spare cells named
+``spare_<island>_<kind>_<n>``. Their logic outputs drive nothing and their
+inputs are tied low, and their flops are in the scan chains, which are 13
+flops longer each on ``clk`` and 14 on ``ring_clk`` than the grade's (section 7,
+and *Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*, section 2.4).
+
+The ECO has no hand-off views of its own in this release. Its build holds the
+DEF, the GDS, the netlist and the SPEF (``build/status_fallback/layout`` and
+``build/status_fallback/final``), which a chip-level run can read instead of
+the base's. The ECO changes no port's timing budget. Its paths end at
+registers inside the block, and the paths that it lengthens, from the
+``ring_in_*`` inputs to ``ring_out_data[3]`` and from ``fft_first`` to the
+slot start, meet the grade's constraints at SS (*Mawenzi-PDCCH release 1.3:
+spare cells and STATUS FALLBACK*, section 3.5).
+
+The ECO is not signed off in this release. Its setup at SS is 1.44 ps below
+the base's, 0.44 ps beyond the 1 ps that its sign-off allows, and its GDS
+must be written again from the final layout before LVS and DRC can pass
+(*Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*, sections 5
+and 6).
+
+11.2 STATUS bit 3 for firmware
+------------------------------
+
+In releases 1.0 to 1.2 and in the base, STATUS bit 3 reads 0. With the ECO it
+reads FALLBACK, which is 1 after the SLOT event of a processed slot when any
+BUNDLE or CANDIDATE event of that slot carried the FALLBACK flag, and 0 from
+the acceptance of the next slot's first beat. Its value in each case of slot
+end and reset is given in the interface datasheet of the patched copy
+(*Mawenzi-PDCCH interface*, section 4.4). No other field of STATUS and no other
+register changes.
+
+Firmware should read the bit more than 120 ns after the SLOT event, once the
+status mirror has carried it, as it reads bit 2 and the slot count. The block
+has no register that tells the ECO from the base, so firmware that runs on
+both must learn the build from the chip, and must not take a 0 in bit 3 on a
+block without the ECO to mean that no slot fell back.

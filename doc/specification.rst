@@ -476,6 +476,23 @@ that the floorplan caused, so no macro moved and no channel or blockage
 changed. Its cells take 6,212 um^2 at the floorplan, against release 1.0's
 6,209 um^2, and the utilization is 56.0 %.
 
+7.7 Spare islands
+-----------------
+
+Release 1.3's base adds islands of spare cells to the grade's floorplan, so
+that a later change can be made on the metal masks alone. Each island holds
+16 cells (two scan flops, small logic, a buffer, a hold cell and a tie cell)
+in two rows around its place. The islands are placed after global placement,
+one for each 32 um square with registers and one more for each 16 um square
+with at least 12 control registers, and further islands are added until every
+register lies within 22 um of one. Each island takes one Vt, from the setup
+slack of the registers within that reach, and its flops take the clock of the
+majority of those registers. The 52 islands take 87.2 um^2, 1.13 % of the
+standard-cell area, and need no change to the outline, the macros or the
+density limits above. Their kinds, places, Vts and the rules behind them are
+given in *Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*
+(section 2).
+
 8. Clocks, resets and test
 ==========================
 

@@ -12,46 +12,64 @@ for each, the stage it reached and its figures at SS in the ``func`` mode (WNS a
 TNS of setup, worst hold, global-route overflow, router DRC count and standard-cell
 area). The WNS of a routed run is the flow's own report after extraction, and its
 DRC count is the sign-off deck's judged markers. A dash marks a figure that the
-stage does not produce. ``signoff.csv`` beside this file is written by the
-sign-off command's ``--record`` option, release 1.0's rows from the run
-``signoff-5``, release 1.1's from ``signoff-llr-2`` and the 1.1 GHz grade's from
-``signoff-grade-1``, and its record check holds
+stage does not produce or that the run did not keep. ``signoff.csv`` beside this
+file is written by the sign-off command's ``--record`` option, release 1.0's rows
+from the run
+``signoff-5``, release 1.1's from ``signoff-llr-2``, the 1.1 GHz grade's from
+``signoff-grade-1``, the base with spare cells' from ``spares-signoff-3`` and the
+metal-only ECO's from ``signoff-fallback-1``, and its record check holds
 later runs to it. A routed run after the ECO stage gives the ECO's
 figures, and a hold figure in parentheses is sign-off's own. The runs of the
-1.1 GHz grade (``grade-*``) are timed at its 909 ps.
+1.1 GHz grade (``grade-*``) and of release 1.3's base (``spares-*``) and ECO
+(``fallback-*``) are timed at 909 ps. A run on an uncommitted working tree
+names the commit under it, and its note says so.
 
-================ ========= ======= ============ ========== ========= ========== ===== ============ ====================================
-Run              Commit    Stage   WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC   Area (um^2)  Note
-================ ========= ======= ============ ========== ========= ========== ===== ============ ====================================
-syn-1            c13fc59   synth   +1 (est.)    -          -         -          -     8,463        ``LANES = 1``, first estimator
-syn-2            3b2a1a2   synth   -63 (est.)   -          -         -          -     5,953        estimator rework, 48,844 cells
-syn-3            4a3d82a   synth   -63 (est.)   -          -         -          -     5,953        array writes, packer bits, same netlist
-place-1          09f3ec9   place   +4.9         0          -         -          -     7,291        ideal clocks, 59 % utilization
-route-1          ee7d05f   route   +10.1        0          +6.3      0          3,127 7,514        sign-off DRC: grid stacks, SRAM pins
-route-2          9909429   route   +19.2        0          +6.1      0          0     7,529        six-column stacks, empty SRAM cells
-route-3          82434d4   route   +15.9        0          +5.5      0          0     7,371        scan enable tree of four, signoff-3
-signoff-4        a51581e   signoff +23.9        0          +1.5      0          0     7,371        clean ``make signoff``, SIGNOFF PASS
-place-2          6a3d85f   place   -29.6        -0.139     -         -          -     -            ingest region trial, not adopted
-route-4          d829311   route   +12.2        0          +5.5      0          -     -            macro branches on extraction estimates
-eco-1            6b4e604   eco     +16.0        0          +10.1     0          0     -            ECO on the signoff-4 layout (+9.5)
-route-5          80d0a76   eco     +28.5        0          +10.3     0          0     7,361        branch cells off the clock root
-signoff-5        80d0a76   signoff +40.9        0          +10.3     0          0     7,361        ``--record``, SIGNOFF PASS
-signoff-6        d559abb   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, SIGNOFF PASS
-views-1          e7fbaa9   views   +28.5        0          +10.3     0          -     7,361        hand-off views, read-back, faults
-signoff-7        f06f882   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, release 1.0
-release-1        f06f882   signoff +40.9        0          +10.3     0          0     7,361        ``--release``, 11 faults caught
-llr-eco-1        3dd3ed8   eco     +28.5        0          +10.3     0          0     7,361        release 1.1 ECO, 4 cells, 17 nets
-signoff-llr-1    3dd3ed8   signoff +40.9        0          +10.3     0          0     7,361        no record row
-signoff-llr-2    1c5a911   signoff +40.9        0          +10.3     0          0     7,361        ``--record``, PASS
-faults-llr-1     b9cb179   faults  -            -          -         -          -     -            2 of 3 faults caught, stale copy
-signoff-8        c5a24e8   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, both releases
-release-2        c5a24e8   signoff +40.9        0          +10.3     0          0     7,361        ``--release`` of 1.1, 3 faults caught
-grade-1          fccfacc   place   -30.0        -0.146     -         -          -     7,335        grade baseline, Vt of synthesis
-grade-2          c6ce09e   eco     +10.8        0          +11.0     0          -     8,272        RVT synthesis, 57.8 % at floorplan
-grade-3          17d2b7e   eco     +13.5        0          +10.5     0          0     7,595        Vt rule on synthesis's structure
-faults-grade-1   1e28e79   faults  -            -          -         -          -     -            grade, 10 of 10 faults caught
-signoff-grade-1  3548639   signoff +24.2        0          +10.1     0          0     7,595        grade ``--record``, SIGNOFF PASS
-release-grade-1  f502d36   signoff +24.2        0          +10.1     0          0     7,595        grade ``--release``, stale build
-signoff-9        f502d36   signoff +24.2        0          +10.1     0          0     7,595        clean ``make signoff``, three builds
-release-grade-2  f502d36   signoff +24.2        0          +10.1     0          0     7,595        grade ``--release``, 10 faults caught
-================ ========= ======= ============ ========== ========= ========== ===== ============ ====================================
+================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================
+Run                Commit    Stage   WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC   Area (um^2)  Note
+================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================
+syn-1              c13fc59   synth   +1 (est.)    -          -         -          -     8,463        ``LANES = 1``, first estimator
+syn-2              3b2a1a2   synth   -63 (est.)   -          -         -          -     5,953        estimator rework, 48,844 cells
+syn-3              4a3d82a   synth   -63 (est.)   -          -         -          -     5,953        array writes, packer bits, same netlist
+place-1            09f3ec9   place   +4.9         0          -         -          -     7,291        ideal clocks, 59 % utilization
+route-1            ee7d05f   route   +10.1        0          +6.3      0          3,127 7,514        sign-off DRC: grid stacks, SRAM pins
+route-2            9909429   route   +19.2        0          +6.1      0          0     7,529        six-column stacks, empty SRAM cells
+route-3            82434d4   route   +15.9        0          +5.5      0          0     7,371        scan enable tree of four, signoff-3
+signoff-4          a51581e   signoff +23.9        0          +1.5      0          0     7,371        clean ``make signoff``, SIGNOFF PASS
+place-2            6a3d85f   place   -29.6        -0.139     -         -          -     -            ingest region trial, not adopted
+route-4            d829311   route   +12.2        0          +5.5      0          -     -            macro branches on extraction estimates
+eco-1              6b4e604   eco     +16.0        0          +10.1     0          0     -            ECO on the signoff-4 layout (+9.5)
+route-5            80d0a76   eco     +28.5        0          +10.3     0          0     7,361        branch cells off the clock root
+signoff-5          80d0a76   signoff +40.9        0          +10.3     0          0     7,361        ``--record``, SIGNOFF PASS
+signoff-6          d559abb   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, SIGNOFF PASS
+views-1            e7fbaa9   views   +28.5        0          +10.3     0          -     7,361        hand-off views, read-back, faults
+signoff-7          f06f882   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, release 1.0
+release-1          f06f882   signoff +40.9        0          +10.3     0          0     7,361        ``--release``, 11 faults caught
+llr-eco-1          3dd3ed8   eco     +28.5        0          +10.3     0          0     7,361        release 1.1 ECO, 4 cells, 17 nets
+signoff-llr-1      3dd3ed8   signoff +40.9        0          +10.3     0          0     7,361        no record row
+signoff-llr-2      1c5a911   signoff +40.9        0          +10.3     0          0     7,361        ``--record``, PASS
+faults-llr-1       b9cb179   faults  -            -          -         -          -     -            2 of 3 faults caught, stale copy
+signoff-8          c5a24e8   signoff +40.9        0          +10.3     0          0     7,361        clean ``make signoff``, both releases
+release-2          c5a24e8   signoff +40.9        0          +10.3     0          0     7,361        ``--release`` of 1.1, 3 faults caught
+grade-1            fccfacc   place   -30.0        -0.146     -         -          -     7,335        grade baseline, Vt of synthesis
+grade-2            c6ce09e   eco     +10.8        0          +11.0     0          -     8,272        RVT synthesis, 57.8 % at floorplan
+grade-3            17d2b7e   eco     +13.5        0          +10.5     0          0     7,595        Vt rule on synthesis's structure
+faults-grade-1     1e28e79   faults  -            -          -         -          -     -            grade, 10 of 10 faults caught
+signoff-grade-1    3548639   signoff +24.2        0          +10.1     0          0     7,595        grade ``--record``, SIGNOFF PASS
+release-grade-1    f502d36   signoff +24.2        0          +10.1     0          0     7,595        grade ``--release``, stale build
+signoff-9          f502d36   signoff +24.2        0          +10.1     0          0     7,595        clean ``make signoff``, three builds
+release-grade-2    f502d36   signoff +24.2        0          +10.1     0          0     7,595        grade ``--release``, 10 faults caught
+spares-1           bb130ab   place   -            -          -         -          -     -            working tree, 95 islands, 2.12 %, all SLVT
+spares-2           bb130ab   eco     -            -          -         -          -     -            working tree, 10 spare flops to RVT
+spares-3           f73bf6d   eco     +17.3        0          +10.0     0          0     7,684        52 spare islands, 1.13 %, adopted
+fallback-1         bb130ab   eco     -            -          -         -          -     -            working tree, plan stopped at a tie net
+fallback-2         bb130ab   eco     -            -          -         -          -     -            working tree, no access at a tapped pin
+fallback-3         bb130ab   eco     -            -          -         -          -     -            working tree, 3 router violations
+fallback-4         bb130ab   eco     -455.1       -          -         -          -     7,684        working tree, 14 slew violations
+fallback-5         bb130ab   eco     -2.7         -          -         -          -     7,684        working tree, 45 um slot start branch
+fallback-6         314a4d6   eco     +16.3        0          +10.0     -          -     7,684        +20.0 at sign-off, not adopted
+spares-signoff-3   f73bf6d   signoff +25.4        0          +9.7      0          0     7,684        base ``--record``, SIGNOFF PASS
+fallback-7         467f888   eco     +17.3        0          +10.0     -          -     7,684        adopted, +23.985 at sign-off, goal open
+fallback-8         467f888   eco     +17.0        -          -         -          -     7,684        working tree, NOR2 start pin, +22.2 sign-off
+signoff-fallback-1 467f888   signoff +24.0        0          +9.7      0          0     7,684        ECO ``--record``, FAIL, stale GDS, goal open
+signoff-fallback-2 467f888   signoff -            -          -         -          0     -            ECO after ``make fallback-gds``, ``--only drc,lvs``: both PASS
+================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================
