@@ -345,8 +345,8 @@ risks that the two builds bring, each with the run or check that settles it.
    * - 40
      - medium
      - The ECO's wiring breaks a spacing or an access rule beside a crowded island.
-     - The router's mending leaves 0 markers, the result read afresh passes the routing stage's checks, and sign-off's routing check passes. Sign-off's DRC and LVS checks ran on a GDS older than the layout and failed, so they must run again.
-     - Run ``fallback-7``, the sign-off routing, DRC and LVS checks of the ECO (run ``signoff-fallback-1``)
+     - The router's mending leaves 0 markers, the result read afresh passes the routing stage's checks, and sign-off's routing check passes. Sign-off's DRC and LVS checks first ran on a GDS older than the layout and failed. On the GDS written again they passed.
+     - Run ``fallback-7``, the sign-off routing, DRC and LVS checks of the ECO (runs ``signoff-fallback-2`` and ``signoff-10``)
    * - 41
      - low
      - A register lies too far from any island for a useful ECO.

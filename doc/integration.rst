@@ -515,10 +515,9 @@ slot start, meet the grade's constraints at SS (*Mawenzi-PDCCH release 1.3:
 spare cells and STATUS FALLBACK*, section 3.5).
 
 The ECO is not signed off in this release. Its setup at SS is 1.44 ps below
-the base's, 0.44 ps beyond the 1 ps that its sign-off allows, and its GDS
-must be written again from the final layout before LVS and DRC can pass
-(*Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*, sections 5
-and 6).
+the base's, 0.44 ps beyond the 1 ps that its sign-off allows, and every other
+sign-off check passed (*Mawenzi-PDCCH release 1.3: spare cells and STATUS
+FALLBACK*, sections 5 and 6).
 
 11.2 STATUS bit 3 for firmware
 ------------------------------

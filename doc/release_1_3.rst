@@ -20,10 +20,11 @@ M4 and V1 to V3 alone, so a chip taped out with the base takes it on those
 masks. Releases 1.0, 1.1 and 1.2 are still built and signed off unchanged
 beside them.
 
-The base is signed off. The ECO passes every check of its own stage, but it
-is not signed off. Its setup at SS at sign-off is 1.44 ps below the base's,
-0.44 ps beyond its goal of 1 ps, so its sign-off is open on that goal, and its
-sign-off run read a GDS older than the ECO's layout (sections 3.5 and 5).
+The base is signed off. The ECO passes every check of its own stage and every
+sign-off check but one goal. Its setup at SS is 1.44 ps below the base's,
+0.44 ps beyond its goal of 1 ps, so its sign-off is open on that goal
+(sections 3.5 and 5). Release 1.3 is commit ``2798b26``, whose clean ``make
+signoff`` rebuilt and signed off all five configurations (run ``signoff-10``).
 
 The builds are given in the following table.
 
@@ -497,7 +498,8 @@ four-state reset on the RTL and on the netlist, and the views and their
 read-back (``make spares-clock-report``, ``spares-check-floorplan``,
 ``spares-scan-check``, ``spares-vt-check``, ``spares-latency-check``,
 ``spares-reset-check``, ``spares-reset-netlist-check`` and
-``spares-views-check``). Each passed on the base's build.
+``spares-views-check``). Each passed on the base's build in run
+``signoff-10``.
 
 The ECO's targets are given in the following table.
 
@@ -512,10 +514,9 @@ Target                            Work
 ``make fallback-signoff-run``     Sign-off of the ECO
 ================================= ===================================================
 
-The ECO's own checks are given in the following table with their results.
-The comparison ran on the build of run ``fallback-7``, and the other results
-are those of run ``fallback-6``, whose mapping differs only in the nets of two
-taps (the slot start and one core reset).
+The ECO's own checks are given in the following table with their results,
+from the clean ``make signoff`` of run ``signoff-10``, where each passed on the
+build of run ``fallback-7``.
 
 ================================= ===================================================
 Check                             Result
@@ -535,8 +536,8 @@ Check                             Result
 ``fallback-compare``              The comparison with the base passes
 ``fallback-bad-inputs``           The comparison stops a moved M5 shape and a lost
                                   via
-``fallback-spare-check``          The spare check on the ECO's database, with the
-                                  17 spares used named as used. Not yet run
+``fallback-spare-check``          The spare check on the ECO's database passes, with
+                                  the 17 spares used named as used
 ================================= ===================================================
 
 5. Sign-off
@@ -562,13 +563,17 @@ The ECO's sign-off ran with ``--record`` on the build of run ``fallback-7``
 The goals check is open on the setup goal alone. Its row in
 ``signoff/pending`` gives the reason, which section 3.5 explains, and the
 release run of the ECO cannot pass while the row stands. The LVS and DRC
-checks failed on the GDS. It was written from the build of run ``fallback-6``
-and not written again after the layout of run ``fallback-7``, so it holds the
-old taps on ``net1739`` and ``net9605`` and lacks 73 shapes of the new wiring.
-The checks read these as two shorts, two opens and missing wires. The GDS must
-be written again (``make fallback-gds``) and sign-off run again. The frozen
-check passed its 15 items, and the equivalence, bench, gate-level, crossings,
+checks of that run failed on a GDS written from the build of run
+``fallback-6``, which still held that run's taps. Once ``make fallback-gds`` had
+written it again, both passed (run ``signoff-fallback-2``). The frozen check
+passed its 15 items, and the equivalence, bench, gate-level, crossings,
 routing and slack checks passed.
+
+The clean ``make signoff`` of commit ``2798b26`` (run ``signoff-10``) rebuilt
+both builds with the same ECO DEFs and figures and gave::
+
+    SIGNOFF PASS mawenzi_pdcch_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN mawenzi_pdcch_status_fallback (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
 
 The ECO's figures are given in the following table beside the base's.
 
@@ -610,7 +615,3 @@ Static drop                         2.13 %                    2.13 %
 - The ECO has no hand-off views of its own. The base's abstract serves it,
   because cells and pins are unchanged, but the base's timing views do not
   show the ECO's paths (*Mawenzi-PDCCH integration notes*, section 11).
-- The ECO's GDS must be written again from the build of run ``fallback-7``,
-  and its LVS and DRC checks run again.
-- The spare check on the ECO's database (``make fallback-spare-check``) has
-  not yet been run.

@@ -72,4 +72,5 @@ fallback-7         467f888   eco     +17.3        0          +10.0     -        
 fallback-8         467f888   eco     +17.0        -          -         -          -     7,684        working tree, NOR2 start pin, +22.2 sign-off
 signoff-fallback-1 467f888   signoff +24.0        0          +9.7      0          0     7,684        ECO ``--record``, FAIL, stale GDS, goal open
 signoff-fallback-2 467f888   signoff -            -          -         -          0     -            ECO after ``make fallback-gds``, ``--only drc,lvs``: both PASS
+signoff-10         2798b26   signoff +25.4 (base) 0          +9.7      0          0     7,684        clean make signoff, five configurations, 84 min, ECO OPEN on its setup goal
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================
