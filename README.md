@@ -7,9 +7,11 @@ maximum-ratio combining and writes 6-bit QPSK LLRs for the blind decoder. It is 
 flat ASAP7 block (`mawenzi_pdcch`) with nine `fakeram_256x128` macros and a
 100 MHz register ring on its own clock. Releases 1.0 and 1.1 are clocked at
 1.0 GHz at the slow corner, and release 1.2 adds a speed grade of release 1.1
-at 1.1 GHz with the same outline and pins.
+at 1.1 GHz with the same outline and pins. Release 1.3 lays the grade out again
+with islands of spare cells, a base for metal-only ECOs, and makes STATUS bit 3
+(FALLBACK) on it in metal alone.
 
-<img src="doc/layout_1100mhz.png" alt="Routed layout of the 1.1 GHz grade, written by make grade-picture, supply straps hidden" width="200">
+<img src="doc/layout_spares.png" alt="Routed base of release 1.3 with its 52 spare islands marked, written by make spares-spare-picture" width="260">
 
 ## Targets
 
@@ -38,6 +40,103 @@ measured a figure, the last column names it. Release 1.0's figures are release
 | Power | not bounded | 81.2 mW on the workload at TT, 61.4 mW of it macros (estimate) | 90.3 mW, 67.4 mW of it macros (estimate) | signoff-9 |
 | ECO size (release 1.1) | at most 20 cells added, none moved or removed, at most 40 nets rerouted | 4 cells added, 0 moved, 0 removed, 17 nets rerouted | - | signoff-9 (frozen) |
 | ECO timing (release 1.1) | setup at SS and hold at FF at most 1 ps below release 1.0's | setup +40.9 ps, hold +10.3 ps, both unchanged | - | signoff-9 |
+
+## Release 1.3
+
+Release 1.3 adds two builds beside releases 1.0, 1.1 and 1.2, which stay as
+they are ([doc/release_1_3.rst](doc/release_1_3.rst)).
+
+- **Base with spare cells** (`build/spares`, `spares-*` targets,
+  `signoff/mawenzi_pdcch_spares.toml`). The 1.1 GHz grade laid out again, on
+  the same RTL copy, constraints, case files, outline and pins, with 52 islands
+  of 16 spare cells each: two scan flops of the design's own type, two NAND2,
+  two NOR2, two inverters, AOI22, OAI22, AOI21, OAI21, XOR2, a buffer, a hold
+  cell and a tie cell. The written rule in `flow/spare_plan.tcl` (settings in
+  `flow/spares.tcl`) places them after placement: one on a 32 um grid wherever
+  registers are, one more on a 16 um grid where the control units' registers
+  are dense, and one wherever a register would otherwise lie more than 22 um
+  from an island. Each island's Vt follows the setup slack of the registers
+  within its reach less an assumed ECO delay. The islands take 87.2 um^2, 1.13 %
+  of the standard-cell area. Spare logic is tied and don't-touch, and the spare
+  flops are clocked by the ungated `clk` (or `ring_clk` by the ring node),
+  stitched into the chains and held after the clock tree. `make
+  spares-spare-check` checks every island, tie, output, clock, chain and the
+  reach.
+- **Metal-only ECO** (`build/status_fallback`, `fallback-*` targets,
+  `signoff/mawenzi_pdcch_status_fallback.toml`). STATUS bit 3 becomes FALLBACK,
+  which is 1 once a slot's estimate has fallen back to the composite source. The
+  RTL, model, unit tests, documents and testbench changes are patches in
+  `eco/status_fallback/`, applied after release 1.1's to a copy. The change is
+  mapped onto 17 spares of five islands. The nets that it joins are found by the
+  functions they compute (`flow/net_functions.py`), and the new connections are
+  routed on M2 to M4 with every other wire held (`flow/metal_eco.tcl`,
+  `flow/def_wiring.py`). The same cells stand in the same places, fill
+  included, 33 nets are rerouted, and M5 to M9 and V4 to V8 are unchanged on
+  every net.
+
+The following table gives the figures of release 1.3's two builds where they
+differ from the grade's or belong to them alone. The base's come from run
+`spares-signoff-3` and the ECO's from run `signoff-fallback-1`, on the working
+builds, whose ECO DEFs the clean run `signoff-10` rebuilt byte for byte and
+whose figures it gave again.
+
+| Target | Requirement | Base with spare cells | Metal-only ECO | Run, check |
+|---|---|---|---|---|
+| Core clock at SS | 1.1 GHz | setup +25.4 ps (func), +4.55 ns (shift) | setup +24.0 ps (func), +4.55 ns (shift) | spares-signoff-3, signoff-fallback-1 |
+| Hold | met at every corner, also FF | +9.7 ps at FF, +16.9 at TT, +28.8 at SS | the same | spares-signoff-3, signoff-fallback-1 |
+| Spare cells | islands of the kinds a small fix needs, about 1 % of the cell area, every register within a stated reach | 52 islands of 16 cells, 87.2 um^2 (1.13 %), every register within 22 um (worst 21.6 um) | 17 spares used in 5 islands | spare check |
+| Cells | about 50,000 | 48,911 synthesized, 57,459 placed | the same cells in the same places | spares-signoff-3 (frozen for the ECO) |
+| Utilization | 56 % at floorplan | 56.0 % at floorplan, 60.8 % routed | the same | spares-signoff-3 |
+| Pins | release 1.1's | ports, pins, pin order and outline equal to release 1.0's ECO DEF | equal to the base's | frozen checks |
+| ECO size | no cell added, removed or moved, at most 40 nets rerouted, masks above M4 unchanged | - | 0 added, 0 removed, 0 moved, 33 nets rerouted, M1 to M4 and V1 to V3 changed, M5 to M9 and V4 to V8 unchanged | signoff-fallback-1 (frozen), fallback-compare |
+| ECO timing | setup at SS and hold at FF at most 1 ps below the base's | - | setup 1.44 ps below (open, `signoff/pending`), hold 0.002 ps below | signoff-fallback-1 |
+| Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | 22,860 | 22,860 | bench workload |
+| RE-buffer read to LLR write | at most 18 cycles | 17 cycles | 17 cycles | latency checks |
+| Static IR drop | within 3 % per rail | 2.13 % | 2.13 % | ir |
+| Vt mix | SLVT <= 35 %, RVT >= 30 % | SLVT 9.7 %, RVT 72.0 %, LVT 18.3 % of the cells | the same cells | vt check |
+| Scan | shift at 100 MHz | 8 chains shift through every spare flop | the same chains on the ECO's netlist | scan checks |
+| Power | not bounded | 90.5 mW, 67.4 mW of it macros (estimate) | 90.6 mW | power |
+
+Both configurations include the 1.1 GHz grade's locked limits. The base's
+`[frozen]` table keeps the ports, pins, pin order and outline of release 1.0's
+ECO DEF. The ECO's keeps, against the base's ECO DEF, the same cells in the same
+places with the fill (`base_layers`), the ports, pins, pin order and outline,
+and every shape on M5 to M9 and V4 to V8, and its goals allow no cell added,
+removed or moved and at most 40 nets rerouted.
+
+- **Base signed off.** SIGNOFF PASS with 29 checks (run `spares-signoff-3`,
+  `--record`): setup +25.4 ps at SS and hold +9.7 ps at FF, 90.5 mW, 2.13 %
+  static drop, SLVT 9.7 % and RVT 72.0 % of the cells, 8 chains that shift
+  through every spare flop, latency 17 cycles, slot 22,860. Its own checks, the
+  views' read-back and the spare check pass.
+- **ECO: one goal open.** The ECO passes its frozen check, equivalence with the
+  patched RTL's netlist, crossings and its own checks. Its bench run
+  (`fallback`) fails on the base's netlist and passes on the ECO's. Setup at SS
+  is +24.0 ps against the base's +25.4 ps, 1.44 ps below it where the goal
+  allows 1 ps (runs `signoff-fallback-1` and `signoff-10`). Every net that carries the slot start lies on
+  the `fft_first` input path, the base's worst at sign-off, and a new branch on
+  any of them cost at least 1.4 ps in four attempts (runs `fallback-5` to
+  `fallback-8`). The goal stands in `signoff/pending`, so the ECO's
+  configuration reads SIGNOFF OPEN, and its `--release` run cannot pass. Hold at
+  FF is unchanged (+9.7 ps).
+- **make signoff side by side.** The stages' input stamps and the patched
+  copies are safe against a second make in one build folder, and `make signoff`
+  runs the five configurations' builds, own checks and sign-off runs side by
+  side (three steps at a time, at most two sign-off runs), with each step's log
+  in `build/signoff_logs`. Every GDS now carries the commit's date.
+- **Testbench out of the lock.** The lock holds the two limits files only. A
+  checkout of `f502d36` passes the lock check beside today's lock, and one of
+  `f06f882` or `c5a24e8` fails only that check, on the grade's limits file
+  (checked with `signoff lock`).
+
+Release 1.3 is commit `2798b26`, and the commits after it touch only this
+file, `doc/`, `runs/` and `tools/README.rst`. `make signoff` on a clean clone
+of it, with an empty home folder, rebuilt all five configurations and ran
+their own checks and sign-off runs side by side: 58 steps passed and none
+failed, in 1 h 24 min (run `signoff-10`). Releases 1.0, 1.1 and 1.2 and the base
+gave SIGNOFF PASS, and the ECO SIGNOFF OPEN on its setup goal. Release 1.0's,
+1.1's and the grade's ECO DEFs equal run `signoff-9`'s byte for byte, and so do
+their views, the GDS files with their date records masked. @@RELEASE_RUNS@@
 
 ## Release 1.2
 
@@ -138,19 +237,43 @@ layout and views unchanged in `build/`, `make signoff-run` signs it off, and a
 checkout of `f06f882` rebuilds the release exactly as it was. Signed off beside
 today's lock, a checkout of `f06f882` or `c5a24e8` fails only the sign-off
 command's lock check, because the lock now also holds the grade's limits file
-beside the release's limits and the testbench, which are unchanged. The RTL is frozen
+beside the release's limits, which are unchanged. The testbench has left the
+lock. The RTL is frozen
 from commit `3b2a1a2`, with one change since that left the netlist as it was (run
 `syn-3`), and the outline is fixed in the specification (section 10).
 `runs/README.rst` lists every run.
 
 Chip integration takes the block from `make views`, `make llr-views` for
-release 1.1 or `make grade-views` for the 1.1 GHz grade, and the integration notes
+release 1.1, `make grade-views` for the 1.1 GHz grade or `make spares-views`
+for the base with spare cells, and the integration notes
 ([doc/integration.rst](doc/integration.rst)), which give each view with its
 caveats, the pin map, the supply pins and the feed that the drop figure assumes,
 clock insertion delay and port timing at SS and FF, the resets, scan and the ring
 clock domain, and the figures that are estimates.
 
-Open, or thin, none of which fails a check:
+Open, or thin. Only the first item fails a check, on the pending list:
+
+- The metal-only ECO's setup goal is open by 0.44 ps (release 1.3 above). The
+  next step is an RTL form of the flag whose clear needs no combinational slot
+  start: the flag cleared one cycle late by the rise of `cfg_fetch` and masked
+  by it in the status word in that cycle, which keeps every STATUS read as the
+  interface datasheet gives it.
+- The ECO stage's own timing check reads the router's extraction, which timed
+  a different worst path and saw at most 1 ps where sign-off saw 1.4 to 5.4 ps
+  on the `fft_first` input path (design review, risk 42). Sign-off's slack and
+  goals decide.
+- The spare plan's Vt rests on an assumed ECO delay of 110 ps in RVT and 80 ps
+  in LVT against the placement's slack, and 40 of the 52 islands came out
+  SLVT.
+- A tapped net gets a new branch from its driver and keeps its wiring, but a
+  net that loses pins and lies wholly on M1 to M4 (the used islands' tie nets
+  and the D net of `ring_out_data[3]`) is routed again whole on M1 to M4.
+- The ECO has no hand-off views of its own. The base's abstract serves it, but
+  the base's timing views do not show the ECO's paths (integration notes,
+  section 11).
+- The faults of the base and the ECO, like the grade's, assume a build that is
+  up to date with its checkout. Each fault's copy rebuilds the layouts it
+  needs from synthesis, which takes most of a release run's time.
 
 - Hold at FF has the post-route ECO's 10 ps margin and no more. The worst hold
   paths are scan chain hops between abutting flops.
@@ -210,22 +333,29 @@ command's lock, design, bench, coverage and mutant checks, the unit tests and
 their mutants, release 1.1's lock, design and bench checks on the patched copy
 with its unit test, the failures expected on release 1.0's RTL and the
 comparison of the case files, the grade's lock, design and bench checks and its
-case check, then the flow through global placement and scan stitching, the
+case check, the base's and the ECO's lock, design and bench checks with the
+FALLBACK unit tests, their mutants and the failures expected on release 1.1's
+RTL, then the flow through global placement and scan stitching, the
 equivalence check of the placed netlist against the RTL, the sign-off command's
 early check on the stitched DEF and the floorplan check. It ends with a line
-such as `14 passed, 0 failed`, after about 5 minutes on this machine.
+such as `19 passed, 0 failed`, after about 7 minutes on this machine.
 
 `make signoff` rebuilds every stage of release 1.0 from synthesis through routing
-and the post-route ECO to the GDS and the hand-off views, then release 1.1's
-patched copy, its synthesis, the functional ECO, its GDS and views. It runs
-release 1.0's own checks (clock report with the macros' lead, floorplan, scan
-shift, Vt mix, latency, four-state reset on the RTL and on the final netlist, and
-the views' read-back) and sign-off run, then release 1.1's (its unit test, the
-failures expected on release 1.0, the case file comparison, latency and reset on
-the patched RTL, and the clock report, scan shift, Vt mix, netlist reset and
-read-back of its build) and sign-off run, then the grade's build, its own checks
-(the case check and release 1.0's checks in the grade's build) and sign-off
-run. `make views`, `make llr-views` and `make grade-views` write the hand-off
+and the post-route ECO to the GDS and the hand-off views, release 1.1's patched
+copy, its synthesis, the functional ECO, its GDS and views, the grade, the base
+with spare cells and the metal-only ECO. It runs each build's own checks and
+sign-off run side by side as their builds allow: release 1.0's (clock report
+with the macros' lead, floorplan, scan shift, Vt mix, latency, four-state reset
+on the RTL and on the final netlist, and the views' read-back), release 1.1's
+(its unit test, the failures expected on release 1.0, the case file comparison,
+latency and reset on the patched RTL, and the clock report, scan shift, Vt mix,
+netlist reset and read-back of its build), the grade's (the case check and
+release 1.0's checks in the grade's build), the base's (the grade's checks in
+its build and the spare check) and the ECO's (the FALLBACK unit tests and
+mutants, the failures expected on release 1.1, latency and reset on the patched
+RTL, scan shift and the bench run on the ECO's netlist, the comparison with the
+base and its bad inputs, and the spare check on the ECO's database). It ends
+with the count of steps passed and its time. `make views`, `make llr-views` and `make grade-views` write the hand-off
 views, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) describe them. `make
 handoff-report`, `make unit-map`, `make placement-picture` and `make worst-paths`
@@ -243,13 +373,13 @@ writes under `build/`, and nothing there is committed.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface datasheet, integration notes, design review, releases 1.1 and 1.2 |
-| `eco/` | release 1.1's patches, the design description of its copy and the case file comparison |
+| `doc/` | specification, interface datasheet, integration notes, design review, releases 1.1, 1.2 and 1.3 |
+| `eco/` | the patches of release 1.1 and of STATUS FALLBACK, the design descriptions of their copies and release 1.1's case file comparison |
 | `model/` | bit-exact C reference model, its tests and the vector generator |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `tests/` | self-checking testbench, generated vectors, scan, reset and latency checks, unit tests, planted faults |
 | `constraints/` | SDC of the functional mode of each clock rate and of scan shift |
-| `flow/` | floorplan, power grid, scan, placement, Vt rule, clock tree, routing, ECO, GDS, views and their read-back, the grade's settings and make file |
-| `signoff/` | sign-off configurations of releases 1.0 and 1.1 and of the grade, their common part and the locked limits |
+| `flow/` | floorplan, power grid, scan, placement, Vt rule, clock tree, routing, ECO, GDS, views and their read-back, the grade's settings and make file, the spare plan and its check, and the metal-only ECO |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1, the grade, the base with spare cells and the metal-only ECO, their common part, the locked limits and the pending row |
 | `runs/` | table of implementation runs, their records and the sign-off figures |
 | `tools/` | tool commands, synthesis script and tool notes |
