@@ -44,6 +44,11 @@ FLOORPLAN_DB  := $(BUILD_DIR)/floorplan/$(TOP)_pdn.odb
 PLACED_DEF    := $(BUILD_DIR)/place/$(TOP).def
 REAL_BUILD    := $(shell realpath -m $(BUILD_DIR))
 
+# CHECK_ONLY=1 leaves out a check's build prerequisites, so that the check
+# reads the built files as they stand. The planted faults use it, because
+# their copies of the project hold only the built files that they name.
+built = $(if $(CHECK_ONLY),,$(1))
+
 # A recipe that fails takes its target with it, so that a check whose report
 # was written before it failed runs again next time instead of passing.
 .DELETE_ON_ERROR:
@@ -133,7 +138,7 @@ $(PLACED_DEF): $(STAMPS)/place.sha $(FLOORPLAN_DB)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/stitch/$(TOP).def --out $(BUILD_DIR)/signoff-early
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(call built,$(PLACED_DEF))
 	openroad -exit flow/check_floorplan.tcl > $(BUILD_DIR)/place/check_floorplan.log 2>&1; \
 	  status=$$?; grep -h '^PASS\|^FAIL\|^PENDING\|^Error\|check_floorplan:' $(BUILD_DIR)/place/check_floorplan.log; \
 	  exit $$status
@@ -205,7 +210,7 @@ BENCH_CASES    ?=
 
 .PHONY: scan-check vt-check latency-check reset-check reset-netlist-check
 
-scan-check: $(ECO_DONE)
+scan-check: $(call built,$(ECO_DONE))
 	@mkdir -p $(CHECK_DIR)/scan
 	@python3 tests/scan/prepare_scan.py $(ROUTED_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan $(CELL_MODELS)
 	@$(call scan_simulation,$(CHECK_DIR)/scan,$(ROUTED_NETLIST))
@@ -221,7 +226,7 @@ reset-check:
 	@mkdir -p $(CHECK_DIR)
 	@$(call reset_simulation,$(CHECK_DIR),$(if $(BENCH_CASES),+cases=$(BENCH_CASES)))
 
-reset-netlist-check: $(ECO_DONE)
+reset-netlist-check: $(call built,$(ECO_DONE))
 	@mkdir -p $(CHECK_DIR)/reset_netlist
 	@python3 tests/reset/prepare_reset.py $(FINAL_NETLIST) $(CHECK_DIR)/reset_netlist/cell_models.v $(CELL_MODELS)
 	@$(call reset_netlist_simulation,$(CHECK_DIR)/reset_netlist,$(FINAL_NETLIST),$(BENCH_CASES))

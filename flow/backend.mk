@@ -115,4 +115,5 @@ $(PICTURE): $(STAMPS)/picture.sha $(ECO_DONE)
 
 # The floorplan check reads the stitched chains, and the early sign-off run
 # takes the stitched DEF, whose scan ports reach their chains.
-check-floorplan early: $(STITCH_DONE)
+check-floorplan: $(call built,$(STITCH_DONE))
+early: $(STITCH_DONE)

@@ -16,6 +16,6 @@ SPARE_DATABASE ?=
 # verdict is taken from the log, after the item lines are shown.
 spare-check: private export SPARE_USED := $(SPARE_USED)
 spare-check: private export SPARE_DATABASE := $(SPARE_DATABASE)
-spare-check: $(ECO_DONE)
+spare-check: $(call built,$(ECO_DONE))
 	-@$(call layout_stage,flow/spare_check.tcl,,$(SPARE_CHECK_LOG))
 	@grep -h '^PASS\|^FAIL' $(SPARE_CHECK_LOG); grep -q '^PASS spare_check:' $(SPARE_CHECK_LOG)

@@ -30,7 +30,7 @@ spares-synth spares-latency-check spares-reset-check: $(GRADE_SRC_DONE)
 
 $(addprefix spares-,place stitch cts route eco gds views picture path-classes worst-paths \
     handoff-report unit-map clock-report check-floorplan scan-check vt-check \
-    reset-netlist-check views-check spare-check): $(GRADE_SRC_DONE) $(ECO_DONE)
+    reset-netlist-check views-check spare-check): $(GRADE_SRC_DONE) $(call built,$(ECO_DONE))
 	@echo "make $(patsubst spares-%,%,$@) in $(SPARES_DIR)"
 	@+$(SPARES_MAKE) $(patsubst spares-%,%,$@)
 

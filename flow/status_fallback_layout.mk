@@ -83,7 +83,7 @@ fallback-scan-check: $(FALLBACK_DONE)
 # and pass on the ECO's netlist.
 FALLBACK_NETLIST_RUN := fallback
 
-fallback-netlist-check: $(FALLBACK_DONE) $(FALLBACK_SRC_DONE)
+fallback-netlist-check: $(call built,$(FALLBACK_DONE)) $(FALLBACK_SRC_DONE)
 	@mkdir -p $(FALLBACK_CHECKS)/base_netlist $(FALLBACK_CHECKS)/eco_netlist
 	@python3 tests/reset/prepare_reset.py $(SPARES_BASE)/$(TOP).v \
 	  $(FALLBACK_CHECKS)/base_netlist/cell_models.v $(CELL_MODELS)
@@ -107,11 +107,13 @@ fallback-netlist-check: $(FALLBACK_DONE) $(FALLBACK_SRC_DONE)
 # The final DEF against the base: cells, places and fill, pins, supply
 # wiring, every untouched net byte for byte, and M5 to M9 and V4 to V8 net
 # by net. The same comparison must stop a moved M5 shape and a lost via.
-fallback-compare: $(FALLBACK_DONE)
+fallback-compare: $(call built,$(FALLBACK_DONE))
 	@mkdir -p $(FALLBACK_CHECKS)
 	@$(PYTHON_EXE) flow/def_wiring.py compare --base $(SPARES_BASE)/$(TOP).def --result $(FALLBACK_DEF) \
 	  --touched $(FALLBACK_LAYOUT)/touched.txt --report $(FALLBACK_CHECKS)/compare.rpt \
-	  --lef $(METAL_ECO_LEFS) | grep '^PASS\|^FAIL\|^COMPONENTS\|^nets rerouted\|^layers\|^M5'
+	  --lef $(METAL_ECO_LEFS) > $(FALLBACK_CHECKS)/compare.log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL\|^COMPONENTS\|^nets rerouted\|^layers\|^M5\|metal ECO' $(FALLBACK_CHECKS)/compare.log; \
+	  exit $$status
 
 # The spare check of the base, on the ECO's database, with the spares that
 # the ECO took named as used

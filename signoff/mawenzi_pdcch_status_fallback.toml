@@ -79,25 +79,29 @@ min    = 0.008667
 # ----------------------------------------------------------------------------
 # A spare input left on its tie must fail the ECO's netlist run, and a wire
 # on M5 or a used spare of another Vt must fail the comparison with the base.
-# The layout faults damage the ECO's final DEF, and assume a build that is up
-# to date with the checkout.
+# The faults damage the ECO's final netlist or DEF. A fault's copy of the
+# project holds only the built files that it names, so each check runs with
+# CHECK_ONLY=1 on those files alone.
 [[fault]]
 name    = "spare_input_on_tie"
-patch   = "tests/faults/spare_input_on_tie.patch"
-command = "make fallback-netlist-check"
+build   = "make fallback-source && BUILD_DIR=build/status_fallback python3 tests/faults/damage_build.py spare_input_on_tie"
+command = "make fallback-netlist-check CHECK_ONLY=1"
+needs   = ["build/status_fallback/layout/mawenzi_pdcch.v", "build/spares/eco/mawenzi_pdcch.v"]
 says    = "FAIL fallback_netlist: the ECO's netlist"
 release = true
 
 [[fault]]
 name    = "eco_wire_m5"
 build   = "BUILD_DIR=build/status_fallback python3 tests/faults/damage_build.py eco_wire_m5"
-command = "make fallback-compare"
+command = "make fallback-compare CHECK_ONLY=1"
+needs   = ["build/status_fallback/layout/mawenzi_pdcch.def", "build/spares/eco/mawenzi_pdcch.def"]
 says    = "FAIL M5-M9 or V4-V8 differ on 1 nets"
 release = true
 
 [[fault]]
 name    = "spare_vt_swapped"
 build   = "BUILD_DIR=build/status_fallback python3 tests/faults/damage_build.py spare_vt_swapped"
-command = "make fallback-compare"
+command = "make fallback-compare CHECK_ONLY=1"
+needs   = ["build/status_fallback/layout/mawenzi_pdcch.def", "build/spares/eco/mawenzi_pdcch.def"]
 says    = "FAIL COMPONENTS differs from the base"
 release = true

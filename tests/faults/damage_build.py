@@ -24,6 +24,7 @@ SPEF = f"{BUILD}/eco/{TOP}.spef"
 CHAINS = f"{BUILD}/stitch/scan_chains.txt"
 DESIGN = f"{BUILD}/design.json"
 ECO_DEF = f"{BUILD}/layout/{TOP}.def"
+ECO_NETLIST = f"{BUILD}/layout/{TOP}.v"
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) \((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -210,6 +211,19 @@ def eco_wire_on_m5(text, prefix="eco_"):
     return text[:insert] + segment + text[insert:]
 
 
+def eco_spare_input_on_tie(text, instance="spare_i32_aoi22_0", pin="B2"):
+    """Puts one input of a spare that the ECO took back on its island's tie."""
+    island = instance.split("_")[1]
+    for start, end, cell, name, pins in instances(text):
+        if name == instance:
+            if pin not in pins:
+                raise DamageError(f"{instance} has no pin {pin} in {ECO_NETLIST}")
+            body = text[start:end]
+            damaged = re.sub(r"\." + pin + r"\([^()]*\)", f".{pin}(spare_{island}_low)", body)
+            return text[:start] + damaged + text[end:]
+    raise DamageError(f"{ECO_NETLIST} has no cell {instance}")
+
+
 def used_spare_vt_swapped(text, instance="spare_i36_aoi22_0"):
     """Gives one spare that the ECO took the master of another Vt."""
     swaps = {"R": "L", "L": "R", "SL": "L"}
@@ -335,6 +349,7 @@ FAULTS = {
     "late_port_register":   [(SPEF, late_port_register)],
     "release_1_0_cases":    [(DESIGN, release_1_0_cases)],
     "eco_wire_m5":          [(ECO_DEF, eco_wire_on_m5)],
+    "spare_input_on_tie":   [(ECO_NETLIST, eco_spare_input_on_tie)],
     "spare_vt_swapped":     [(ECO_DEF, used_spare_vt_swapped)],
 }
 
