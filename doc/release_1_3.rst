@@ -23,8 +23,10 @@ beside them.
 The base is signed off. The ECO passes every check of its own stage and every
 sign-off check but one goal. Its setup at SS is 1.44 ps below the base's,
 0.44 ps beyond its goal of 1 ps, so its sign-off is open on that goal
-(sections 3.5 and 5). Release 1.3 is commit ``2798b26``, whose clean ``make
-signoff`` rebuilt and signed off all five configurations (run ``signoff-10``).
+(sections 3.5 and 5). Release 1.3 is commit ``f978d7e``. Its builds are those
+of commit ``2798b26``, whose clean ``make signoff`` rebuilt and signed off all
+five configurations (run ``signoff-10``), because the commits between change
+no input of a stage.
 
 The builds are given in the following table.
 
@@ -574,6 +576,11 @@ both builds with the same ECO DEFs and figures and gave::
 
     SIGNOFF PASS mawenzi_pdcch_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF OPEN mawenzi_pdcch_status_fallback (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+On that build, the base's release run gave SIGNOFF PASS with 31 checks,
+nothing open and its five faults caught (run ``release-spares-1``). The ECO's
+release run caught its three faults and failed only on the setup goal, which
+a release run allows no longer to stand open (run ``release-fallback-1``).
 
 The ECO's figures are given in the following table beside the base's.
 

@@ -73,4 +73,6 @@ fallback-8         467f888   eco     +17.0        -          -         -        
 signoff-fallback-1 467f888   signoff +24.0        0          +9.7      0          0     7,684        ECO ``--record``, FAIL, stale GDS, goal open
 signoff-fallback-2 467f888   signoff -            -          -         -          0     -            ECO after ``make fallback-gds``, ``--only drc,lvs``: both PASS
 signoff-10         2798b26   signoff +25.4 (base) 0          +9.7      0          0     7,684        clean make signoff, five configurations, 84 min, ECO OPEN on its setup goal
+release-spares-1   f978d7e   signoff +25.4        0          +9.7      0          0     7,684        base ``--release``, SIGNOFF PASS, faults 5 of 5
+release-fallback-1 f978d7e   signoff +24.0        0          +9.7      0          0     7,684        ECO ``--release``, FAIL on the open setup goal, faults 3 of 3
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================

@@ -129,14 +129,22 @@ removed or moved and at most 40 nets rerouted.
   `f06f882` or `c5a24e8` fails only that check, on the grade's limits file
   (checked with `signoff lock`).
 
-Release 1.3 is commit `2798b26`, and the commits after it touch only this
-file, `doc/`, `runs/` and `tools/README.rst`. `make signoff` on a clean clone
-of it, with an empty home folder, rebuilt all five configurations and ran
+Release 1.3 is commit `f978d7e`. Its builds are those of commit `2798b26`:
+the commits between change only the planted faults' configuration entries
+and the check targets' `CHECK_ONLY` switch, `tools/README.rst` and documents,
+none of which is an input of a stage, and the commits after `f978d7e` touch
+only this file, `doc/` and `runs/`. `make signoff` on a clean clone of
+`2798b26`, with an empty home folder, rebuilt all five configurations and ran
 their own checks and sign-off runs side by side: 58 steps passed and none
 failed, in 1 h 24 min (run `signoff-10`). Releases 1.0, 1.1 and 1.2 and the base
 gave SIGNOFF PASS, and the ECO SIGNOFF OPEN on its setup goal. Release 1.0's,
 1.1's and the grade's ECO DEFs equal run `signoff-9`'s byte for byte, and so do
-their views, the GDS files with their date records masked. @@RELEASE_RUNS@@
+their views, the GDS files with their date records masked. On that build,
+`signoff run signoff/mawenzi_pdcch_spares.toml --release` with `f978d7e`'s
+configuration gave SIGNOFF PASS with nothing open and its five planted faults
+caught (run `release-spares-1`). The ECO's release run caught its three faults
+and failed only on the open setup goal, as a release run must while a row is
+pending (run `release-fallback-1`).
 
 ## Release 1.2
 
@@ -271,9 +279,14 @@ Open, or thin. Only the first item fails a check, on the pending list:
 - The ECO has no hand-off views of its own. The base's abstract serves it, but
   the base's timing views do not show the ECO's paths (integration notes,
   section 11).
+- A fault's copy of a project over 3 GB, as this one now is with five builds,
+  holds no built file of over 1 MB that the fault does not name. The base's and
+  the ECO's faults name theirs and run their checks with `CHECK_ONLY=1`, which
+  leaves out the checks' build prerequisites. The faults of releases 1.0 and
+  1.1 and of the grade do not yet, so their release runs would now rebuild in
+  each copy or miss files. Those release runs were not run again.
 - The faults of the base and the ECO, like the grade's, assume a build that is
-  up to date with its checkout. Each fault's copy rebuilds the layouts it
-  needs from synthesis, which takes most of a release run's time.
+  up to date with its checkout.
 
 - Hold at FF has the post-route ECO's 10 ps margin and no more. The worst hold
   paths are scan chain hops between abutting flops.
