@@ -579,8 +579,8 @@ both builds with the same ECO DEFs and figures and gave::
 
 On that build, the base's release run gave SIGNOFF PASS with 31 checks,
 nothing open and its five faults caught (run ``release-spares-1``). The ECO's
-release run caught its three faults and failed only on the setup goal, which
-a release run allows no longer to stand open (run ``release-fallback-1``).
+release run caught its three faults and failed only on the setup goal, because
+a release run allows nothing open (run ``release-fallback-1``).
 
 The ECO's figures are given in the following table beside the base's.
 
