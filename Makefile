@@ -215,7 +215,7 @@ scan-check: $(call built,$(ECO_DONE))
 	@python3 tests/scan/prepare_scan.py $(ROUTED_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan $(CELL_MODELS)
 	@$(call scan_simulation,$(CHECK_DIR)/scan,$(ROUTED_NETLIST))
 
-vt-check: $(ECO_DONE)
+vt-check: $(call built,$(ECO_DONE))
 	@python3 flow/vt_mix.py $(FINAL_DEF) $(VT_REPORT) $(KIT_LEFS)
 
 latency-check:

@@ -92,7 +92,7 @@ $(ECO_DONE): $(STAMPS)/eco.sha $(ROUTE_DONE)
 clock-report: $(CLOCK_RPT)
 
 # The report is written again on every call, so that the check always runs.
-$(CLOCK_RPT): $(STAMPS)/clock_report.sha $(ECO_DONE) FORCE
+$(CLOCK_RPT): $(STAMPS)/clock_report.sha $(call built,$(ECO_DONE)) FORCE
 	$(call layout_stage,flow/clock_report.tcl,,$(FINAL_DIR)/clock_report.log)
 	cat $@
 

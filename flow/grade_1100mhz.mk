@@ -67,7 +67,7 @@ grade-synth grade-latency-check grade-reset-check: $(GRADE_SRC_DONE)
 
 $(addprefix grade-,place stitch cts route eco gds views picture path-classes worst-paths \
     handoff-report unit-map clock-report check-floorplan scan-check vt-check \
-    reset-netlist-check views-check): $(GRADE_SRC_DONE) $(ECO_DONE)
+    reset-netlist-check views-check): $(GRADE_SRC_DONE) $(call built,$(ECO_DONE))
 	@echo "make $(patsubst grade-%,%,$@) in $(GRADE_DIR)"
 	@+$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 

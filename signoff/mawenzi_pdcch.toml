@@ -28,12 +28,15 @@ gds   = "build/final/mawenzi_pdcch.gds"
 # ----------------------------------------------------------------------------
 # Each own check must fail on a fault planted in a copy of the project and its
 # build. The damage script edits a built file and keeps its dates, so make
-# rebuilds no stage. The floorplan check pads its item names, so its messages
-# keep the spaces.
+# rebuilds no stage. A fault's copy of the project holds only the built files
+# that it names, so each check of the layout runs with CHECK_ONLY=1 on those
+# files alone. The floorplan check pads its item names, so its messages keep
+# the spaces.
 [[fault]]
 name    = "broken_scan_chain"
 build   = "python3 tests/faults/damage_build.py broken_scan_chain"
-command = "make scan-check"
+command = "make scan-check CHECK_ONLY=1"
+needs   = ["build/eco/mawenzi_pdcch.v", "build/stitch/scan_chains.txt"]
 says    = "chains do not shift their input to their output"
 release = true
 
@@ -46,35 +49,40 @@ release = true
 [[fault]]
 name    = "netlist_reset"
 build   = "python3 tests/faults/damage_build.py netlist_reset"
-command = "make reset-netlist-check"
+command = "make reset-netlist-check CHECK_ONLY=1"
+needs   = ["build/eco/mawenzi_pdcch.v"]
 says    = "FAIL reset_netlist"
 release = true
 
 [[fault]]
 name    = "macro_turned"
 build   = "python3 tests/faults/damage_build.py macro_turned"
-command = "make check-floorplan"
+command = "make check-floorplan CHECK_ONLY=1"
+needs   = ["build/place/mawenzi_pdcch.def", "build/floorplan/mawenzi_pdcch.def", "build/stitch/scan_chains.txt"]
 says    = 'FAIL     macros         u_packer.g_macro\[0\].u_llr.u_macro MY'
 release = true
 
 [[fault]]
 name    = "pin_wrong_edge"
 build   = "python3 tests/faults/damage_build.py pin_wrong_edge"
-command = "make check-floorplan"
+command = "make check-floorplan CHECK_ONLY=1"
+needs   = ["build/place/mawenzi_pdcch.def", "build/floorplan/mawenzi_pdcch.def", "build/stitch/scan_chains.txt"]
 says    = "FAIL     pins           1 off their edge: fft_valid (wants west)"
 release = true
 
 [[fault]]
 name    = "chains_merged"
 build   = "python3 tests/faults/damage_build.py chains_merged"
-command = "make check-floorplan"
+command = "make check-floorplan CHECK_ONLY=1"
+needs   = ["build/place/mawenzi_pdcch.def", "build/floorplan/mawenzi_pdcch.def", "build/stitch/scan_chains.txt"]
 says    = "FAIL     chains         chains 0 1 2 3 4 6 7, expected 0 to 7"
 release = true
 
 [[fault]]
 name    = "slvt_share"
 build   = "python3 tests/faults/damage_build.py slvt_share"
-command = "make vt-check"
+command = "make vt-check CHECK_ONLY=1"
+needs   = ["build/eco/mawenzi_pdcch.def"]
 says    = "FAIL vt_mix: SLVT"
 release = true
 
@@ -87,14 +95,16 @@ release = true
 [[fault]]
 name    = "weak_macro_branch"
 build   = "python3 tests/faults/damage_build.py weak_macro_branch"
-command = "make clock-report"
+command = "make clock-report CHECK_ONLY=1"
+needs   = ["build/eco/mawenzi_pdcch.odb", "build/eco/mawenzi_pdcch.spef", "build/lib/*.lib"]
 says    = "port register skews or macro leads miss their limits"
 release = true
 
 [[fault]]
 name    = "late_port_register"
 build   = "python3 tests/faults/damage_build.py late_port_register"
-command = "make clock-report"
+command = "make clock-report CHECK_ONLY=1"
+needs   = ["build/eco/mawenzi_pdcch.odb", "build/eco/mawenzi_pdcch.spef", "build/lib/*.lib"]
 says    = "port register skews or macro leads miss their limits"
 release = true
 
@@ -102,5 +112,7 @@ release = true
 name    = "damaged_view"
 build   = "python3 tests/faults/damage_view.py"
 command = "make views-check"
+needs   = ["build/views/mawenzi_pdcch.v", "build/views/mawenzi_pdcch.spef", "build/views/mawenzi_pdcch_func.sdc",
+           "build/views/mawenzi_pdcch_shift.sdc", "build/views/mawenzi_pdcch.lef", "build/views/mawenzi_pdcch_*.lib"]
 says    = "FAIL views_check: func:"
 release = true

@@ -49,7 +49,9 @@ reason = "the grade is a drop-in replacement for release 1.1, whose pins and out
 # patched copy and then the grade's, and each build step shows that the patch
 # reached the grade's RTL. The case fault brings the grade's sources up to
 # date first, so that make does not write its design description again under
-# the check.
+# the check. A fault's copy of the project holds only the built files that it
+# names, so each check of the layout runs with CHECK_ONLY=1 on those files
+# alone.
 [[fault]]
 name    = "release_1_0_cases"
 build   = "make grade-source && BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py release_1_0_cases"
@@ -60,42 +62,48 @@ release = true
 [[fault]]
 name    = "broken_scan_chain"
 build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py broken_scan_chain"
-command = "make grade-scan-check"
+command = "make grade-scan-check CHECK_ONLY=1"
+needs   = ["build/grade_1100mhz/eco/mawenzi_pdcch.v", "build/grade_1100mhz/stitch/scan_chains.txt"]
 says    = "chains do not shift their input to their output"
 release = true
 
 [[fault]]
 name    = "netlist_reset"
 build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py netlist_reset"
-command = "make grade-reset-netlist-check"
+command = "make grade-reset-netlist-check CHECK_ONLY=1"
+needs   = ["build/grade_1100mhz/eco/mawenzi_pdcch.v"]
 says    = "FAIL reset_netlist"
 release = true
 
 [[fault]]
 name    = "macro_turned"
 build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py macro_turned"
-command = "make grade-check-floorplan"
+command = "make grade-check-floorplan CHECK_ONLY=1"
+needs   = ["build/grade_1100mhz/place/mawenzi_pdcch.def", "build/grade_1100mhz/floorplan/mawenzi_pdcch.def", "build/grade_1100mhz/stitch/scan_chains.txt"]
 says    = 'FAIL     macros         u_packer.g_macro\[0\].u_llr.u_macro MY'
 release = true
 
 [[fault]]
 name    = "pin_wrong_edge"
 build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py pin_wrong_edge"
-command = "make grade-check-floorplan"
+command = "make grade-check-floorplan CHECK_ONLY=1"
+needs   = ["build/grade_1100mhz/place/mawenzi_pdcch.def", "build/grade_1100mhz/floorplan/mawenzi_pdcch.def", "build/grade_1100mhz/stitch/scan_chains.txt"]
 says    = "FAIL     pins           1 off their edge: fft_valid (wants west)"
 release = true
 
 [[fault]]
 name    = "slvt_share"
 build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py slvt_share"
-command = "make grade-vt-check"
+command = "make grade-vt-check CHECK_ONLY=1"
+needs   = ["build/grade_1100mhz/eco/mawenzi_pdcch.def"]
 says    = "FAIL vt_mix: SLVT"
 release = true
 
 [[fault]]
 name    = "weak_macro_branch"
 build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_build.py weak_macro_branch"
-command = "make grade-clock-report"
+command = "make grade-clock-report CHECK_ONLY=1"
+needs   = ["build/grade_1100mhz/eco/mawenzi_pdcch.odb", "build/grade_1100mhz/eco/mawenzi_pdcch.spef", "build/grade_1100mhz/lib/*.lib"]
 says    = "port register skews or macro leads miss their limits"
 release = true
 
@@ -118,6 +126,9 @@ release = true
 [[fault]]
 name    = "pin_opening_filled"
 build   = "BUILD_DIR=build/grade_1100mhz python3 tests/faults/damage_view.py opening"
-command = "make grade-views-check"
+command = "make grade-views-check CHECK_ONLY=1"
+needs   = ["build/grade_1100mhz/views/mawenzi_pdcch.v", "build/grade_1100mhz/views/mawenzi_pdcch.spef",
+           "build/grade_1100mhz/views/mawenzi_pdcch_func.sdc", "build/grade_1100mhz/views/mawenzi_pdcch_shift.sdc",
+           "build/grade_1100mhz/views/mawenzi_pdcch.lef", "build/grade_1100mhz/views/mawenzi_pdcch_*.lib"]
 says    = "FAIL views_check: abstract: pins under the M4 obstruction (1): fft_first"
 release = true

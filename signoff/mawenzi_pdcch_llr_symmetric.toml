@@ -67,7 +67,9 @@ min    = 0.0093
 # Release 1.0's RTL and layout must fail release 1.1's bench, whose case
 # files the patched model wrote. The unit test must fail on release 1.0's
 # stage. The copy is brought up to date before its RTL patch is taken back,
-# so that make does not build it again under the test.
+# so that make does not build it again under the test. A fault's copy of the
+# project holds only the built files that it names, so the netlist fault
+# names both DEFs and the synthesized netlist that the gate-level runs read.
 [[fault]]
 name    = "release_1_0_rtl"
 build   = "make llr-source && patch -R -p1 -s -d build/llr_symmetric/src < eco/llr_symmetric/1-rtl.patch"
@@ -85,4 +87,5 @@ release = true
 name    = "release_1_0_netlist"
 build   = "cp build/eco/mawenzi_pdcch.def build/llr_symmetric/layout/mawenzi_pdcch.def"
 fails   = "gatesim"
+needs   = ["build/eco/mawenzi_pdcch.def", "build/llr_symmetric/layout/mawenzi_pdcch.def", "build/llr_symmetric/synth/mawenzi_pdcch.v"]
 release = true
