@@ -91,12 +91,31 @@ rm -rf $(FALLBACK_CHECKS)/mutants/$(1); mkdir -p $(FALLBACK_CHECKS)/mutants/$(1)
 endef
 
 FALLBACK_EVENTS_MUTANTS := events_fallback_never_cleared events_fallback_no_reset \
-                           events_fallback_clear_wins events_fallback_aborted_flag
+                           events_fallback_clear_wins events_fallback_aborted_flag \
+                           events_fallback_kept_unread
 FALLBACK_RING_MUTANTS   := ring_node_status_fallback ring_node_mirror_fallback
+
+# The flag's clear is the fetch request's rise, which mz_ingest asserts to
+# come exactly one cycle after each accepted first beat. A mutant that takes
+# the fetch request's level for its rise must stop the bench's workload run
+# on that assertion (started_after_start).
+FALLBACK_INGEST_MUTANT := $(FALLBACK_CHECKS)/mutants/ingest_started_level
 
 fallback-unit-mutants: $(FALLBACK_SRC_DONE)
 	@$(foreach mutant,$(FALLBACK_EVENTS_MUTANTS),$(call fallback_mutant,$(mutant),events_fallback,$(FALLBACK_SRC)/rtl/mz_events.sv,$(FALLBACK_EVENTS_UNIT)) &&) true
 	@$(foreach mutant,$(FALLBACK_RING_MUTANTS),$(call fallback_mutant,$(mutant),ring_node,$(FALLBACK_SRC)/rtl/mz_ring_node.sv,$(FALLBACK_RING_UNIT)) &&) true
+	@rm -rf $(FALLBACK_INGEST_MUTANT); mkdir -p $(FALLBACK_INGEST_MUTANT); \
+	  sed -f $(FALLBACK_UNIT)/ingest_started_level.sed $(FALLBACK_SRC)/rtl/mz_ingest.sv \
+	    > $(FALLBACK_INGEST_MUTANT)/mz_ingest.sv || exit 1; \
+	  changed=$$(diff $(FALLBACK_SRC)/rtl/mz_ingest.sv $(FALLBACK_INGEST_MUTANT)/mz_ingest.sv | grep -c '^>'); \
+	  if [ "$$changed" -ne 1 ]; then \
+	    echo "FAIL unit_mutant ingest_started_level: $$changed lines of mz_ingest.sv changed, expected 1"; exit 1; fi; \
+	  $(call bench_simulation,$(FALLBACK_INGEST_MUTANT),workload,$(patsubst $(FALLBACK_SRC)/rtl/mz_ingest.sv,$(FALLBACK_INGEST_MUTANT)/mz_ingest.sv,$(FALLBACK_RTL)),+cases=$(FALLBACK_CASES),$(FALLBACK_SRC)/tb); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'started_after_start' $(FALLBACK_INGEST_MUTANT)/workload.log; then \
+	    echo "PASS unit_mutant ingest_started_level: caught by the workload run's assertion started_after_start"; \
+	  else \
+	    echo "FAIL unit_mutant ingest_started_level: not caught, exit $$status, see $(FALLBACK_INGEST_MUTANT)/workload.log"; exit 1; fi
 
 # Both unit tests must reach their own FAIL line on release 1.1's RTL. The
 # release's event queue has neither of the flag's ports, so it is given the

@@ -134,23 +134,19 @@ proc centroid {names} {
   list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
 }
 
-# The slot start comes late on an input path that has little slack, so the
-# flag and its gate on the start stand by the start's driver, where the
-# branch adds the least load. The flag's set term is formed by the event
-# port's registers, and the holding bit sits by the status mirror's core
-# side.
-set start_net [tap slot_start true 0 0]
-foreach iterm [[$block findNet $start_net] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    lassign [center [$iterm getInst]] flag_x flag_y
-  }
-}
+# The flag's clear is the fetch request's rise, which the fetch request's
+# register and a spare flop give, so no ECO net lies on a path from the FFT
+# port. The flag, its clear and its read stand by the fetch request's
+# register and take both flops of their island. The delayed event bit sits
+# by the event port's registers, on another island, and the holding bit by
+# the status mirror's core side.
+lassign [center [register u_ingest.cfg_fetch]] flag_x flag_y
 set flag_island [lindex [nearest_islands $flag_x $flag_y clk 1] 0]
 lassign [center [register u_events.llr_evt_flags[3]]] set_x set_y
-set set_island [lindex [nearest_islands $set_x $set_y clk 1] 0]
+set set_island [lindex [lsearch -all -inline -not -exact [nearest_islands $set_x $set_y clk 2] $flag_island] 0]
 lassign [centroid {u_cfg_core.st_data[8] u_cfg_core.st_req}] hold_x hold_y
-set hold_island [lindex [nearest_islands $hold_x $hold_y clk 1] 0]
-set hold_number [expr {$hold_island eq $flag_island ? 1 : 0}]
+set hold_island [lindex [lsearch -all -inline -not -exact [nearest_islands $hold_x $hold_y clk 2] $flag_island] 0]
+set hold_number [expr {$hold_island eq $set_island ? 1 : 0}]
 
 # The mirror bit and the read path sit by the ring side of the mirror and
 # the ring output register of bit 3.
@@ -168,34 +164,51 @@ proc spare {island kind number} {
 # ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------
-# The three new registers keep the RTL's polarity, so each spare flop stores
+# The five new registers keep the RTL's polarity, so each spare flop stores
 # the RTL register's value and its QN gives the complement.
 set flag_flop     [spare $flag_island flop 0]
+set fetch_flop    [spare $flag_island flop 1]
+set event_flop    [spare $set_island flop 0]
 set hold_flop     [spare $hold_island flop $hold_number]
 set mirror_flop   [spare $ring_island flop 0]
 set read_register [register u_ring_node.ring_out_data[3]]
 set flag_n        [[[$block findInst $flag_flop] findITerm QN] getNet]
+set fetch_n       [[[$block findInst $fetch_flop] findITerm QN] getNet]
+set event_n       [[[$block findInst $event_flop] findITerm QN] getNet]
 set hold_n        [[[$block findInst $hold_flop] findITerm QN] getNet]
 set mirror_n      [[[$block findInst $mirror_flop] findITerm QN] getNet]
 set read_old      [[$read_register findITerm D] getNet]
 
 set flag_n        [$flag_n getName]
+set fetch_n       [$fetch_n getName]
+set event_n       [$event_n getName]
 set hold_n        [$hold_n getName]
 set mirror_n      [$mirror_n getName]
 set read_old      [$read_old getName]
 
 # Each gate: instance, then pin and net pairs, output last
-# The slot start, the latest input, reaches the flag through one gate.
+# The flag as read (RTL slot_fallback) is the fetch rise's choice between the
+# delayed event bit and the kept flag; the kept flag takes the event bit or
+# the flag as read, and the core reset.
+# The netlist holds the fetch request only in its complement, and the
+# island's two inverters serve the fetch rise and the flag's complement, so
+# a NAND2 with both inputs on the complement gives the fetch request.
+set fetch_net_n [tap cfg_fetch complement $flag_x $flag_y]
 set gates [list \
-  [list [spare $set_island nor2 0] \
-     A [tap core_reset true $set_x $set_y] B [tap event_fallback complement $set_x $set_y] Y eco_fallback_set] \
-  [list [spare $set_island inv 0] A eco_fallback_set Y eco_fallback_set_n] \
-  [list [spare $flag_island nor2 1] A [tap core_reset true $flag_x $flag_y] B $flag_n Y eco_fallback_kept] \
-  [list [spare $flag_island inv 1] A eco_fallback_kept Y eco_fallback_kept_n] \
-  [list [spare $flag_island oai21 0] A1 eco_fallback_kept_n A2 $start_net B eco_fallback_set_n Y eco_fallback_d] \
+  [list [spare $flag_island nand2 1] A $fetch_net_n B $fetch_net_n Y eco_fetch] \
+  [list $fetch_flop D eco_fetch] \
+  [list [spare $flag_island nand2 0] A eco_fetch B $fetch_n Y eco_started_n] \
+  [list [spare $flag_island inv 0] A eco_started_n Y eco_started] \
+  [list $event_flop D [tap event_fallback true $set_x $set_y]] \
+  [list [spare $flag_island aoi22 0] \
+     A1 eco_started A2 $event_n B1 eco_started_n B2 $flag_n Y eco_fallback] \
+  [list [spare $flag_island inv 1] A eco_fallback Y eco_fallback_n] \
+  [list [spare $flag_island aoi21 0] \
+     A1 [tap event_fallback complement $flag_x $flag_y] A2 eco_fallback_n B [tap core_reset true $flag_x $flag_y] \
+     Y eco_fallback_d] \
   [list $flag_flop D eco_fallback_d] \
   [list [spare $hold_island aoi22 0] \
-     A1 [tap store true $hold_x $hold_y] A2 $flag_n B1 [tap store complement $hold_x $hold_y] B2 $hold_n \
+     A1 [tap store true $hold_x $hold_y] A2 eco_fallback_n B1 [tap store complement $hold_x $hold_y] B2 $hold_n \
      Y eco_hold_d] \
   [list $hold_flop D eco_hold_d] \
   [list [spare $ring_island nor2 0] A $hold_n B [tap ring_reset true $ring_x $ring_y] Y eco_mirror_new] \
@@ -243,7 +256,7 @@ puts $handle [join $edits "\n"]
 close $handle
 
 set handle [open $out_dir/mapping.rpt w]
-puts $handle [format "flag island %s by %.1f %.1f um, set island %s by %.1f %.1f um" \
+puts $handle [format "flag island %s by %.1f %.1f um, event island %s by %.1f %.1f um" \
   $flag_island $flag_x $flag_y $set_island $set_x $set_y]
 puts $handle [format "holding island %s by %.1f %.1f um" $hold_island $hold_x $hold_y]
 puts $handle [format "ring islands %s and %s by %.1f %.1f um" $ring_island $ring_second $ring_x $ring_y]

@@ -17,7 +17,7 @@ file is written by the sign-off command's ``--record`` option, release 1.0's row
 from the run
 ``signoff-5``, release 1.1's from ``signoff-llr-2``, the 1.1 GHz grade's from
 ``signoff-grade-1``, the base with spare cells' from ``spares-signoff-3`` and the
-metal-only ECO's from ``signoff-fallback-1``, and its record check holds
+metal-only ECO's from ``signoff-fallback-3``, and its record check holds
 later runs to it. A routed run after the ECO stage gives the ECO's
 figures, and a hold figure in parentheses is sign-off's own. The runs of the
 1.1 GHz grade (``grade-*``) and of release 1.3's base (``spares-*``) and ECO
@@ -68,11 +68,14 @@ fallback-4         bb130ab   eco     -455.1       -          -         -        
 fallback-5         bb130ab   eco     -2.7         -          -         -          -     7,684        working tree, 45 um slot start branch
 fallback-6         314a4d6   eco     +16.3        0          +10.0     -          -     7,684        +20.0 at sign-off, not adopted
 spares-signoff-3   f73bf6d   signoff +25.4        0          +9.7      0          0     7,684        base ``--record``, SIGNOFF PASS
-fallback-7         467f888   eco     +17.3        0          +10.0     -          -     7,684        adopted, +23.985 at sign-off, goal open
+fallback-7         467f888   eco     +17.3        0          +10.0     -          -     7,684        +23.985 at sign-off, goal missed by 0.44
 fallback-8         467f888   eco     +17.0        -          -         -          -     7,684        working tree, NOR2 start pin, +22.2 sign-off
 signoff-fallback-1 467f888   signoff +24.0        0          +9.7      0          0     7,684        ECO ``--record``, FAIL, stale GDS, goal open
 signoff-fallback-2 467f888   signoff -            -          -         -          0     -            ECO after ``make fallback-gds``, ``--only drc,lvs``: both PASS
 signoff-10         2798b26   signoff +25.4 (base) 0          +9.7      0          0     7,684        clean make signoff, five configurations, 84 min, ECO OPEN on its setup goal
 release-spares-1   f978d7e   signoff +25.4        0          +9.7      0          0     7,684        base ``--release``, SIGNOFF PASS, faults 5 of 5
 release-fallback-1 f978d7e   signoff +24.0        0          +9.7      0          0     7,684        ECO ``--release``, FAIL on the open setup goal, faults 3 of 3
+faults-needs-1     16bdce3   faults  -            -          -         -          -     -            working tree, 24 of 24 faults of releases 1.0, 1.1 and the grade
+fallback-9         16bdce3   eco     +17.3        0          +10.0     -          -     7,684        working tree, flag cleared by the fetch rise, adopted
+signoff-fallback-3 16bdce3   signoff +25.1        0          +9.7      0          0     7,684        working tree, ECO ``--record``, SIGNOFF PASS
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================

@@ -1,15 +1,20 @@
 STATUS FALLBACK bit, RTL
 
-mz_events holds the core's FALLBACK flag. The flag is set by the FALLBACK bit
-of the event port's registered flags, cleared by the slot start strobe that
-mz_ingest gives when a beat with fft_first is accepted, and cleared by the
-core reset. It becomes bit 9 of the core's status word, which the holding
-register of mz_cfg_core and the mirror of mz_ring_node each carry with one
-more bit, and the ring node returns it as STATUS bit 3. Applied with patch -p1
-to a copy of the release 1.1 sources.
+mz_events holds the core's FALLBACK flag. It reads as a register that the
+FALLBACK bit of the event port's registered flags sets, the slot start clears
+(setting winning) and the core reset clears. The clear comes one cycle late
+from mz_ingest, as the rise of the fetch request that every slot start
+raises, so no path from the FFT port reaches the flag: in that cycle the flag
+reads the event bit of the cycle before, and otherwise a register that the
+event bit sets and that keeps the flag as read. An assertion in mz_ingest
+checks that the rise comes exactly one cycle after each accepted first beat.
+The flag becomes bit 9 of the core's status word, which the holding register
+of mz_cfg_core and the mirror of mz_ring_node each carry with one more bit,
+and the ring node returns it as STATUS bit 3. Applied with patch -p1 to a copy
+of the release 1.1 sources.
 
 diff --git a/rtl/mawenzi_pdcch.sv b/rtl/mawenzi_pdcch.sv
-index 27eabe6..3bb91ee 100644
+index 27eabe6..64e9db9 100644
 --- a/rtl/mawenzi_pdcch.sv
 +++ b/rtl/mawenzi_pdcch.sv
 @@ -50,8 +50,8 @@ module mawenzi_pdcch (
@@ -27,7 +32,7 @@ index 27eabe6..3bb91ee 100644
    logic         proc_start;
    logic         proc_done;
    logic         slot_busy;
-+  logic         slot_start;
++  logic         slot_started;
 +  logic         slot_fallback;
  
    // RE buffer ports
@@ -36,7 +41,7 @@ index 27eabe6..3bb91ee 100644
      .proc_start  (proc_start),
      .proc_done   (proc_done),
      .ingest_evt  (ingest_evt),
-+    .slot_start  (slot_start),
++    .slot_started (slot_started),
 +    .fallback    (slot_fallback),
      .slot_busy   (slot_busy),
      .core_status (core_status)
@@ -45,7 +50,7 @@ index 27eabe6..3bb91ee 100644
      .ingest_evt    (ingest_evt),
      .sched_evt     (sched_evt),
      .pack_evt      (pack_evt),
-+    .slot_start    (slot_start),
++    .slot_started  (slot_started),
 +    .slot_fallback (slot_fallback),
      .llr_evt_valid (llr_evt_valid),
      .llr_evt_kind  (llr_evt_kind),
@@ -71,45 +76,60 @@ index 4d55e1e..cf8af73 100644
  
    typedef enum logic [1:0] {
 diff --git a/rtl/mz_events.sv b/rtl/mz_events.sv
-index f3182dc..929a37d 100644
+index f3182dc..e0dd64f 100644
 --- a/rtl/mz_events.sv
 +++ b/rtl/mz_events.sv
 @@ -9,6 +9,8 @@ module mz_events
    input  evt_t       ingest_evt,
    input  evt_t       sched_evt,
    input  evt_t       pack_evt,
-+  input  logic       slot_start,
++  input  logic       slot_started,
 +  output logic       slot_fallback,
    output logic       llr_evt_valid,
    output logic [1:0] llr_evt_kind,
    output logic [7:0] llr_evt_id,
-@@ -72,6 +74,17 @@ module mz_events
+@@ -72,6 +74,32 @@ module mz_events
      end
    end
  
 +  // STATUS FALLBACK flag
 +  // Only BUNDLE and CANDIDATE events carry FALLBACK, and the port's flags are
-+  // zero between events, so the flag bit alone sets it.
++  // zero between events, so the flag bit alone sets it. The flag reads as a
++  // register that the event bit sets and the slot start clears, setting
++  // winning. The start comes one cycle late, as slot_started, so the clear
++  // acts through the read: in the cycle of slot_started the flag reads the
++  // event bit of the cycle before, which is what that register holds after a
++  // start, and in every other cycle it reads fallback_kept, which is set by
++  // the event bit and keeps the flag as read.
++  logic fallback_kept;
++  logic fallback_event;
++
++  always_ff @(posedge clk) begin
++    fallback_event <= llr_evt_flags[FLAG_FALLBACK];
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      slot_fallback <= 1'b0;
++      fallback_kept <= 1'b0;
 +    end else begin
-+      slot_fallback <= llr_evt_flags[FLAG_FALLBACK] || (slot_fallback && !slot_start);
++      fallback_kept <= llr_evt_flags[FLAG_FALLBACK] || slot_fallback;
 +    end
 +  end
++
++  assign slot_fallback = slot_started ? fallback_event : fallback_kept;
 +
    no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
      count + arrivals - 3'(pop) <= 3'(DEPTH));
  
 diff --git a/rtl/mz_ingest.sv b/rtl/mz_ingest.sv
-index 88b066c..77002e1 100644
+index 88b066c..436405d 100644
 --- a/rtl/mz_ingest.sv
 +++ b/rtl/mz_ingest.sv
 @@ -24,8 +24,10 @@ module mz_ingest (
    output logic          proc_start,
    input  logic          proc_done,
    output mz_pkg::evt_t  ingest_evt,
-+  output logic          slot_start,
++  output logic          slot_started,
 +  input  logic          fallback,
    output logic          slot_busy,
 -  output logic [8:0]    core_status
@@ -117,19 +137,34 @@ index 88b066c..77002e1 100644
  );
  
    typedef enum logic [2:0] {
-@@ -151,6 +153,7 @@ module mz_ingest (
-   assign accept    = fft_valid && fft_ready;
-   assign config_ok = check_config(slot_cfg);
-   assign last_position = (position_sc == 4'd11) && (position_rb == last_rb) && (position_sym == last_sym);
-+  assign slot_start = accept && fft_first;
+@@ -46,6 +48,7 @@ module mz_ingest (
+   logic           last_position;
+   logic           config_ok;
+   logic           config_valid;
++  logic           fetch_seen;
  
-   // ==========================================================================
-   // Slot state, free clock
-@@ -276,7 +279,7 @@ module mz_ingest (
+   // Stream position of the next beat
+   logic [3:0]     position_sc;
+@@ -276,7 +279,22 @@ module mz_ingest (
      config_valid <= config_ok;
    end
  
 -  assign core_status = {slot_busy, slot_count};
++  // Slot start for the STATUS FALLBACK flag, one cycle late
++  // A slot starts only where the fetch is idle, and the fetch lasts at least
++  // one cycle, so the fetch request rises in the cycle after each slot start
++  // and in no other. The flag takes its clear from this registered form,
++  // because the first beat's acceptance is decided late in the cycle by the
++  // port.
++  always_ff @(posedge clk) begin
++    fetch_seen <= cfg_fetch;
++  end
++
++  assign slot_started = cfg_fetch && !fetch_seen;
++
++  started_after_start: assert property (@(posedge clk) disable iff (rst !== 1'b0)
++    slot_started == $past(accept && fft_first && !rst));
++
 +  assign core_status = {fallback, slot_busy, slot_count};
  
    // ==========================================================================

@@ -4,56 +4,69 @@ The ring node's unit test drives 10-bit status words, with changes of the
 FALLBACK bit alone, and checks STATUS bit 3 at every ring edge of each
 transfer. A new unit test of mz_events checks the flag in every cycle against
 the event port's flags, the slot start and the reset, with directed cases of
-set, clear, reset and a set and clear in one cycle, then random events. Each
+set, clear, reset and a set and clear in one cycle, then random events. The
+test gives the queue the slot start one cycle late, as mz_ingest does. Each
 mutant script changes one line of mz_events or mz_ring_node, and the matching
-test must fail on it.
+test must fail on it. A mutant of mz_ingest that takes the fetch request's
+level for its rise must stop the bench's workload run on the assertion that
+the rise comes one cycle after each slot start.
 
 diff --git a/tests/unit/events_fallback_aborted_flag.sed b/tests/unit/events_fallback_aborted_flag.sed
 new file mode 100644
-index 0000000..97f8de9
+index 0000000..ecbc179
 --- /dev/null
 +++ b/tests/unit/events_fallback_aborted_flag.sed
 @@ -0,0 +1,4 @@
 +# ----------------------------------------------------------------------------
 +# events_fallback_aborted_flag.sed  -  mutant that sets FALLBACK from the ABORTED flag
 +# ----------------------------------------------------------------------------
-+s/slot_fallback <= llr_evt_flags\[FLAG_FALLBACK\]/slot_fallback <= llr_evt_flags[FLAG_ABORTED]/
++s/fallback_kept <= llr_evt_flags\[FLAG_FALLBACK\]/fallback_kept <= llr_evt_flags[FLAG_ABORTED]/
 diff --git a/tests/unit/events_fallback_clear_wins.sed b/tests/unit/events_fallback_clear_wins.sed
 new file mode 100644
-index 0000000..f9a19b5
+index 0000000..df8988f
 --- /dev/null
 +++ b/tests/unit/events_fallback_clear_wins.sed
 @@ -0,0 +1,4 @@
 +# ----------------------------------------------------------------------------
 +# events_fallback_clear_wins.sed  -  mutant whose slot start wins over a FALLBACK event
 +# ----------------------------------------------------------------------------
-+s/slot_fallback <= llr_evt_flags\[FLAG_FALLBACK\] || (slot_fallback \&\& !slot_start);/slot_fallback <= (llr_evt_flags[FLAG_FALLBACK] || slot_fallback) \&\& !slot_start;/
++s/assign slot_fallback = slot_started ? fallback_event : fallback_kept;/assign slot_fallback = slot_started ? 1'b0 : fallback_kept;/
+diff --git a/tests/unit/events_fallback_kept_unread.sed b/tests/unit/events_fallback_kept_unread.sed
+new file mode 100644
+index 0000000..da1b136
+--- /dev/null
++++ b/tests/unit/events_fallback_kept_unread.sed
+@@ -0,0 +1,4 @@
++# ----------------------------------------------------------------------------
++# events_fallback_kept_unread.sed  -  mutant whose kept flag ignores the slot start's clear
++# ----------------------------------------------------------------------------
++s/fallback_kept <= llr_evt_flags\[FLAG_FALLBACK\] || slot_fallback;/fallback_kept <= llr_evt_flags[FLAG_FALLBACK] || fallback_kept;/
 diff --git a/tests/unit/events_fallback_never_cleared.sed b/tests/unit/events_fallback_never_cleared.sed
 new file mode 100644
-index 0000000..686518b
+index 0000000..ff1fd49
 --- /dev/null
 +++ b/tests/unit/events_fallback_never_cleared.sed
 @@ -0,0 +1,4 @@
 +# ----------------------------------------------------------------------------
 +# events_fallback_never_cleared.sed  -  mutant whose FALLBACK flag no slot start clears
 +# ----------------------------------------------------------------------------
-+s/slot_fallback <= llr_evt_flags\[FLAG_FALLBACK\] || (slot_fallback \&\& !slot_start);/slot_fallback <= llr_evt_flags[FLAG_FALLBACK] || slot_fallback;/
++s/assign slot_fallback = slot_started ? fallback_event : fallback_kept;/assign slot_fallback = fallback_kept;/
 diff --git a/tests/unit/events_fallback_no_reset.sed b/tests/unit/events_fallback_no_reset.sed
 new file mode 100644
-index 0000000..82919db
+index 0000000..993956f
 --- /dev/null
 +++ b/tests/unit/events_fallback_no_reset.sed
 @@ -0,0 +1,4 @@
 +# ----------------------------------------------------------------------------
 +# events_fallback_no_reset.sed  -  mutant whose FALLBACK flag holds through the reset
 +# ----------------------------------------------------------------------------
-+s/slot_fallback <= 1'b0;/slot_fallback <= slot_fallback;/
++s/fallback_kept <= 1'b0;/fallback_kept <= fallback_kept;/
 diff --git a/tests/unit/events_fallback_tb.sv b/tests/unit/events_fallback_tb.sv
 new file mode 100644
-index 0000000..6616ada
+index 0000000..ca57c60
 --- /dev/null
 +++ b/tests/unit/events_fallback_tb.sv
-@@ -0,0 +1,269 @@
+@@ -0,0 +1,277 @@
 +// ----------------------------------------------------------------------------
 +// events_fallback_tb.sv  -  unit test of the STATUS FALLBACK flag
 +// ----------------------------------------------------------------------------
@@ -78,6 +91,7 @@ index 0000000..6616ada
 +  evt_t       sched_evt  = '0;
 +  evt_t       pack_evt   = '0;
 +  logic       slot_start = 1'b0;
++  logic       slot_started = 1'b0;
 +  logic       slot_fallback;
 +  logic       llr_evt_valid;
 +  logic [1:0] llr_evt_kind;
@@ -87,13 +101,20 @@ index 0000000..6616ada
 +
 +  initial forever #(PERIOD_NS / 2.0) clk = ~clk;
 +
++  // The queue takes the slot start one cycle late, as mz_ingest gives it: the
++  // fetch request's rise after a start, never out of a reset cycle. The
++  // reference below works on the start itself.
++  always @(posedge clk) begin
++    slot_started <= slot_start && !rst;
++  end
++
 +  mz_events dut (
 +    .clk           (clk),
 +    .rst           (rst),
 +    .ingest_evt    (ingest_evt),
 +    .sched_evt     (sched_evt),
 +    .pack_evt      (pack_evt),
-+    .slot_start    (slot_start),
++    .slot_started  (slot_started),
 +    .slot_fallback (slot_fallback),
 +    .llr_evt_valid (llr_evt_valid),
 +    .llr_evt_kind  (llr_evt_kind),
@@ -323,6 +344,16 @@ index 0000000..6616ada
 +  end
 +
 +endmodule
+diff --git a/tests/unit/ingest_started_level.sed b/tests/unit/ingest_started_level.sed
+new file mode 100644
+index 0000000..23751de
+--- /dev/null
++++ b/tests/unit/ingest_started_level.sed
+@@ -0,0 +1,4 @@
++# ----------------------------------------------------------------------------
++# ingest_started_level.sed  -  mutant that takes the fetch request's level for its rise
++# ----------------------------------------------------------------------------
++s/^  assign slot_started = cfg_fetch \&\& !fetch_seen;/  assign slot_started = cfg_fetch;/
 diff --git a/tests/unit/ring_node_mirror_fallback.sed b/tests/unit/ring_node_mirror_fallback.sed
 new file mode 100644
 index 0000000..cc339dd
