@@ -19,7 +19,7 @@ FALLBACK_LAYOUT_ENV := FALLBACK_LAYOUT=$(FALLBACK_LAYOUT) SPARES_BUILD=$(SPARES_
   GRADE_SETTINGS=$(SPARES_SETTINGS) RELEASE_DEF=$(FINAL_DEF)
 
 .PHONY: fallback-eco fallback-gds fallback-scan-check fallback-netlist-check fallback-signoff-run
-.PHONY: fallback-compare fallback-bad-inputs fallback-spare-check
+.PHONY: fallback-compare fallback-bad-inputs fallback-spare-check fallback-base-ports fallback-port-check
 .PHONY: fallback-signoff-ci
 
 # ----------------------------------------------------------------------------
@@ -31,7 +31,7 @@ $(STAMPS)/fallback_layout.sha: FORCE | spares-eco
 	  $(SPARES_DIR)/place/spare_islands.rpt flow/settings.tcl $(SPARES_SETTINGS) $(GRADE_SETTINGS_FILE) \
 	  flow/net_functions.py flow/status_fallback_taps.txt flow/status_fallback_map.tcl flow/metal_eco.mk \
 	  flow/metal_eco_edit.tcl flow/metal_eco.tcl flow/metal_eco_splice.tcl flow/metal_eco_check.tcl \
-	  flow/def_wiring.py flow/status_fallback_timing.tcl $(GRADE_SDC))
+	  flow/def_wiring.py flow/status_fallback_timing.tcl flow/port_slack.tcl $(GRADE_SDC))
 
 $(STAMPS)/fallback_gds.sha: $(STAMPS)/fallback_layout.sha FORCE
 	$(call stamp,$@,$< flow/gds.py)
@@ -55,7 +55,25 @@ $(FALLBACK_DONE): $(STAMPS)/fallback_layout.sha
 	  METAL_ECO_EDITS=$(FALLBACK_LAYOUT)/edits.txt METAL_ECO_DIR=$(FALLBACK_LAYOUT)
 	grep -h '^PASS\|^FAIL\|rerouted\|changed' $(FALLBACK_LAYOUT)/compare.rpt
 	$(call layout_stage,flow/status_fallback_timing.tcl,,$(FALLBACK_LAYOUT)/timing.log)
+	$(MAKE) --no-print-directory fallback-port-check
 	touch $@
+
+# Every port's setup slack at SS, in the base and in the ECO. A port may lose
+# at most 10 ps, the block's own hold margin, or a tenth of its slack where
+# that is more, because the base's timing views, which chip integration
+# reads, do not show the loss.
+fallback-base-ports: private export PORT_DATABASE := $(SPARES_BASE)/$(TOP).odb
+fallback-base-ports: private export PORT_OUT := $(FALLBACK_LAYOUT)/base_ports.txt
+fallback-base-ports:
+	$(call layout_stage,flow/port_slack.tcl,,$(FALLBACK_LAYOUT)/base_ports.log)
+
+fallback-port-check: private export PORT_DATABASE := $(FALLBACK_LAYOUT)/$(TOP).odb
+fallback-port-check: private export PORT_OUT := $(FALLBACK_LAYOUT)/ports.txt
+fallback-port-check: private export PORT_BASE := $(FALLBACK_LAYOUT)/base_ports.txt
+fallback-port-check: private export PORT_LIMIT_PS := 10
+fallback-port-check: fallback-base-ports
+	$(call layout_stage,flow/port_slack.tcl,,$(FALLBACK_LAYOUT)/ports.log)
+	grep -h '^Port slack' $(FALLBACK_LAYOUT)/ports.log
 
 # ----------------------------------------------------------------------------
 # GDS

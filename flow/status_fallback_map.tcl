@@ -194,17 +194,29 @@ set read_old      [$read_old getName]
 # island's two inverters serve the fetch rise and the flag's complement, so
 # a NAND2 with both inputs on the complement gives the fetch request.
 set fetch_net_n [tap cfg_fetch complement $flag_x $flag_y]
+
+# The event bit drives the output port llr_evt_flags[3] through a weak
+# inverter and the port's buffer. A branch before the buffer slowed the port
+# by 15 to 39 ps at SS, so the bit is taken from the port's own net behind
+# the buffer, by the event island, whose inverter drives the long net to the
+# flag's island.
+set event_net {llr_evt_flags[3]}
+if {$event_net ni [dict get $taps "event_fallback true"]} {
+  error "ECO map: $event_net does not carry the event port's FALLBACK flag"
+}
+lappend tap_choices "event_fallback true $event_net" [format "%.1f ps" [driver_slack [$block findNet $event_net]]]
 set gates [list \
   [list [spare $flag_island nand2 1] A $fetch_net_n B $fetch_net_n Y eco_fetch] \
   [list $fetch_flop D eco_fetch] \
   [list [spare $flag_island nand2 0] A eco_fetch B $fetch_n Y eco_started_n] \
   [list [spare $flag_island inv 0] A eco_started_n Y eco_started] \
-  [list $event_flop D [tap event_fallback true $set_x $set_y]] \
+  [list $event_flop D $event_net] \
+  [list [spare $set_island inv 0] A $event_net Y eco_event_n] \
   [list [spare $flag_island aoi22 0] \
      A1 eco_started A2 $event_n B1 eco_started_n B2 $flag_n Y eco_fallback] \
   [list [spare $flag_island inv 1] A eco_fallback Y eco_fallback_n] \
   [list [spare $flag_island aoi21 0] \
-     A1 [tap event_fallback complement $flag_x $flag_y] A2 eco_fallback_n B [tap core_reset true $flag_x $flag_y] \
+     A1 eco_event_n A2 eco_fallback_n B [tap core_reset true $flag_x $flag_y] \
      Y eco_fallback_d] \
   [list $flag_flop D eco_fallback_d] \
   [list [spare $hold_island aoi22 0] \

@@ -8,8 +8,11 @@ fallback-9: flag cleared by the fetch request's rise
 ====================================================
 
 Run ``fallback-9`` (``make fallback-eco``) built the ECO on the base of run
-``spares-3`` after the RTL of the FALLBACK flag was written again. It is the
-ECO build of release 1.3, and the first whose sign-off passes every goal.
+``spares-3`` after the RTL of the FALLBACK flag was written again. It was the
+first ECO whose sign-off passed every goal (run ``signoff-fallback-3``). It was
+not adopted, because its taps on the event bit slowed the output port
+``llr_evt_flags[3]`` by 173 ps at SS, which no goal judges (run
+``fallback-10``).
 
 Runs ``fallback-5`` to ``fallback-8`` cleared the flag by the slot start, the
 acceptance of a beat with ``fft_first``. Every net that carries the start lies
@@ -100,3 +103,10 @@ The ECO's own checks passed on this build: scan shift through all 8 chains,
 the ``fallback`` run failing on the base's netlist and passing on the ECO's,
 the comparison and its bad inputs, and the spare check with the 20 spares
 named as used.
+
+A later look at the port paths, with the router's extraction at SS, found the
+event bit's taps on the path from its register to the output port
+``llr_evt_flags[3]``. The 79.4 um branch on the register's QN took the port's
+slack from 278.9 ps to 105.7 ps. The port still meets its budget, but the
+base's timing views, which chip integration reads, would misstate it by
+173 ps. Run ``fallback-10`` moved the taps and added a check of every port.

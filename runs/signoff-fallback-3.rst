@@ -9,7 +9,10 @@ signoff-fallback-3: recorded sign-off of the ECO
 
 ``signoff run signoff/mawenzi_pdcch_status_fallback.toml -j 4 --record`` ran
 on the build of run ``fallback-9``, after ``make fallback-gds``, with the
-pending row removed. It took 25 minutes and signed the ECO off::
+pending row removed, in a working tree over commit ``16bdce3`` that became
+commit ``e6e52f5``. It took 25 minutes and signed the ECO off. The build was
+then replaced by that of run ``fallback-10``, whose sign-off is run
+``signoff-fallback-4``::
 
     SIGNOFF PASS mawenzi_pdcch_status_fallback: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 

@@ -70,12 +70,12 @@ mawenzi_pdcch_status_fallback,core_area_um2,33679.2
 mawenzi_pdcch_status_fallback,die_area_um2,34498.7
 mawenzi_pdcch_status_fallback,excepted_endpoints,908
 mawenzi_pdcch_status_fallback,exceptions,15
-mawenzi_pdcch_status_fallback,hold_slack_ns,0.009667
+mawenzi_pdcch_status_fallback,hold_slack_ns,0.009662
 mawenzi_pdcch_status_fallback,max_delays_ns,10.909
 mawenzi_pdcch_status_fallback,period_ns,0.909
-mawenzi_pdcch_status_fallback,power_mw,90.5534
-mawenzi_pdcch_status_fallback,setup_slack_ns,0.025133
+mawenzi_pdcch_status_fallback,power_mw,90.5536
+mawenzi_pdcch_status_fallback,setup_slack_ns,0.025467
 mawenzi_pdcch_status_fallback,slot_lane_cycles,22860
 mawenzi_pdcch_status_fallback,synth_cells,48749
 mawenzi_pdcch_status_fallback,timed_endpoints,37202
-mawenzi_pdcch_status_fallback,wire_length_um,436473
+mawenzi_pdcch_status_fallback,wire_length_um,436476
