@@ -330,13 +330,13 @@ risks that the two builds bring, each with the run or check that settles it.
    * - 37
      - high
      - The rewired spares compute something other than the patched RTL.
-     - The ``fallback`` bench run fails on the base's netlist and passes on the ECO's. The patched RTL's unit tests catch six mutants.
+     - The ``fallback`` bench run fails on the base's netlist and passes on the ECO's. The patched RTL's unit tests catch seven mutants, and the bench's assertion on the fetch rise catches a mutant of ``mz_ingest``.
      - ``make fallback-netlist-check``, ``fallback-unit-mutants``, and the sign-off equivalence check against the patched RTL's synthesis
    * - 38
      - medium
      - The new branches slow paths of the base.
-     - Open. At the router's extraction setup at SS is +17.3 ps as in the base, and hold at FF unchanged. At sign-off setup at SS is +23.985 ps against +25.421 ps, 0.44 ps beyond the goal of 1 ps, because the slot start's branch loads the ``fft_first`` input path.
-     - The ECO's timing stage (at most 1 ps lost), sign-off's slack check and its setup goal, runs ``fallback-6`` to ``fallback-8`` and ``signoff-fallback-1``
+     - Closed. The slot start's branch loaded the ``fft_first`` input path and cost 1.4 ps or more at sign-off (runs ``fallback-5`` to ``fallback-8``). The flag is now cleared by the rise of ``cfg_fetch``, a register, so no tap lies on that path. Setup at SS is +25.467 ps against the base's +25.421 ps, and hold at FF is 0.005 ps below the base's.
+     - The ECO's timing stage (at most 1 ps lost), sign-off's slack check and its timing goals, runs ``fallback-9``, ``fallback-10`` and ``signoff-fallback-4``
    * - 39
      - medium
      - The holding bit now crosses from ``clk`` to ``ring_clk`` in a spare flop that the crossing check does not know.
@@ -355,8 +355,13 @@ risks that the two builds bring, each with the run or check that settles it.
    * - 42
      - high
      - The ECO stage's timing, on the router's extraction, passes a tap that sign-off's timing fails.
-     - Seen in run ``fallback-6``, whose slot start tap cost 1.0 ps at the router and 5.4 ps at sign-off on the ``fft_first`` input path. Each ECO build since has been judged by sign-off's slack and goals checks.
-     - Sign-off goals ``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns``, runs ``fallback-6`` to ``fallback-8``
+     - Seen in run ``fallback-6``, whose slot start tap cost 1.0 ps at the router and 5.4 ps at sign-off on the ``fft_first`` input path. Each ECO build since has been judged by sign-off's slack and goals checks. The ECO of run ``fallback-9`` taps no net of that path.
+     - Sign-off goals ``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns``, runs ``fallback-6`` to ``fallback-9``
+   * - 43
+     - medium
+     - A tap loads the path from its net to a port, which no sign-off goal judges and which the base's timing views, read at chip level, do not show.
+     - Seen in run ``fallback-9``, whose taps on the event bit slowed ``llr_evt_flags[3]`` by 173 ps at SS. The bit is now taken behind the port's buffer (4.3 ps), and the ECO stage stops when a port loses more than 10 ps, or a tenth of its slack where that is more. The check was seen to fail on a base with one port's slack raised by 50 ps.
+     - ``make fallback-port-check`` in ``make fallback-eco``, run ``fallback-10``
 
 5.2 Plan review of release 1.3
 ------------------------------
@@ -377,8 +382,8 @@ with its outcome (done, open or accepted) and where it is settled.
    * - S1
      - high
      - The island's Vt rests on an assumed ECO delay, three gates and two reach lengths (110 ps in RVT, 80 ps in LVT). A longer ECO, or one on an island's worst paths, can need a faster island than the plan gave.
-     - Accepted. The ECO's own timing is the check, and the STATUS ECO kept +137.3 ps on its paths in RVT, LVT and SLVT islands.
-     - ``flow/spares.tcl``, run ``fallback-7``
+     - Accepted. The ECO's own timing is the check, and the STATUS ECO kept +133.9 ps on its paths in RVT, LVT and SLVT islands.
+     - ``flow/spares.tcl``, run ``fallback-10``
    * - S2
      - high
      - A rule on the worst slack within reach makes every island SLVT, because the Vt rule brings the worst path of every area to its margin.
@@ -397,8 +402,8 @@ with its outcome (done, open or accepted) and where it is settled.
    * - S5
      - high
      - One tap per net, from its driver, can be long, and loads drivers that were sized for short nets.
-     - Open. The mapping places each gate by the driver it taps, and takes each tap on the nearest net whose paths keep 100 ps at SS, or else on the net with the most slack. The longest tap is 29.5 um, the flag's own output. The slot start's branch is 3.1 um and still costs 1.4 ps at sign-off, so the ECO is open on its setup goal.
-     - ``flow/status_fallback_map.tcl``, runs ``fallback-4`` to ``fallback-8``
+     - Done. The mapping places each gate by the driver it taps, and takes each tap on the nearest net whose paths keep 100 ps at SS, or else on the net with the most slack. Until run ``fallback-8`` the slot start had no such net, and its 3.1 um branch still cost 1.4 ps at sign-off. With the flag cleared by the fetch request's rise every tap keeps more than 200 ps. The event bit is taken from the port's net behind its buffer, because a long branch on its register's QN slowed the port by 173 ps. The longest nets are the delayed event bit and the event bit's complement into ``i41``, about 73 um each, driven by spares.
+     - ``flow/status_fallback_map.tcl``, runs ``fallback-4`` to ``fallback-10``
    * - S6
      - low
      - The spares add 1.1 % of the cell area and their leakage.
@@ -417,8 +422,8 @@ with its outcome (done, open or accepted) and where it is settled.
    * - S9
      - medium
      - The hold cell of an island has the island's Vt, so in an SLVT island it gives little delay at FF.
-     - Accepted. The STATUS ECO needed no hold cell (+28.4 ps on its paths at FF). A later ECO with a short path may need a hold cell from an RVT island.
-     - Run ``fallback-7``
+     - Accepted. The STATUS ECO needed no hold cell (+26.5 ps on its paths at FF). A later ECO with a short path may need a hold cell from an RVT island.
+     - Run ``fallback-10``
    * - S10
      - high
      - The mapping finds nets by their function and needs one net for each target. Synthesis or repair can fold a function into a complex gate, so that no net computes it.
@@ -427,7 +432,7 @@ with its outcome (done, open or accepted) and where it is settled.
    * - S11
      - medium
      - The spare check fails on spares that an ECO has taken.
-     - Done in the flow. The check takes a list of used spares (``SPARE_USED``), which the tie and output items skip. It has not yet been run on the ECO's database.
+     - Done. The check takes a list of used spares (``SPARE_USED``), which the tie and output items skip, and passes on the ECO's database with its 21 spares named as used.
      - ``flow/spare_check.mk``, ``make fallback-spare-check``
    * - S12
      - medium
@@ -442,5 +447,5 @@ with its outcome (done, open or accepted) and where it is settled.
    * - S14
      - high
      - The ECO stage times the ECO with the router's extraction, which differs from sign-off's. On an input path with little slack the two can disagree by more than the 1 ps allowance.
-     - Open. The router's extraction saw 1.0 ps lost in run ``fallback-6`` and none in run ``fallback-7``, where sign-off saw 5.4 ps and 1.44 ps on the ``fft_first`` path. Sign-off's goals are the judge, and the setup goal is open by 0.44 ps. An RTL form of the flag whose clear needs no combinational slot start would keep the ECO off that path.
-     - Runs ``fallback-6`` to ``fallback-8``, ``signoff/pending``
+     - Accepted. The router's extraction saw 1.0 ps lost in run ``fallback-6`` and none in run ``fallback-7``, where sign-off saw 5.4 ps and 1.44 ps on the ``fft_first`` path. Sign-off's goals are the judge. The flag is now cleared by the fetch request's rise, which keeps the ECO off that path, and sign-off's goals pass (runs ``fallback-10`` and ``signoff-fallback-4``).
+     - Runs ``fallback-6`` to ``fallback-10``

@@ -508,16 +508,18 @@ and *Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*, section 2.4).
 The ECO has no hand-off views of its own in this release. Its build holds the
 DEF, the GDS, the netlist and the SPEF (``build/status_fallback/layout`` and
 ``build/status_fallback/final``), which a chip-level run can read instead of
-the base's. The ECO changes no port's timing budget. Its paths end at
-registers inside the block, and the paths that it lengthens, from the
-``ring_in_*`` inputs to ``ring_out_data[3]`` and from ``fft_first`` to the
-slot start, meet the grade's constraints at SS (*Mawenzi-PDCCH release 1.3:
-spare cells and STATUS FALLBACK*, section 3.5).
+the base's. The ECO changes no port's timing budget, and its own paths end
+at registers inside the block. Its taps lengthen a few port paths, which the
+base's timing views do not show. At SS, with the router's extraction,
+``llr_evt_flags[3]`` keeps 274.6 ps against the base's 278.9 ps,
+``ring_in_data[3]`` 5,647 ps against 5,735 ps, and ``scan_out[2]`` to
+``scan_out[4]`` 5.7 ps less than in the base. No other port loses more than
+3.1 ps. The ECO taps no net of the ``fft_first`` input path
+(*Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*, section 3.5).
 
-The ECO is not signed off in this release. Its setup at SS is 1.44 ps below
-the base's, 0.44 ps beyond the 1 ps that its sign-off allows, and every other
-sign-off check passed (*Mawenzi-PDCCH release 1.3: spare cells and STATUS
-FALLBACK*, sections 5 and 6).
+The ECO is signed off. Its setup at SS is 0.05 ps better than the base's and
+its hold at FF 0.005 ps worse, both within the 1 ps that its sign-off allows
+(*Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*, section 5).
 
 11.2 STATUS bit 3 for firmware
 ------------------------------

@@ -15,18 +15,18 @@ laid out again with 52 islands of spare cells spread over the core. It has
 the grade's function, clock, outline, pins and macros, so it replaces release
 1.2 in a chip without change at the pins. The ECO is a metal-only change on
 the base's routed database that makes STATUS bit 3 read the core's FALLBACK
-flag. It rewires 17 of the base's spare cells and changes the masks of M1 to
+flag. It rewires 21 of the base's spare cells and changes the masks of M1 to
 M4 and V1 to V3 alone, so a chip taped out with the base takes it on those
 masks. Releases 1.0, 1.1 and 1.2 are still built and signed off unchanged
 beside them.
 
-The base is signed off. The ECO passes every check of its own stage and every
-sign-off check but one goal. Its setup at SS is 1.44 ps below the base's,
-0.44 ps beyond its goal of 1 ps, so its sign-off is open on that goal
-(sections 3.5 and 5). Release 1.3 is commit ``f978d7e``. Its builds are those
-of commit ``2798b26``, whose clean ``make signoff`` rebuilt and signed off all
-five configurations (run ``signoff-10``), because the commits between change
-no input of a stage.
+Both builds are signed off. The ECO's setup at SS is 0.05 ps better than the
+base's and its hold at FF 0.005 ps worse, within its goals of 1 ps (sections
+3.5 and 5). Release 1.3 is commit ``17d4c76``, whose clean ``make signoff``
+rebuilt and signed off all five configurations (run ``signoff-11``). An
+earlier cut of the release, commit ``f978d7e``, held an ECO that missed its
+setup goal by 0.44 ps, because it cleared the flag by the slot start itself
+(section 3.6).
 
 The builds are given in the following table.
 
@@ -260,7 +260,20 @@ last slot fell back to the composite source. The core sets its flag in the
 given at the event port, clears it when the next slot's first beat is
 accepted, and clears it on a core reset. The flag becomes bit 9 of the core's
 status word, which the status mirror carries to the ring node, and a STATUS
-read returns it as bit 3. The interface datasheet of the patched copy gives
+read returns it as bit 3.
+
+The acceptance of a first beat is decided late in the cycle, on the
+``fft_first`` input path, which is the base's worst path at sign-off. The RTL
+therefore clears the flag from a register. Every slot start raises
+``cfg_fetch``, and its rise, one cycle after the start, is the clear
+(``slot_started`` in ``mz_ingest``, with the register ``fetch_seen``). In the
+cycle of the rise the flag reads the event bit of the cycle before
+(``fallback_event``), which is what a flag cleared by the start itself would
+hold, setting winning. In every other cycle it reads ``fallback_kept``, which
+the event bit sets and which keeps the flag as read. The flag therefore reads
+exactly as a register cleared by the start would, and the assertion
+``started_after_start`` checks in every bench run that the rise comes exactly
+one cycle after each accepted first beat. The interface datasheet of the patched copy gives
 the bit in every case of slot end and reset (*Mawenzi-PDCCH interface*,
 section 4.4). The change is written as five patches in
 ``eco/status_fallback/`` (RTL, model, unit tests, documents and testbench),
@@ -290,11 +303,11 @@ targets, the nets taken and their slack are given in the following table.
 ================= ============================================== =========== ============== ==========
 Target            Function                                       Candidates  Net taken      Slack (ps)
 ================= ============================================== =========== ============== ==========
-Slot start        ``fft_valid``, ``fft_ready`` and ``fft_first`` 4           ``net6468``    35.0
-Event FALLBACK    The event port's registered FALLBACK flag      3           ``_002422_``   278.9
+Fetch request     The register ``cfg_fetch``                     1           ``_008530_``   546.0
                                                                              (inverted)
-Core reset        The core's synchronized reset                  18          ``net627``,    212.5,
-                                                                             ``net660``     301.4
+Event FALLBACK    The event port's registered FALLBACK flag,     3           Port net       278.9
+                  taken on the port net ``llr_evt_flags[3]``
+Core reset        The core's synchronized reset                  18          ``net660``     301.4
 Status load       The status word's load into the holding        3           ``_012060_``,  224.8,
                   register                                                   ``net2154``    224.8
                                                                              (inverted)
@@ -306,36 +319,48 @@ STATUS address    The frame's address equal to 0x11              1           ``_
                                                                              (inverted)
 ================= ============================================== =========== ============== ==========
 
-No net of the slot start keeps 100 ps, because every one of them lies on the
-``fft_first`` input path. The start is taken at ``net6468``, the output of the
-hold delay cell ``rebuffer6468`` (``HB1xp67``), which keeps 35.0 ps, rather
-than at the cell's input ``net1739``, which lies on the base's worst path at
-sign-off. The slacks of the ring node's nets are long because they are timed
-on ``ring_clk``.
+Every tap keeps more than 200 ps, and none lies on the ``fft_first`` input
+path. The fetch request's only net is its register's QN. The event bit is
+taken from the output port's own net, behind the port's buffer, because taps
+on the register's QN or on the weak inverter after it slowed the port
+``llr_evt_flags[3]`` by 15 to 173 ps (run ``fallback-10``). The slacks of the
+ring node's nets are long because they are timed on ``ring_clk``. Until run
+``fallback-9`` the flag was cleared by the slot start itself, and its tap on
+the ``fft_first`` path cost 1.4 ps or more at sign-off (section 3.6).
 
 3.3 Mapping
 -----------
 
-``flow/status_fallback_map.tcl`` maps the three new registers and their logic
-onto spares of five islands. The flag and its gate on the slot start stand in
-``i41`` beside the start's driver, so that the start's new branch is 3.1 um
-long, because the start comes late on the ``fft_first`` input path. Its set
-term is formed in ``i40`` beside the event port's register. The holding bit
-stands in ``i32`` by the status word's load logic, and the mirror bit and the
-read path in the ring-clock islands ``i36`` and ``i20`` by the ring output
-register of bit 3. Each spare flop stores the RTL register's value, and its QN
-gives the complement. The following table gives every spare used (run
-``fallback-7``).
+``flow/status_fallback_map.tcl`` maps the five new registers and their logic
+onto spares of five islands. The flag, the delayed fetch request and their
+gates take island ``i41``, beside the fetch request's register. The delayed
+event bit and the event bit's inverter take island ``i40``, beside the event
+port's register.
+The holding bit stands in ``i32`` by the status word's load logic, and the
+mirror bit and the read path in the ring-clock islands ``i36`` and ``i20`` by
+the ring output register of bit 3. Each spare flop stores the RTL register's
+value, and its QN gives the complement. The fetch request is tapped on its
+register's QN, and a ``NAND2`` with both inputs on it gives the true value,
+because the island's two inverters serve the rise and the flag's complement.
+The following table gives every spare used (run ``fallback-10``).
 
 ======================== ========== ==== ====================================================
 Spare                    Cell       Vt   Function
 ======================== ========== ==== ====================================================
-``spare_i40_nor2_0``     NOR2xp33   LVT  Set term, event FALLBACK and not core reset
-``spare_i40_inv_0``      INVx1      LVT  Set term inverted
-``spare_i41_nor2_1``     NOR2xp33   SLVT Keep term, flag and not core reset
-``spare_i41_inv_1``      INVx1      SLVT Keep term inverted
-``spare_i41_oai21_0``    OAI21xp5   SLVT Flag's next value, set or (keep and not slot start)
-``spare_i41_flop_0``     SDFHx1     SLVT The flag (``u_events.slot_fallback`` in the RTL)
+``spare_i41_nand2_1``    NAND2xp5   SLVT The fetch request, from its register's QN
+``spare_i41_flop_1``     SDFHx1     SLVT The delayed fetch request (``u_ingest.fetch_seen``)
+``spare_i41_nand2_0``    NAND2xp5   SLVT The fetch rise inverted, fetch request and not
+                                         delayed fetch request
+``spare_i41_inv_0``      INVx1      SLVT The fetch rise (``u_ingest.slot_started``)
+``spare_i40_flop_0``     SDFHx1     LVT  The delayed event bit (``u_events.fallback_event``)
+``spare_i40_inv_0``      INVx1      LVT  The event bit inverted, to the kept flag's gate
+``spare_i41_aoi22_0``    AOI22xp5   SLVT The flag as read (``u_events.slot_fallback``), the
+                                         delayed event bit on the fetch rise, else the kept
+                                         flag
+``spare_i41_inv_1``      INVx1      SLVT The flag as read, inverted
+``spare_i41_aoi21_0``    AOI21xp5   SLVT The kept flag's next value, (event FALLBACK or flag)
+                                         and not core reset
+``spare_i41_flop_0``     SDFHx1     SLVT The kept flag (``u_events.fallback_kept``)
 ``spare_i32_aoi22_0``    AOI22xp5   RVT  Holding bit's next value, the flag on a status load,
                                          else the holding bit
 ``spare_i32_flop_0``     SDFHx1     RVT  The holding bit (``u_cfg_core.st_data[9]``)
@@ -354,7 +379,7 @@ Spare                    Cell       Vt   Function
 
 Bit 3 of every frame that the ring node returns now takes the mirror bit on
 a STATUS read, ORed into the register's old next value. That value is 0 on a
-STATUS read, because bit 3 was unused. The three flops stay in their scan
+STATUS read, because bit 3 was unused. The five flops stay in their scan
 chains, with their scan inputs, clocks and scan enable as the base had them.
 
 3.4 Routing and masks
@@ -378,12 +403,12 @@ The changed nets are given in the following table, from ``plan.rpt`` and
 =========================================== ======= ==========================================
 Nets                                        Count   Wiring
 =========================================== ======= ==========================================
-New nets between spares                     14      new, on M1 to M4
-Taps, one new branch each                   13      old wiring kept, branch on M1 to M4
+New nets between spares                     16      new, on M1 to M4
+Taps, one new branch each                   14      old wiring kept, branch on M1 to M4
 D net of ``ring_out_data[3]``               1       routed again whole on M1 to M4
 Tie nets of the five islands used           5       routed again whole on M1 to M4
-Total rerouted                              33      limit 40
-Untouched                                   61,523  byte-identical to the base
+Total rerouted                              36      limit 40
+Untouched                                   61,522  byte-identical to the base
 =========================================== ======= ==========================================
 
 The masks that change are M1, M2, M3, M4, V1, V2 and V3. M5 to M9 and V4 to
@@ -404,48 +429,69 @@ and its goals allow the ECO to lose at most 1 ps of setup at SS and of hold at
 FF against the base's sign-off (at least +24.421 ps and +8.667 ps). The
 figures of both are given in the following table, from
 ``build/status_fallback/layout/timing.rpt`` and from the sign-off runs
-``spares-signoff-3`` and ``signoff-fallback-1``.
+``spares-signoff-3`` and ``signoff-fallback-4``.
 
 =================================== ========== ========== ============== ==============
 Figure (ps)                         Base,      ECO,       Base,          ECO,
                                     router     router     sign-off       sign-off
 =================================== ========== ========== ============== ==============
-Setup, ``func``, SS                 +17.3      +17.3      +25.421        +23.985
-Hold, ``func``, FF                  +10.0      +10.0      +9.667         +9.665
+Setup, ``func``, SS                 +17.3      +17.3      +25.421        +25.467
+Hold, ``func``, FF                  +10.0      +10.0      +9.667         +9.662
 Hold, ``func``, SS                  +29.1      +29.1      +28.8          +28.8
-Hold, ``shift``, FF                 +10.0      +10.0      +9.667         +9.665
+Hold, ``shift``, FF                 +10.0      +10.0      +9.667         +9.662
 Slew and capacitance violations     0          0          0              0
-Setup through the ECO's cells, SS   -          +137.3     -              -
-Hold through the ECO's cells, FF    -          +28.4      -              -
+Setup through the ECO's cells, SS   -          +133.9     -              -
+Hold through the ECO's cells, FF    -          +26.5      -              -
 =================================== ========== ========== ============== ==============
 
 At the router's extraction the ECO loses nothing, and its own paths keep more
-than 130 ps of setup and 28 ps of hold. Sign-off's worst path in the base is
+than 130 ps of setup and 26 ps of hold. Sign-off's worst path in the base is
 another one, from the input ``fft_first`` through ``rebuffer1739``
 (``INVx2``) and ``_054865_`` to ``u_ingest.state[0]``, and every net that
-carries the slot start lies on that input path. In the ECO the worst path is
-again the ``fft_first`` path, now through ``rebuffer6468`` (``HB1xp67``),
-whose delay is 57.7 ps at a load of 2.98 fF. The new branch of 0.7 fF to the
-flag's gate costs the path 1.4 ps, so setup at SS is +23.985 ps against the
-base's +25.421 ps, 0.44 ps beyond the goal. The router's extraction misjudges
-the ``fft_first`` path, so the ECO stage's own timing cannot stand in for
-sign-off's on a tap of that path. Run ``fallback-6`` passed the stage with
-1.0 ps lost and lost 5.4 ps at sign-off.
+carries the slot start lies on that input path. The ECO taps none of them,
+and its worst path at sign-off is the same path, with +25.467 ps against the
+base's +25.421 ps. Small changes of coupling from new wires beside a path
+move it by tenths of a picosecond either way: run ``fallback-9``, whose wiring
+differed only around the event port, gave +25.133 ps. The router's extraction
+misjudges the ``fft_first`` path, so the ECO stage's own timing cannot stand
+in for sign-off's on a tap of that path. Run ``fallback-6`` passed the stage
+with 1.0 ps lost and lost 5.4 ps at sign-off, and run ``fallback-7``, which
+tapped the start after its hold cell, lost 1.44 ps at sign-off.
+
+A tap also loads the path through its net to a port, which no sign-off goal
+judges and which the base's timing views do not show. The ECO stage therefore
+times every port's setup slack at SS in the base and in the ECO, and stops
+when a port loses more than 10 ps, or a tenth of its slack where that is more
+(``flow/port_slack.tcl``). The ports that lose more than 3 ps are given in the
+following table (run ``fallback-10``, router extraction).
+
+===================== =============== =============== ==========================================
+Port                  Base (ps)       ECO (ps)        Cause
+===================== =============== =============== ==========================================
+``llr_evt_flags[3]``  278.9           274.6           The event bit's taps on the port's net
+``ring_in_data[3]``   5,735.1         5,647.0         The STATUS read's gates before
+                                                      ``ring_out_data[3]``
+``scan_out[2..4]``    148.1 to 233.2  142.3 to 227.4  Chains through the spare flops whose QN
+                                                      nets grew
+===================== =============== =============== ==========================================
+
+157 of the 204 outputs gain 2 to 11 ps at the router's extraction, for a cause
+that was not traced, and ``fft_slot[5]`` loses 3.1 ps.
 
 The holding bit crosses from ``clk`` to ``ring_clk`` in the status mirror's
 transfer, as the RTL's holding register does, and the sign-off configuration
 names ``spare_i32_flop_0`` as a qualified crossing.
 
 The ECO adds no cell, so the leakage is the base's. Its new nets change with
-the flag, a few times a slot, and its taps add load to nets that already
-switch. Sign-off gives 90.55 mW on the workload against the base's 90.50 mW,
-and the static drop stays at 2.13 %.
+the flag and the fetch request, a few times a slot, and its taps add load to
+nets that already switch. Sign-off gives 90.55 mW on the workload against the
+base's 90.50 mW, and the static drop stays at 2.13 %.
 
 3.6 Runs
 --------
 
-The ECO took eight runs. The following table gives them, and their records
-are in ``runs/``. The setup figures of the last three are given at the
+The ECO took ten runs. The following table gives them, and their records
+are in ``runs/``. The setup figures of the last five are given at the
 router's extraction and at sign-off.
 
 =========== ========================================================== ==========
@@ -463,17 +509,25 @@ fallback-4  Setup -455 ps and 14 slew violations from weak load logic  failed
             of hold cells are skipped
 fallback-5  Setup -2.7 ps from a 45 um branch of the slot start. The   failed
             flag now stands by the start's driver
-fallback-6  Setup +16.3 ps at the router, +20.0 ps at sign-off. The     rejected
+fallback-6  Setup +16.3 ps at the router, +20.0 ps at sign-off. The    rejected
             slot start's branch on ``net1739`` cost the base's worst
             path at sign-off 5.4 ps. Taps now go by the slack of their
             nets' paths
-fallback-7  Setup +17.3 ps at the router, +23.985 ps at sign-off, with  adopted,
-            the slot start taken after its hold cell (``net6468``).     goal open
+fallback-7  Setup +17.3 ps at the router, +23.985 ps at sign-off, with goal
+            the slot start taken after its hold cell (``net6468``).    missed
             The branch costs 1.4 ps at sign-off
-fallback-8  The slot start on a ``NOR2xp33`` pin of 0.34 fF. Setup      rejected
+fallback-8  The slot start on a ``NOR2xp33`` pin of 0.34 fF. Setup     rejected
             +17.0 ps at the router, +22.2 ps at sign-off, because the
             branch came out longer. The mapping went back to
             ``fallback-7``'s
+fallback-9  The flag cleared by the rise of ``cfg_fetch``, one cycle   rejected
+            after the start, so no tap lies on the ``fft_first`` path.
+            Setup +17.3 ps at the router, +25.133 ps at sign-off, but
+            the event bit's taps slowed ``llr_evt_flags[3]`` by 173 ps
+fallback-10 The event bit taken from the port's net behind its         adopted
+            buffer, which costs the port 4.3 ps, and a check of every
+            port's slack against the base. Setup +25.467 ps at
+            sign-off
 =========== ========================================================== ==========
 
 4. Building and checking
@@ -500,8 +554,8 @@ four-state reset on the RTL and on the netlist, and the views and their
 read-back (``make spares-clock-report``, ``spares-check-floorplan``,
 ``spares-scan-check``, ``spares-vt-check``, ``spares-latency-check``,
 ``spares-reset-check``, ``spares-reset-netlist-check`` and
-``spares-views-check``). Each passed on the base's build in run
-``signoff-10``.
+``spares-views-check``). Each passed on the base's build in runs
+``signoff-10`` and ``signoff-11``.
 
 The ECO's targets are given in the following table.
 
@@ -510,22 +564,25 @@ Target                            Work
 ================================= ===================================================
 ``make fallback-source``          The patched copy and its case files
 ``make fallback-synth``           Synthesis of the patched RTL
-``make fallback-eco``             Nets found, mapping, routing, splice, comparison
-                                  and timing, in ``build/status_fallback/layout``
+``make fallback-eco``             Nets found, mapping, routing, splice, comparison,
+                                  timing and the port check, in
+                                  ``build/status_fallback/layout``
 ``make fallback-gds``             Its GDS
 ``make fallback-signoff-run``     Sign-off of the ECO
 ================================= ===================================================
 
 The ECO's own checks are given in the following table with their results,
-from the clean ``make signoff`` of run ``signoff-10``, where each passed on the
-build of run ``fallback-7``.
+from the clean ``make signoff`` of run ``signoff-11``, where each passed on the
+build of run ``fallback-10``.
 
 ================================= ===================================================
 Check                             Result
 ================================= ===================================================
 ``fallback-unit-check``           The ring node's 10-bit mirror in 8 transfers, and
                                   the event queue's flag in 20,049 cycles
-``fallback-unit-mutants``         6 of 6 one-line mutants caught
+``fallback-unit-mutants``         7 of 7 one-line mutants caught by the unit
+                                  tests, and a mutant of ``mz_ingest`` by the
+                                  workload run's assertion
 ``fallback-unpatched-check``      Both unit tests fail on release 1.1's RTL
 ``fallback-latency-check``        17 cycles, bound 18
 ``fallback-reset-check``          The four-state reset run passes
@@ -539,7 +596,7 @@ Check                             Result
 ``fallback-bad-inputs``           The comparison stops a moved M5 shape and a lost
                                   via
 ``fallback-spare-check``          The spare check on the ECO's database passes, with
-                                  the 17 spares used named as used
+                                  the 21 spares used named as used
 ================================= ===================================================
 
 5. Sign-off
@@ -557,41 +614,43 @@ The frozen check compares the ports, pins, pin order and outline with release
 1.2. The faults plant a spare input moved off its tie and four of the grade's
 faults in the base's build (*Planted faults*, section 4).
 
-The ECO's sign-off ran with ``--record`` on the build of run ``fallback-7``
-(run ``signoff-fallback-1``), in 26 minutes, and gave the following line::
+The ECO's first recorded sign-off ran on the build of run ``fallback-7``
+(run ``signoff-fallback-1``). Its goals check was open on the setup goal,
+1.44 ps below the base's, and its LVS and DRC checks failed on a GDS older
+than the layout, which passed once ``make fallback-gds`` had written it again
+(run ``signoff-fallback-2``). With the flag cleared by the fetch request's
+rise, the ECO of run ``fallback-9`` passed every check (run
+``signoff-fallback-3``). The adopted build, run ``fallback-10``, was signed
+off with ``--record`` in 12 minutes (run ``signoff-fallback-4``)::
 
-    SIGNOFF FAIL mawenzi_pdcch_status_fallback (not signed off): 26 passed; failed: drc, lvs; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mawenzi_pdcch_status_fallback: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The goals check is open on the setup goal alone. Its row in
-``signoff/pending`` gives the reason, which section 3.5 explains, and the
-release run of the ECO cannot pass while the row stands. The LVS and DRC
-checks of that run failed on a GDS written from the build of run
-``fallback-6``, which still held that run's taps. Once ``make fallback-gds`` had
-written it again, both passed (run ``signoff-fallback-2``). The frozen check
-passed its 15 items, and the equivalence, bench, gate-level, crossings,
-routing and slack checks passed.
+Its frozen check passed its 15 items, with no cell added, removed or moved
+and 36 nets rerouted, and the equivalence, bench, gate-level, crossings,
+routing, LVS, DRC, slack and goals checks passed.
 
-The clean ``make signoff`` of commit ``2798b26`` (run ``signoff-10``) rebuilt
-both builds with the same ECO DEFs and figures and gave::
+The clean ``make signoff`` of commit ``17d4c76`` (run ``signoff-11``) rebuilt
+all five configurations with the same ECO DEFs and figures, and gave, among
+the five::
 
     SIGNOFF PASS mawenzi_pdcch_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF OPEN mawenzi_pdcch_status_fallback (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mawenzi_pdcch_status_fallback: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-On that build, the base's release run gave SIGNOFF PASS with 31 checks,
-nothing open and its five faults caught (run ``release-spares-1``). The ECO's
-release run caught its three faults and failed only on the setup goal, because
-a release run allows nothing open (run ``release-fallback-1``).
+On that build, the release runs of all five configurations gave SIGNOFF PASS
+with nothing open and every planted fault caught (run ``releases-1``). The
+base's caught its five faults, and the ECO's its three: a spare input left on
+its tie, an ECO wire on M5 and a used spare of another Vt.
 
 The ECO's figures are given in the following table beside the base's.
 
 =================================== ========================= =========================
 Figure                              Base                      ECO
 =================================== ========================= =========================
-Setup, ``func``, SS, TT, FF (ps)    +25.421, +146.2, +207.1   +23.985, +146.6, +207.5
+Setup, ``func``, SS, TT, FF (ps)    +25.421, +146.2, +207.1   +25.467, +146.7, +207.1
 Setup, ``shift``, SS                +4.55 ns                  +4.55 ns
-Hold, FF, TT, SS (ps)               +9.667, +16.9, +28.8      +9.665, +16.9, +28.8
+Hold, FF, TT, SS (ps)               +9.667, +16.9, +28.8      +9.662, +16.9, +28.8
 Cells added, removed, moved         -                         0, 0, 0
-Nets rerouted                       -                         33 (limit 40)
+Nets rerouted                       -                         36 (limit 40)
 Judged DRC markers, router          0, 0                      0, 0
 Power on the workload at TT         90.50 mW                  90.55 mW
 Static drop                         2.13 %                    2.13 %
@@ -600,20 +659,12 @@ Static drop                         2.13 %                    2.13 %
 6. Open items
 =============
 
-- The ECO is open on its sign-off goal for setup at SS, by 0.44 ps. Every net
-  that carries the slot start lies on the ``fft_first`` input path, the base's
-  worst path at sign-off, and a new branch on any of them cost at least 1.4 ps
-  in four runs (``fallback-5`` to ``fallback-8``). The goal's row in
-  ``signoff/pending`` gives this reason, and a release run of the ECO cannot
-  pass while the row stands.
-- The next step is an RTL form of the flag whose clear needs no combinational
-  slot start. The flag register can be cleared one cycle late by a registered
-  "first beat taken" (the rise of ``cfg_fetch``) and masked by that register
-  in the status word, which keeps every STATUS read as the interface
-  datasheet gives it. This is not yet done.
 - The ECO stage's own timing reads the router's extraction, which misjudges
   the ``fft_first`` path. An ECO on an input path must be judged by sign-off's
-  slack and goals checks.
+  slack and goals checks. The STATUS ECO taps none of that path.
+- The port check also reads the router's extraction. It found 157 of the 204
+  outputs 2 to 11 ps faster in the ECO, for a cause that was not traced, and
+  ``llr_evt_flags[3]`` 4.3 ps slower than the base's timing views give it.
 - The spare Vt rests on an assumed ECO delay of 110 ps in RVT and 80 ps in
   LVT. An ECO longer than three gates, or on an island's worst paths, can
   need more than its island gives, and only the ECO's own timing shows it.

@@ -17,7 +17,7 @@ file is written by the sign-off command's ``--record`` option, release 1.0's row
 from the run
 ``signoff-5``, release 1.1's from ``signoff-llr-2``, the 1.1 GHz grade's from
 ``signoff-grade-1``, the base with spare cells' from ``spares-signoff-3`` and the
-metal-only ECO's from ``signoff-fallback-3``, and its record check holds
+metal-only ECO's from ``signoff-fallback-4``, and its record check holds
 later runs to it. A routed run after the ECO stage gives the ECO's
 figures, and a hold figure in parentheses is sign-off's own. The runs of the
 1.1 GHz grade (``grade-*``) and of release 1.3's base (``spares-*``) and ECO
@@ -76,6 +76,10 @@ signoff-10         2798b26   signoff +25.4 (base) 0          +9.7      0        
 release-spares-1   f978d7e   signoff +25.4        0          +9.7      0          0     7,684        base ``--release``, SIGNOFF PASS, faults 5 of 5
 release-fallback-1 f978d7e   signoff +24.0        0          +9.7      0          0     7,684        ECO ``--release``, FAIL on the open setup goal, faults 3 of 3
 faults-needs-1     16bdce3   faults  -            -          -         -          -     -            working tree, 24 of 24 faults of releases 1.0, 1.1 and the grade
-fallback-9         16bdce3   eco     +17.3        0          +10.0     -          -     7,684        working tree, flag cleared by the fetch rise, adopted
+fallback-9         16bdce3   eco     +17.3        0          +10.0     -          -     7,684        working tree, flag cleared by the fetch rise, port 173 ps slower
 signoff-fallback-3 16bdce3   signoff +25.1        0          +9.7      0          0     7,684        working tree, ECO ``--record``, SIGNOFF PASS
+fallback-10        e6e52f5   eco     +17.3        0          +10.0     -          -     7,684        working tree, event bit behind the port's buffer, adopted
+signoff-fallback-4 e6e52f5   signoff +25.5        0          +9.7      0          0     7,684        working tree, ECO ``--record``, SIGNOFF PASS
+signoff-11         17d4c76   signoff +25.5        0          +9.7      0          0     7,684        clean make signoff, five configurations, 74 min, all SIGNOFF PASS
+releases-1         17d4c76   signoff +25.5        0          +9.7      0          0     7,684        ``--release`` of all five, SIGNOFF PASS, faults 32 of 32
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================

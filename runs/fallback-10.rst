@@ -61,7 +61,7 @@ Port                  Base (ps)   ECO (ps)    Cause
                                               spare flops whose QN nets grew
 ``llr_evt_flags[3]``  278.9       274.6       The event bit's taps
 ``fft_slot[5]``       147.4       144.3       Not traced
-Other outputs         -           -           4 to 11 ps more slack, not traced
+157 other outputs     -           -           2 to 11 ps more slack, not traced
 ===================== =========== =========== ==========================================
 
 The check was seen to fail on a base whose ``llr_evt_flags[3]`` slack was

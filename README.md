@@ -66,30 +66,34 @@ they are ([doc/release_1_3.rst](doc/release_1_3.rst)).
   `signoff/mawenzi_pdcch_status_fallback.toml`). STATUS bit 3 becomes FALLBACK,
   which is 1 once a slot's estimate has fallen back to the composite source. The
   RTL, model, unit tests, documents and testbench changes are patches in
-  `eco/status_fallback/`, applied after release 1.1's to a copy. The change is
-  mapped onto 17 spares of five islands. The nets that it joins are found by the
-  functions they compute (`flow/net_functions.py`), and the new connections are
-  routed on M2 to M4 with every other wire held (`flow/metal_eco.tcl`,
-  `flow/def_wiring.py`). The same cells stand in the same places, fill
-  included, 33 nets are rerouted, and M5 to M9 and V4 to V8 are unchanged on
-  every net.
+  `eco/status_fallback/`, applied after release 1.1's to a copy. The flag is
+  cleared by the rise of `cfg_fetch`, one cycle after the slot start, and
+  reads the delayed event bit in that cycle, so it reads as a flag cleared by
+  the start itself while no ECO net lies on the `fft_first` input path. The
+  change is mapped onto 21 spares of five islands. The nets that it joins are
+  found by the functions they compute (`flow/net_functions.py`), and the new
+  connections are routed on M2 to M4 with every other wire held
+  (`flow/metal_eco.tcl`, `flow/def_wiring.py`). The same cells stand in the
+  same places, fill included, 36 nets are rerouted, and M5 to M9 and V4 to V8
+  are unchanged on every net. The ECO stage also checks every port's slack
+  against the base (`flow/port_slack.tcl`).
 
 The following table gives the figures of release 1.3's two builds where they
 differ from the grade's or belong to them alone. The base's come from run
-`spares-signoff-3` and the ECO's from run `signoff-fallback-1`, on the working
-builds, whose ECO DEFs the clean run `signoff-10` rebuilt byte for byte and
+`spares-signoff-3` and the ECO's from run `signoff-fallback-4`, on the working
+builds, whose ECO DEFs the clean run `signoff-11` rebuilt byte for byte and
 whose figures it gave again.
 
 | Target | Requirement | Base with spare cells | Metal-only ECO | Run, check |
 |---|---|---|---|---|
-| Core clock at SS | 1.1 GHz | setup +25.4 ps (func), +4.55 ns (shift) | setup +24.0 ps (func), +4.55 ns (shift) | spares-signoff-3, signoff-fallback-1 |
-| Hold | met at every corner, also FF | +9.7 ps at FF, +16.9 at TT, +28.8 at SS | the same | spares-signoff-3, signoff-fallback-1 |
-| Spare cells | islands of the kinds a small fix needs, about 1 % of the cell area, every register within a stated reach | 52 islands of 16 cells, 87.2 um^2 (1.13 %), every register within 22 um (worst 21.6 um) | 17 spares used in 5 islands | spare check |
+| Core clock at SS | 1.1 GHz | setup +25.4 ps (func), +4.55 ns (shift) | setup +25.5 ps (func), +4.55 ns (shift) | spares-signoff-3, signoff-fallback-4 |
+| Hold | met at every corner, also FF | +9.7 ps at FF, +16.9 at TT, +28.8 at SS | the same | spares-signoff-3, signoff-fallback-4 |
+| Spare cells | islands of the kinds a small fix needs, about 1 % of the cell area, every register within a stated reach | 52 islands of 16 cells, 87.2 um^2 (1.13 %), every register within 22 um (worst 21.6 um) | 21 spares used in 5 islands | spare check |
 | Cells | about 50,000 | 48,911 synthesized, 57,459 placed | the same cells in the same places | spares-signoff-3 (frozen for the ECO) |
 | Utilization | 56 % at floorplan | 56.0 % at floorplan, 60.8 % routed | the same | spares-signoff-3 |
 | Pins | release 1.1's | ports, pins, pin order and outline equal to release 1.0's ECO DEF | equal to the base's | frozen checks |
-| ECO size | no cell added, removed or moved, at most 40 nets rerouted, masks above M4 unchanged | - | 0 added, 0 removed, 0 moved, 33 nets rerouted, M1 to M4 and V1 to V3 changed, M5 to M9 and V4 to V8 unchanged | signoff-fallback-1 (frozen), fallback-compare |
-| ECO timing | setup at SS and hold at FF at most 1 ps below the base's | - | setup 1.44 ps below (open, `signoff/pending`), hold 0.002 ps below | signoff-fallback-1 |
+| ECO size | no cell added, removed or moved, at most 40 nets rerouted, masks above M4 unchanged | - | 0 added, 0 removed, 0 moved, 36 nets rerouted, M1 to M4 and V1 to V3 changed, M5 to M9 and V4 to V8 unchanged | signoff-fallback-4 (frozen), fallback-compare |
+| ECO timing | setup at SS and hold at FF at most 1 ps below the base's | - | setup 0.05 ps above, hold 0.005 ps below; `llr_evt_flags[3]` 4.3 ps slower at the router's extraction | signoff-fallback-4, port check |
 | Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | 22,860 | 22,860 | bench workload |
 | RE-buffer read to LLR write | at most 18 cycles | 17 cycles | 17 cycles | latency checks |
 | Static IR drop | within 3 % per rail | 2.13 % | 2.13 % | ir |
@@ -109,16 +113,17 @@ removed or moved and at most 40 nets rerouted.
   static drop, SLVT 9.7 % and RVT 72.0 % of the cells, 8 chains that shift
   through every spare flop, latency 17 cycles, slot 22,860. Its own checks, the
   views' read-back and the spare check pass.
-- **ECO: one goal open.** The ECO passes its frozen check, equivalence with the
-  patched RTL's netlist, crossings and its own checks. Its bench run
-  (`fallback`) fails on the base's netlist and passes on the ECO's. Setup at SS
-  is +24.0 ps against the base's +25.4 ps, 1.44 ps below it where the goal
-  allows 1 ps (runs `signoff-fallback-1` and `signoff-10`). Every net that carries the slot start lies on
-  the `fft_first` input path, the base's worst at sign-off, and a new branch on
-  any of them cost at least 1.4 ps in four attempts (runs `fallback-5` to
-  `fallback-8`). The goal stands in `signoff/pending`, so the ECO's
-  configuration reads SIGNOFF OPEN, and its `--release` run cannot pass. Hold at
-  FF is unchanged (+9.7 ps).
+- **ECO signed off.** SIGNOFF PASS with 29 checks (run `signoff-fallback-4`,
+  `--record`): the frozen check, equivalence with the patched RTL's netlist,
+  crossings and every goal. Its bench run (`fallback`) fails on the base's
+  netlist and passes on the ECO's. Setup at SS is +25.5 ps against the base's
+  +25.4 ps, and hold at FF +9.7 ps as in the base. Four earlier mappings
+  cleared the flag by the slot start itself, and every net that carries the
+  start lies on the `fft_first` input path, the base's worst at sign-off, where
+  a new branch cost 1.4 to 5.4 ps (runs `fallback-5` to `fallback-8`). The
+  flag's clear from the rise of `cfg_fetch` keeps the ECO off that path (run
+  `fallback-9`), and taking the event bit behind the output port's buffer
+  keeps `llr_evt_flags[3]` within 4.3 ps of the base (run `fallback-10`).
 - **make signoff side by side.** The stages' input stamps and the patched
   copies are safe against a second make in one build folder, and `make signoff`
   runs the five configurations' builds, own checks and sign-off runs side by
@@ -129,22 +134,19 @@ removed or moved and at most 40 nets rerouted.
   `f06f882` or `c5a24e8` fails only that check, on the grade's limits file
   (checked with `signoff lock`).
 
-Release 1.3 is commit `f978d7e`. Its builds are those of commit `2798b26`:
-the commits between change only the planted faults' configuration entries
-and the check targets' `CHECK_ONLY` switch, `tools/README.rst` and documents,
-none of which is an input of a stage, and the commits after `f978d7e` touch
-only this file, `doc/` and `runs/`. `make signoff` on a clean clone of
-`2798b26`, with an empty home folder, rebuilt all five configurations and ran
+Release 1.3 is commit `17d4c76`, and the commits after it touch only this
+file, `doc/`, `runs/` and `tools/README.rst`. `make signoff` on a clean clone of
+`17d4c76`, with an empty home folder, rebuilt all five configurations and ran
 their own checks and sign-off runs side by side: 58 steps passed and none
-failed, in 1 h 24 min (run `signoff-10`). Releases 1.0, 1.1 and 1.2 and the base
-gave SIGNOFF PASS, and the ECO SIGNOFF OPEN on its setup goal. Release 1.0's,
-1.1's and the grade's ECO DEFs equal run `signoff-9`'s byte for byte, and so do
-their views, the GDS files with their date records masked. On that build,
-`signoff run signoff/mawenzi_pdcch_spares.toml --release` with `f978d7e`'s
-configuration gave SIGNOFF PASS with nothing open and its five planted faults
-caught (run `release-spares-1`). The ECO's release run caught its three faults
-and failed only on the open setup goal, as a release run must while a row is
-pending (run `release-fallback-1`).
+failed, in 1 h 14 min, and all five gave SIGNOFF PASS (run `signoff-11`).
+Release 1.0's, 1.1's, the grade's and the base's ECO DEFs equal run
+`signoff-10`'s byte for byte, and so do their views, the GDS files with their
+date records masked. On that build, `signoff run ... --release` gave SIGNOFF
+PASS with nothing open for all five configurations, and caught every planted
+fault: 11 of release 1.0, 3 of release 1.1, 10 of the grade, 5 of the base and
+3 of the ECO (run `releases-1`). An earlier cut of release 1.3, commit
+`f978d7e`, held an ECO that missed its setup goal by 0.44 ps (run
+`signoff-10`).
 
 ## Release 1.2
 
@@ -259,17 +261,17 @@ caveats, the pin map, the supply pins and the feed that the drop figure assumes,
 clock insertion delay and port timing at SS and FF, the resets, scan and the ring
 clock domain, and the figures that are estimates.
 
-Open, or thin. Only the first item fails a check, on the pending list:
+Open, or thin. Nothing is on the pending list, and no check fails:
 
-- The metal-only ECO's setup goal is open by 0.44 ps (release 1.3 above). The
-  next step is an RTL form of the flag whose clear needs no combinational slot
-  start: the flag cleared one cycle late by the rise of `cfg_fetch` and masked
-  by it in the status word in that cycle, which keeps every STATUS read as the
-  interface datasheet gives it.
 - The ECO stage's own timing check reads the router's extraction, which timed
   a different worst path and saw at most 1 ps where sign-off saw 1.4 to 5.4 ps
   on the `fft_first` input path (design review, risk 42). Sign-off's slack and
-  goals decide.
+  goals decide. The adopted ECO taps none of that path.
+- The ECO's port check reads the router's extraction too. The ECO makes
+  `llr_evt_flags[3]` 4.3 ps and `ring_in_data[3]` 88 ps slower than the base's
+  timing views give them (of 275 ps and 5.6 ns of slack), and 157 of the 204
+  outputs 2 to 11 ps faster, for a cause that was not traced (design review,
+  risk 43).
 - The spare plan's Vt rests on an assumed ECO delay of 110 ps in RVT and 80 ps
   in LVT against the placement's slack, and 40 of the 52 islands came out
   SLVT.
@@ -280,13 +282,11 @@ Open, or thin. Only the first item fails a check, on the pending list:
   the base's timing views do not show the ECO's paths (integration notes,
   section 11).
 - A fault's copy of a project over 3 GB, as this one now is with five builds,
-  holds no built file of over 1 MB that the fault does not name. The base's and
-  the ECO's faults name theirs and run their checks with `CHECK_ONLY=1`, which
-  leaves out the checks' build prerequisites. The faults of releases 1.0 and
-  1.1 and of the grade do not yet, so their release runs would now rebuild in
-  each copy or miss files. Those release runs were not run again.
-- The faults of the base and the ECO, like the grade's, assume a build that is
-  up to date with its checkout.
+  holds no built file of over 1 MB that the fault does not name. Every
+  configuration's layout faults now name theirs and run their checks with
+  `CHECK_ONLY=1`, which leaves out the checks' build prerequisites (run
+  `faults-needs-1`), so they read the damaged files as they stand.
+- The layout faults assume a build that is up to date with its checkout.
 
 - Hold at FF has the post-route ECO's 10 ps margin and no more. The worst hold
   paths are scan chain hops between abutting flops.
@@ -393,6 +393,6 @@ writes under `build/`, and nothing there is committed.
 | `tb/`, `tests/` | self-checking testbench, generated vectors, scan, reset and latency checks, unit tests, planted faults |
 | `constraints/` | SDC of the functional mode of each clock rate and of scan shift |
 | `flow/` | floorplan, power grid, scan, placement, Vt rule, clock tree, routing, ECO, GDS, views and their read-back, the grade's settings and make file, the spare plan and its check, and the metal-only ECO |
-| `signoff/` | sign-off configurations of releases 1.0 and 1.1, the grade, the base with spare cells and the metal-only ECO, their common part, the locked limits and the pending row |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1, the grade, the base with spare cells and the metal-only ECO, their common part and the locked limits |
 | `runs/` | table of implementation runs, their records and the sign-off figures |
 | `tools/` | tool commands, synthesis script and tool notes |
