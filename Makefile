@@ -53,7 +53,7 @@ built = $(if $(CHECK_ONLY),,$(1))
 # was written before it failed runs again next time instead of passing.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place early check-floorplan equiv signoff-ci ci clean
+.PHONY: all synth floorplan place early check-floorplan equiv signoff-ci ci clean runs-check
 .PHONY: signoff FORCE
 
 all: place
@@ -149,13 +149,17 @@ equiv: $(PLACED_DEF)
 signoff-ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD_DIR)/signoff-ci
 
+# Every run that the documents cite needs a row in the runs table and a record
+runs-check:
+	@python3 tests/runs/runs_check.py
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := signoff-ci unit-check unit-mutants llr-signoff-ci llr-unit-check llr-unpatched-check \
             llr-saturation-check grade-signoff-ci grade-cases-check spares-signoff-ci \
             fallback-signoff-ci fallback-unit-check fallback-unit-mutants fallback-unpatched-check \
-            place stitch equiv early check-floorplan
+            place stitch equiv early check-floorplan runs-check
 
 ci:
 	@passed=0; failed=0; \

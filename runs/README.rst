@@ -32,8 +32,11 @@ syn-2              3b2a1a2   synth   -63 (est.)   -          -         -        
 syn-3              4a3d82a   synth   -63 (est.)   -          -         -          -     5,953        array writes, packer bits, same netlist
 place-1            09f3ec9   place   +4.9         0          -         -          -     7,291        ideal clocks, 59 % utilization
 route-1            ee7d05f   route   +10.1        0          +6.3      0          3,127 7,514        sign-off DRC: grid stacks, SRAM pins
+signoff-1          ee7d05f   signoff +28.3        0          +6.3      0          3,127 7,514        route-1 layout, FAIL on DRC, SDC, RTL, structure
 route-2            9909429   route   +19.2        0          +6.1      0          0     7,529        six-column stacks, empty SRAM cells
+signoff-2          9909429   signoff +47.1        0          +5.1      0          0     7,529        route-2 layout, FAIL on scan enable slew
 route-3            82434d4   route   +15.9        0          +5.5      0          0     7,371        scan enable tree of four, signoff-3
+signoff-3          82434d4   signoff +23.9        0          +1.5      0          0     7,371        route-3 layout, ``--record``, SIGNOFF PASS
 signoff-4          a51581e   signoff +23.9        0          +1.5      0          0     7,371        clean ``make signoff``, SIGNOFF PASS
 place-2            6a3d85f   place   -29.6        -0.139     -         -          -     -            ingest region trial, not adopted
 route-4            d829311   route   +12.2        0          +5.5      0          -     -            macro branches on extraction estimates
@@ -61,6 +64,7 @@ release-grade-2    f502d36   signoff +24.2        0          +10.1     0        
 spares-1           bb130ab   place   -            -          -         -          -     -            working tree, 95 islands, 2.12 %, all SLVT
 spares-2           bb130ab   eco     -            -          -         -          -     -            working tree, 10 spare flops to RVT
 spares-3           f73bf6d   eco     +17.3        0          +10.0     0          0     7,684        52 spare islands, 1.13 %, adopted
+spares-signoff-2   2f8bc39   signoff +25.4        0          +9.7      0          0     7,684        working tree, base, FAIL on the record check only
 fallback-1         bb130ab   eco     -            -          -         -          -     -            working tree, plan stopped at a tie net
 fallback-2         bb130ab   eco     -            -          -         -          -     -            working tree, no access at a tapped pin
 fallback-3         bb130ab   eco     -            -          -         -          -     -            working tree, 3 router violations

@@ -61,13 +61,6 @@ has 80 cells more than the base's. The ECO costs 0.05 mW on the workload and
 nothing in leakage or drop. The crossings check passed with the holding bit's
 spare flop named as a qualified crossing.
 
-After ``make fallback-gds`` had written the GDS from the layout of run
-``fallback-7``, ``signoff run signoff/mawenzi_pdcch_status_fallback.toml
---only drc,lvs`` on the same build passed both checks in 12 minutes (run
-``signoff-fallback-2``)::
-
-    PASS  lvs          7 of 7 items passed, 106 s
-    PASS  drc          3 of 3 items passed, 698 s
-
-The clean ``make signoff`` of release 1.3 (run ``signoff-10``) builds the GDS
-in its own step before the sign-off run.
+The DRC and LVS checks of this run read a GDS written before the layout of
+run ``fallback-7``. They passed again on a GDS written from that layout (run
+``signoff-fallback-2``).

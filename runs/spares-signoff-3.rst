@@ -1,10 +1,10 @@
 ..
    ----------------------------------------------------------------------------
-   signoff-spares-3.rst  -  recorded sign-off of the base with spare cells
+   spares-signoff-3.rst  -  recorded sign-off of the base with spare cells
    ----------------------------------------------------------------------------
 
 ==============================================================
-signoff-spares-3: recorded sign-off of the base
+spares-signoff-3: recorded sign-off of the base
 ==============================================================
 
 ``signoff run signoff/mawenzi_pdcch_spares.toml --record`` ran on the build of
