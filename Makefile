@@ -194,6 +194,8 @@ include flow/spares.mk
 include flow/spare_check.mk
 include flow/status_fallback.mk
 include flow/status_fallback_layout.mk
+include flow/fallback_reports.mk
+include flow/fallback_views.mk
 
 # ----------------------------------------------------------------------------
 # Checks of the routed block and of the RTL

@@ -156,11 +156,12 @@ fallback-signoff-ci: $(FALLBACK_SRC_DONE)
 # Steps of make signoff
 FALLBACK_SIGNOFF_STEPS := fallback-unit-check fallback-unit-mutants fallback-unpatched-check \
                           fallback-latency-check fallback-reset-check fallback-scan-check \
-                          fallback-netlist-check fallback-compare fallback-bad-inputs fallback-spare-check
+                          fallback-netlist-check fallback-compare fallback-bad-inputs fallback-spare-check \
+                          fallback-views-check fallback-reports-bad-input
 
 SIGNOFF_GROUPS += fallback
 
 fallback.after  := spares
-fallback.build  := fallback-source fallback-synth fallback-eco fallback-gds
+fallback.build  := fallback-source fallback-synth fallback-eco fallback-gds fallback-views
 fallback.checks := $(FALLBACK_SIGNOFF_STEPS)
 fallback.run    := fallback-signoff-run

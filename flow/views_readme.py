@@ -4,11 +4,13 @@
 """Write README.txt of the hand-off views, with figures read from the views.
 
 Usage: views_readme.py VIEW_DIR WORK_DIR TOP [--title TEXT] [--intro TEXT]
+                       [--report NAME TEXT]...
 
 WORK_DIR holds the comparisons of the written SDC files with the committed
 ones, one for each mode and corner. --title replaces the first line, and
 --intro the paragraph below it, which is wrapped to 78 columns. Without them
-the notes describe the release views of make views.
+the notes describe the release views of make views. Each --report lists a
+further file of VIEW_DIR in the table of files, with its description.
 
 Every view must be present and readable, and the GDS must hold the SRAM as
 an empty cell, or no README is written and the script exits 1.
@@ -100,6 +102,7 @@ def main():
     parser.add_argument("top")
     parser.add_argument("--title")
     parser.add_argument("--intro")
+    parser.add_argument("--report", nargs=2, action="append", default=[], metavar=("NAME", "TEXT"))
     arguments = parser.parse_args()
     view_dir, work_dir, top = arguments.view_dir, arguments.work_dir, arguments.top
 
@@ -128,6 +131,10 @@ def main():
         vt_report = text(view("vt_mix.rpt"))
         vt_count = re.search(r"^By count: +(.*), (met|missed)$", vt_report, re.M).group(1)
         vt_area = re.search(r"^By area: +(.*), (met|missed)$", vt_report, re.M).group(1)
+        for name, description in arguments.report:
+            if not description.strip():
+                raise ValueError(f"{name} has no description")
+            text(view(name))
     except (OSError, ValueError, AttributeError) as error:
         print(f"views_readme.py: {error}")
         return 1
@@ -154,6 +161,7 @@ def main():
     for mode, title in MODES:
         files.append((f"{top}_{mode}.sdc", f"{title.lower()} constraints, {sdc_lines[mode]} lines of plain SDC"))
     files.append(("vt_mix.rpt", "standard cells and their area by threshold voltage"))
+    files += [(name, " ".join(description.split())) for name, description in arguments.report]
     files.append(("README.txt", "this file"))
 
     width_column = max(len(name) for name, _ in files) + 2

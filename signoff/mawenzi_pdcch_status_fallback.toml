@@ -77,11 +77,12 @@ min    = 0.008667
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
-# A spare input left on its tie must fail the ECO's netlist run, and a wire
-# on M5 or a used spare of another Vt must fail the comparison with the base.
-# The faults damage the ECO's final netlist or DEF. A fault's copy of the
-# project holds only the built files that it names, so each check runs with
-# CHECK_ONLY=1 on those files alone.
+# A spare input left on its tie must fail the ECO's netlist run, a wire on
+# M5 or a used spare of another Vt the comparison with the base, and a
+# filled pin opening the read-back of the views. The faults damage the ECO's
+# final netlist, DEF or LEF. A fault's copy of the project holds only the
+# built files that it names, so each check runs with CHECK_ONLY=1 on those
+# files alone.
 [[fault]]
 name    = "spare_input_on_tie"
 build   = "make fallback-source && BUILD_DIR=build/status_fallback python3 tests/faults/damage_build.py spare_input_on_tie"
@@ -104,4 +105,12 @@ build   = "BUILD_DIR=build/status_fallback python3 tests/faults/damage_build.py 
 command = "make fallback-compare CHECK_ONLY=1"
 needs   = ["build/status_fallback/layout/mawenzi_pdcch.def", "build/spares/eco/mawenzi_pdcch.def"]
 says    = "FAIL COMPONENTS differs from the base"
+release = true
+
+[[fault]]
+name    = "pin_opening_filled"
+build   = "BUILD_DIR=build/status_fallback python3 tests/faults/damage_view.py opening"
+command = "make fallback-views-check CHECK_ONLY=1"
+needs   = ["build/status_fallback/views/*"]
+says    = "FAIL views_check: abstract: pins under the M4 obstruction (1): fft_first; pins whose net runs into the obstruction (1): fft_first"
 release = true
