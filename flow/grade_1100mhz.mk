@@ -81,7 +81,7 @@ GRADE_VIEW_INTRO := The views of the routed block $(TOP) in its 1.1 GHz speed gr
   written by make grade-views from the database of the grade's post-route ECO stage. \
   make grade-views-check reads them back. The grade has the function of release 1.1, \
   closed at SS with the core clock at 909 ps, and its signal pins keep release 1.1's \
-  places, layers and sizes, so the block is pin-compatible with release 1.1. Unlike \
+  places, layers and sizes, so the block is pin-compatible with release 1.1. As in \
   the releases' abstracts, the LEF leaves each signal pin open on its own layer, from \
   the pin to the die's edge, and blocks every layer elsewhere.
 

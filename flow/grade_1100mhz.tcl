@@ -17,6 +17,3 @@ set pin_source_def $::env(RELEASE_DEF)
 set vt_rule_margin   {place 20.0 cts 15.0 route 15.0 eco 10.0}
 set vt_rule_rounds   4
 set vt_rule_recover  {place 40.0 cts 40.0}
-
-# The abstract leaves each signal pin open to a router on its own layer
-set abstract_pin_access open

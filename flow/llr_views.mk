@@ -14,7 +14,11 @@ LLR_CASES := $(LLR_SRC)/tests/cases
 LLR_VIEW_TITLE := $(TOP) hand-off views, release 1.1 (functional ECO on release 1.0)
 LLR_VIEW_INTRO := The views of the routed block $(TOP) in release 1.1, the functional \
   ECO on release 1.0 that makes the LLR saturation symmetric, written by make llr-views \
-  from the database of the functional ECO stage. make llr-views-check reads them back.
+  from the database of the functional ECO stage. make llr-views-check reads them back. \
+  Release 1.3.1 changed the abstract from the closed form, with every layer blocked over \
+  the die and the pins included, to the open form, in which each signal pin's layer is \
+  open from the pin to the die's edge. A top router that honours the obstruction may \
+  not reach a pin of the closed form.
 
 LLR_VIEW_NETLISTS := $(LLR_VIEW_DIR)/$(TOP).v $(LLR_VIEW_DIR)/$(TOP)_physical.v
 LLR_VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(LLR_VIEW_DIR)/$(TOP)_$(corner).lib)

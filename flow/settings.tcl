@@ -107,12 +107,13 @@ set spare_prefix     ""
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The abstract blocks every layer over the whole die, pins included
-# (closed), or leaves each signal pin's layer open from the pin to the die's
-# edge (open). The opening clears the pin by the kit's spacing between wide
-# metal and a minimum-width wire on M4 and M5, because the obstruction
-# around it is wide metal.
-set abstract_pin_access     closed
+# Every build's abstract leaves each signal pin's layer open from the pin
+# to the die's edge and blocks the rest (open). The closed form blocks every
+# layer over the whole die, pins included, where a top router that honours
+# the obstruction may not reach a pin. The opening clears the pin by the
+# kit's spacing between wide metal and a minimum-width wire on M4 and M5,
+# because the obstruction around it is wide metal.
+set abstract_pin_access     open
 set abstract_pin_clearance  0.072
 
 # ----------------------------------------------------------------------------

@@ -165,11 +165,14 @@ def main():
     files.append(("README.txt", "this file"))
 
     width_column = max(len(name) for name, _ in files) + 2
-    if arguments.intro:
-        intro = textwrap.wrap(arguments.intro, 78, break_on_hyphens=False)
-    else:
-        intro = [f"The views of the routed block {top}, written by make views from the",
-                 "database of the post-route ECO stage. make views-check reads them back."]
+    intro = arguments.intro or (
+        f"The views of the routed block {top}, written by make views from the database "
+        "of the post-route ECO stage. make views-check reads them back. Release 1.3.1 "
+        "changed the abstract from the closed form, with every layer blocked over the "
+        "die and the pins included, to the open form, in which each signal pin's layer "
+        "is open from the pin to the die's edge. A top router that honours the "
+        "obstruction may not reach a pin of the closed form.")
+    intro = textwrap.wrap(intro, 78, break_on_hyphens=False)
     lines = [
         arguments.title or f"{top} hand-off views",
         "",

@@ -116,3 +116,11 @@ needs   = ["build/views/mawenzi_pdcch.v", "build/views/mawenzi_pdcch.spef", "bui
            "build/views/mawenzi_pdcch_shift.sdc", "build/views/mawenzi_pdcch.lef", "build/views/mawenzi_pdcch_*.lib"]
 says    = "FAIL views_check: func:"
 release = true
+
+[[fault]]
+name    = "pin_opening_filled"
+build   = "python3 tests/faults/damage_view.py opening"
+command = "make views-check CHECK_ONLY=1"
+needs   = ["build/views/*"]
+says    = "FAIL views_check: abstract: pins under the M4 obstruction (1): fft_first; pins whose net runs into the obstruction (1): fft_first"
+release = true

@@ -89,3 +89,13 @@ build   = "cp build/eco/mawenzi_pdcch.def build/llr_symmetric/layout/mawenzi_pdc
 fails   = "gatesim"
 needs   = ["build/eco/mawenzi_pdcch.def", "build/llr_symmetric/layout/mawenzi_pdcch.def", "build/llr_symmetric/synth/mawenzi_pdcch.v"]
 release = true
+
+# The damage script finds the views under BUILD_DIR, which is release 1.1's
+# build folder here.
+[[fault]]
+name    = "pin_opening_filled"
+build   = "BUILD_DIR=build/llr_symmetric python3 tests/faults/damage_view.py opening"
+command = "make llr-views-check CHECK_ONLY=1"
+needs   = ["build/llr_symmetric/views/*"]
+says    = "FAIL views_check: abstract: pins under the M4 obstruction (1): fft_first; pins whose net runs into the obstruction (1): fft_first"
+release = true
