@@ -196,6 +196,7 @@ include flow/status_fallback.mk
 include flow/status_fallback_layout.mk
 include flow/fallback_reports.mk
 include flow/fallback_views.mk
+include flow/fallback_port_models.mk
 
 # ----------------------------------------------------------------------------
 # Checks of the routed block and of the RTL

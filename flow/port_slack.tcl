@@ -10,9 +10,30 @@ foreach lib $slow_libs {
 }
 read_db $database
 read_spef [file rootname $database].spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The committed constraints count the port delays from the register whose
+# clock arrival lies nearest the mean. New coupling on the clock wires can
+# move that choice and shift every port of a clock by the change in the
+# pessimism removed, so the base writes its constraints with the registers
+# resolved (PORT_SDC_OUT), and the run against it reads them (PORT_SDC).
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+if {[info exists ::env(PORT_SDC)]} {
+  read_sdc $::env(PORT_SDC)
+} else {
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+}
+foreach clock [all_clocks] {
+  if {![$clock is_propagated]} {
+    error "Port slack: clock [get_name $clock] is not propagated"
+  }
+}
+if {[info exists ::env(PORT_SDC_OUT)]} {
+  write_sdc $::env(PORT_SDC_OUT)
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Worst setup slack at SS through each signal port

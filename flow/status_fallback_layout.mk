@@ -20,6 +20,7 @@ FALLBACK_LAYOUT_ENV := FALLBACK_LAYOUT=$(FALLBACK_LAYOUT) SPARES_BUILD=$(SPARES_
 
 .PHONY: fallback-eco fallback-gds fallback-scan-check fallback-netlist-check fallback-signoff-run
 .PHONY: fallback-compare fallback-bad-inputs fallback-spare-check fallback-base-ports fallback-port-check
+.PHONY: fallback-port-bad-input
 .PHONY: fallback-signoff-ci
 
 # ----------------------------------------------------------------------------
@@ -61,19 +62,45 @@ $(FALLBACK_DONE): $(STAMPS)/fallback_layout.sha
 # Every port's setup slack at SS, in the base and in the ECO. A port may lose
 # at most 10 ps, the block's own hold margin, or a tenth of its slack where
 # that is more, because the base's timing views, which chip integration
-# reads, do not show the loss.
+# reads, do not show the loss. The ECO is timed with the base's constraints
+# as the base's run resolved them, so both count from the same reference
+# registers. Both name the base's settings themselves, so that a make of
+# the check alone reads the grade's constraints too.
+fallback-base-ports fallback-port-check: private export GRADE_SETTINGS := $(SPARES_SETTINGS)
+fallback-base-ports fallback-port-check: private export RELEASE_DEF := $(FINAL_DEF)
+
 fallback-base-ports: private export PORT_DATABASE := $(SPARES_BASE)/$(TOP).odb
 fallback-base-ports: private export PORT_OUT := $(FALLBACK_LAYOUT)/base_ports.txt
+fallback-base-ports: private export PORT_SDC_OUT := $(FALLBACK_LAYOUT)/base_ports.sdc
 fallback-base-ports:
 	$(call layout_stage,flow/port_slack.tcl,,$(FALLBACK_LAYOUT)/base_ports.log)
 
+FALLBACK_PORT_DIR  ?= $(FALLBACK_LAYOUT)
+FALLBACK_PORT_BASE ?= $(FALLBACK_LAYOUT)/base_ports.txt
+
 fallback-port-check: private export PORT_DATABASE := $(FALLBACK_LAYOUT)/$(TOP).odb
-fallback-port-check: private export PORT_OUT := $(FALLBACK_LAYOUT)/ports.txt
-fallback-port-check: private export PORT_BASE := $(FALLBACK_LAYOUT)/base_ports.txt
+fallback-port-check: private export PORT_OUT := $(FALLBACK_PORT_DIR)/ports.txt
+fallback-port-check: private export PORT_BASE := $(FALLBACK_PORT_BASE)
+fallback-port-check: private export PORT_SDC := $(FALLBACK_LAYOUT)/base_ports.sdc
 fallback-port-check: private export PORT_LIMIT_PS := 10
 fallback-port-check: fallback-base-ports
-	$(call layout_stage,flow/port_slack.tcl,,$(FALLBACK_LAYOUT)/ports.log)
-	grep -h '^Port slack' $(FALLBACK_LAYOUT)/ports.log
+	@mkdir -p $(FALLBACK_PORT_DIR)
+	$(call layout_stage,flow/port_slack.tcl,,$(FALLBACK_PORT_DIR)/ports.log)
+	grep -h '^Port slack' $(FALLBACK_PORT_DIR)/ports.log
+
+# The same check must stop the ECO against a base whose llr_evt_flags[3]
+# had 50 ps more slack.
+FALLBACK_PORT_BAD := $(FALLBACK_LAYOUT)/bad_ports
+
+fallback-port-bad-input: fallback-base-ports
+	@mkdir -p $(FALLBACK_PORT_BAD)
+	@awk '$$1 == "llr_evt_flags[3]" { $$2 = sprintf("%.1f", $$2 + 50) } { printf "%-24s %10s\n", $$1, $$2 }' \
+	  $(FALLBACK_LAYOUT)/base_ports.txt > $(FALLBACK_PORT_BAD)/base_ports.txt
+	@$(MAKE) --no-print-directory fallback-port-check FALLBACK_PORT_DIR=$(FALLBACK_PORT_BAD) \
+	  FALLBACK_PORT_BASE=$(FALLBACK_PORT_BAD)/base_ports.txt > $(FALLBACK_PORT_BAD)/make.log 2>&1 \
+	  && { echo "FAIL port bad input: the raised base passed"; exit 1; } \
+	  || grep -h 'Port slack: .* lost more than .*llr_evt_flags\[3\] ' $(FALLBACK_PORT_BAD)/make.log
+	@echo "PASS port bad input: the raised base was stopped"
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -157,7 +184,8 @@ fallback-signoff-ci: $(FALLBACK_SRC_DONE)
 FALLBACK_SIGNOFF_STEPS := fallback-unit-check fallback-unit-mutants fallback-unpatched-check \
                           fallback-latency-check fallback-reset-check fallback-scan-check \
                           fallback-netlist-check fallback-compare fallback-bad-inputs fallback-spare-check \
-                          fallback-views-check fallback-reports-bad-input
+                          fallback-views-check fallback-reports-bad-input fallback-port-bad-input \
+                          fallback-port-models-bad-inputs
 
 SIGNOFF_GROUPS += fallback
 

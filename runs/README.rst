@@ -86,4 +86,5 @@ fallback-10        e6e52f5   eco     +17.3        0          +10.0     -        
 signoff-fallback-4 e6e52f5   signoff +25.5        0          +9.7      0          0     7,684        working tree, ECO ``--record``, SIGNOFF PASS
 signoff-11         17d4c76   signoff +25.5        0          +9.7      0          0     7,684        clean make signoff, five configurations, 74 min, all SIGNOFF PASS
 releases-1         17d4c76   signoff +25.5        0          +9.7      0          0     7,684        ``--release`` of all five, SIGNOFF PASS, faults 32 of 32
+fallback-ports-1   9a61ab6   eco     +17.3        0          +10.0     -          -     7,684        working tree, port check on the base's reference registers, ports of the timing models
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================

@@ -93,7 +93,7 @@ whose figures it gave again.
 | Utilization | 56 % at floorplan | 56.0 % at floorplan, 60.8 % routed | the same | spares-signoff-3 |
 | Pins | release 1.1's | ports, pins, pin order and outline equal to release 1.0's ECO DEF | equal to the base's | frozen checks |
 | ECO size | no cell added, removed or moved, at most 40 nets rerouted, masks above M4 unchanged | - | 0 added, 0 removed, 0 moved, 36 nets rerouted, M1 to M4 and V1 to V3 changed, M5 to M9 and V4 to V8 unchanged | signoff-fallback-4 (frozen), fallback-compare |
-| ECO timing | setup at SS and hold at FF at most 1 ps below the base's | - | setup 0.05 ps above, hold 0.005 ps below; `llr_evt_flags[3]` 4.3 ps slower at the router's extraction | signoff-fallback-4, port check |
+| ECO timing | setup at SS and hold at FF at most 1 ps below the base's | - | setup 0.05 ps above, hold 0.005 ps below; `llr_evt_flags[3]` 10.6 ps slower at the router's extraction | signoff-fallback-4, fallback-ports-1 |
 | Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | 22,860 | 22,860 | bench workload |
 | RE-buffer read to LLR write | at most 18 cycles | 17 cycles | 17 cycles | latency checks |
 | Static IR drop | within 3 % per rail | 2.13 % | 2.13 % | ir |
@@ -123,7 +123,8 @@ removed or moved and at most 40 nets rerouted.
   a new branch cost 1.4 to 5.4 ps (runs `fallback-5` to `fallback-8`). The
   flag's clear from the rise of `cfg_fetch` keeps the ECO off that path (run
   `fallback-9`), and taking the event bit behind the output port's buffer
-  keeps `llr_evt_flags[3]` within 4.3 ps of the base (run `fallback-10`).
+  keeps `llr_evt_flags[3]` within 10.6 ps of the base, against a tenth of
+  its 279 ps of slack (runs `fallback-10`, `fallback-ports-1`).
 - **make signoff side by side.** The stages' input stamps and the patched
   copies are safe against a second make in one build folder, and `make signoff`
   runs the five configurations' builds, own checks and sign-off runs side by
