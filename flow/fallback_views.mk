@@ -15,10 +15,14 @@ FALLBACK_VIEW_INTRO := The views of the routed block $(TOP) with STATUS bit 3 (F
   made on the routed base with spare cells by rewiring its spares, and written by make \
   fallback-views from the database of the ECO stage. make fallback-views-check reads them \
   back. The ECO changes wiring on M1 to M4 and V1 to V3 only. The cells, their places and \
-  the pins are the base's, so the LEF equals the base's and the block is pin-compatible with \
-  the base and with release 1.1. The timing views rest on the ECO's own extraction, with the \
-  core clock at 909 ps as in the base. Two reports list the ECO's changes against the base \
-  and the spare cells that it took.
+  the pins are the base's, so the LEF equals the base's and the block is pin-compatible \
+  with the base and with release 1.1. The timing views rest on the ECO's own extraction, \
+  with the core clock at 909 ps as in the base. Two reports list the ECO's changes against \
+  the base and the spare cells that it took. The LEF leaves each signal pin open on its \
+  own layer, from the pin to the die's edge. Release 1.3.1 gave the abstracts of releases \
+  1.0 and 1.1 this open form, in place of their closed form, which blocked every layer \
+  over the die with the pins included, because a top router that honours that obstruction \
+  may not reach a pin.
 
 # Lines of the ECO's reports in the README, by the end of the file's name
 FALLBACK_REPORT_NOTE.changes := spares used, nets added or rewired with their layers, and the masks \

@@ -78,12 +78,15 @@ $(addprefix grade-,place stitch cts route eco gds views picture path-classes wor
 # the grade's title and opening paragraph.
 GRADE_VIEW_TITLE := $(TOP) hand-off views, 1.1 GHz speed grade (release 1.1 at 909 ps)
 GRADE_VIEW_INTRO := The views of the routed block $(TOP) in its 1.1 GHz speed grade, \
-  written by make grade-views from the database of the grade's post-route ECO stage. \
-  make grade-views-check reads them back. The grade has the function of release 1.1, \
-  closed at SS with the core clock at 909 ps, and its signal pins keep release 1.1's \
-  places, layers and sizes, so the block is pin-compatible with release 1.1. As in \
-  the releases' abstracts, the LEF leaves each signal pin open on its own layer, from \
-  the pin to the die's edge, and blocks every layer elsewhere.
+  written by make grade-views from the database of the grade's post-route ECO stage. make \
+  grade-views-check reads them back. The grade has the function of release 1.1, closed at \
+  SS with the core clock at 909 ps, and its signal pins keep release 1.1's places, layers \
+  and sizes, so the block is pin-compatible with release 1.1. As in the releases' \
+  abstracts, the LEF leaves each signal pin open on its own layer, from the pin to the \
+  die's edge, and blocks every layer elsewhere. Release 1.3.1 gave the abstracts of \
+  releases 1.0 and 1.1 this open form, in place of their closed form, which blocked every \
+  layer over the die with the pins included, because a top router that honours that \
+  obstruction may not reach a pin.
 
 ifeq ($(VIEW_SET),grade_1100mhz)
 VIEW_README_NOTES = --title "$(GRADE_VIEW_TITLE)" --intro "$(GRADE_VIEW_INTRO)"

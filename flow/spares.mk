@@ -54,14 +54,17 @@ spares-spare-picture: $(GRADE_SRC_DONE) $(ECO_DONE)
 # Notes of the hand-off views
 # ----------------------------------------------------------------------------
 SPARES_VIEW_TITLE := $(TOP) hand-off views, base with spare cells (1.1 GHz grade)
-SPARES_VIEW_INTRO := The views of the routed block $(TOP) laid out with islands of spare cells, \
-  written by make spares-views from the database of the base's post-route ECO stage. \
-  make spares-views-check reads them back. The base has the function of release 1.1, \
-  closed at SS with the core clock at 909 ps, and its signal pins keep release 1.1's \
+SPARES_VIEW_INTRO := The views of the routed block $(TOP) laid out with islands of spare \
+  cells, written by make spares-views from the database of the base's post-route ECO \
+  stage. make spares-views-check reads them back. The base has the function of release \
+  1.1, closed at SS with the core clock at 909 ps, and its signal pins keep release 1.1's \
   places, layers and sizes, so the block is pin-compatible with release 1.1. The spare \
   cells are named spare_<island>_<kind>_<n>; their logic is tied off and drives nothing, \
   and their flops are clocked and in the scan chains. As in the grade's views, the LEF \
-  leaves each signal pin open on its own layer, from the pin to the die's edge.
+  leaves each signal pin open on its own layer, from the pin to the die's edge. Release \
+  1.3.1 gave the abstracts of releases 1.0 and 1.1 this open form, in place of their \
+  closed form, which blocked every layer over the die with the pins included, because a \
+  top router that honours that obstruction may not reach a pin.
 
 ifeq ($(VIEW_SET),spares)
 VIEW_README_NOTES = --title "$(SPARES_VIEW_TITLE)" --intro "$(SPARES_VIEW_INTRO)"
