@@ -279,8 +279,8 @@ findings.
    * - G5
      - medium
      - Opening the abstract in the one view script would change the releases' LEFs under the same names.
-     - The opening is a setting of the grade's views alone. The releases' views stay byte-equal, and the grade's read-back routes a wire onto every pin through its opening.
-     - ``make grade-views-check``, and the releases' views in run ``signoff-9``
+     - The opening was a setting of the grade's views alone, and the releases' views stayed byte-equal in release 1.2. Release 1.3.1 set it for every build on purpose (risk 45), and the releases' other views stayed byte-equal.
+     - ``make grade-views-check``, the releases' views in runs ``signoff-9`` and ``signoff-13``
 
 5. Review of release 1.3
 ========================
@@ -290,8 +290,10 @@ findings.
 
 Release 1.3 (*Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*)
 lays the 1.1 GHz grade out again with spare islands, and then makes STATUS
-bit 3 FALLBACK by rewiring spares on M1 to M4. The following table keeps the
-risks that the two builds bring, each with the run or check that settles it.
+bit 3 FALLBACK by rewiring spares on M1 to M4. Release 1.3.1 adds the ECO's
+own views and opens the pins in the abstracts of releases 1.0 and 1.1. The
+following table keeps the risks that the two builds and release 1.3.1 (risks
+44 to 48) bring, each with the run or check that settles it.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +362,33 @@ risks that the two builds bring, each with the run or check that settles it.
    * - 43
      - medium
      - A tap loads the path from its net to a port, which no sign-off goal judges and which the base's timing views, read at chip level, do not show.
-     - Seen in run ``fallback-9``, whose taps on the event bit slowed ``llr_evt_flags[3]`` by 173 ps at SS. The bit is now taken behind the port's buffer (4.3 ps), and the ECO stage stops when a port loses more than 10 ps, or a tenth of its slack where that is more. The check was seen to fail on a base with one port's slack raised by 50 ps.
-     - ``make fallback-port-check`` in ``make fallback-eco``, run ``fallback-10``
+     - Seen in run ``fallback-9``, whose taps on the event bit slowed ``llr_evt_flags[3]`` by 173 ps at SS. The bit is now taken behind the port's buffer, and the ECO stage stops when a port loses more than 10 ps, or a tenth of its slack where that is more. The check first compared each side against its own reference register, which the committed constraints choose at the mean clock arrival. The ECO's coupling moved that choice, so 157 outputs read 1.7 to 11.4 ps better and ``llr_evt_flags[3]`` lost 4.3 ps where it loses 10.6 ps (run ``fallback-ports-1``). The ECO is now timed with the base's constraints as resolved, and 7 ports change, none over its limit. The check was seen to fail on a base with one port's slack raised by 50 ps, before and after the fix. The ECO's timing models give the same changes within 0.3 ps.
+     - ``make fallback-port-check`` in ``make fallback-eco``, ``make fallback-port-bad-input``, ``make fallback-port-models``, runs ``fallback-10`` and ``fallback-ports-1``
+   * - 44
+     - medium
+     - The ECO's hand-off views differ from what sign-off judged, because they come from the router's extraction of the ECO's layout.
+     - Every build's views come from the router's extraction. The ECO's read-back times both modes on its netlist, SPEF and SDC (setup +17.3 ps, hold +29.1 ps at SS, as the base's read-back gives), and sign-off's goals judged the ECO itself.
+     - ``make fallback-views-check``, run ``signoff-13``
+   * - 45
+     - medium
+     - Opening the abstracts of releases 1.0 and 1.1 changes a view that a chip may already hold.
+     - The opening only removes obstruction at the pins' layers, so a top that was routed to the closed form stays legal. No layout changed, and every other view of both releases is byte-equal to the earlier build's. A filled opening fails each read-back.
+     - ``make views-check``, ``make llr-views-check``, faults ``pin_opening_filled``, runs ``signoff-13`` and ``releases-3``
+   * - 46
+     - medium
+     - The ECO's hand-off SDC chooses other reference registers than the base's, so its output budgets read 1.7 to 11.4 ps better than the base's against the same paths.
+     - Accepted. It is the committed constraints' own choice on the ECO's layout, which sign-off timed. The integration notes give the ECO's port changes against the base's registers and name both choices.
+     - *Mawenzi-PDCCH integration notes*, section 11.4, run ``fallback-ports-1``
+   * - 47
+     - low
+     - The change report or the spare inventory disagrees with the layout that it describes.
+     - The reports are measured from both DEFs and checked against the edit list, the mapping and the comparison's report. They stop on any disagreement and were seen to stop on a spare that no island holds.
+     - ``make fallback-reports-bad-input``
+   * - 48
+     - low
+     - A document cites a run that has no row in the runs table or no record.
+     - ``make runs-check`` holds every cited run to one row and one record, in CI. It failed with 14 misses before the missing records were written.
+     - ``make runs-check``
 
 5.2 Plan review of release 1.3
 ------------------------------
@@ -442,8 +469,8 @@ with its outcome (done, open or accepted) and where it is settled.
    * - S13
      - medium
      - The ECO has no Liberty or LEF of its own, so a chip-level run with the base's views does not see its paths.
-     - Open. The base's abstract serves the ECO, and its DEF, netlist and SPEF can stand in for timing.
-     - *Mawenzi-PDCCH integration notes*, section 11.1
+     - Done in release 1.3.1. The ECO has its own views, a change report and a spare inventory, and they read back.
+     - *Mawenzi-PDCCH integration notes*, section 11.3, run ``signoff-13``
    * - S14
      - high
      - The ECO stage times the ECO with the router's extraction, which differs from sign-off's. On an input path with little slack the two can disagree by more than the 1 ps allowance.

@@ -65,11 +65,13 @@ its path. The following table gives each file with its contents and its caveats.
      - The abstract, with the block's size, the signal pins by edge and layer
        (section 5), the VDD and VSS pins on the M9 straps (section 6), and
        obstructions over the macros and over the routing layers.
-     - Every layer from M1 to M9 is blocked over the whole die, so a top
-       router neither crosses the block nor meets its wires. The pins lie on
-       the die's edges, where the read-back's top reaches all 423 of them
-       through the blockage. The 1.1 GHz grade's abstract leaves each pin open
-       on its layer (section 10). The drop figure of section 6.3 holds only when
+     - Every layer from M1 to M9 is blocked over the die, so a top router
+       neither crosses the block nor meets its wires, except that each
+       signal pin's layer (M4 or M5) is open from the pin to the die's edge,
+       0.072 um around the pin. The read-back's top routes a wire onto each of
+       the 423 pins through its opening and measures the wires against the
+       obstruction. Before release 1.3.1 this release's abstract blocked the
+       pins too (section 10). The drop figure of section 6.3 holds only when
        the top feeds the M9 pins as section 6.2 describes.
    * - ``mawenzi_pdcch_ss.lib``, ``mawenzi_pdcch_tt.lib``,
        ``mawenzi_pdcch_ff.lib``
@@ -154,7 +156,8 @@ Total  55,081    100 %     7,360.5       100 %
 *Tools of the flow*. ``make signoff`` rebuilds every stage from a clean checkout to
 the GDS and the views, and runs the project's own checks and the sign-off command.
 ``make views-check`` reads every view back in a clean router session and fails on
-any error or on a constraint that matches nothing.
+any error, on a constraint that matches nothing, or on a pin that the top's
+wire cannot reach through its opening.
 ``make handoff-report`` writes the clock insertion delays and port timing of
 sections 3.2 and 4.2 to ``build/eco/handoff_ss.rpt`` and
 ``build/eco/handoff_ff.rpt``, in one router session for each corner.
@@ -455,21 +458,26 @@ are given in that document (section 4).
 
 ``make grade-views`` writes the grade's views into ``build/grade_1100mhz/views/``
 in the same set and formats as section 2, and ``make grade-views-check`` reads
-them back. The builds differ in their abstracts as the following table gives.
+them back. The grade's abstract was the first to leave each signal pin's
+layer open. Release 1.3.1 gave releases 1.0 and 1.1 the same form, as the
+following table gives.
 
 ============= ================================ =========================================
 Build         Views                            Abstract
 ============= ================================ =========================================
-Release 1.0   ``build/views``                  every layer blocked over the whole die,
-                                               pins included
-Release 1.1   ``build/llr_symmetric/views``    as release 1.0, byte for byte
-1.1 GHz grade ``build/grade_1100mhz/views``    every layer blocked, except each signal
+Release 1.0   ``build/views``                  every layer blocked, except each signal
                                                pin's layer (M4 or M5) from the pin to
-                                               the die's edge, 0.072 um around it
+                                               the die's edge, 0.072 um around it;
+                                               until release 1.3.1 every layer blocked
+                                               over the whole die, pins included
+Release 1.1   ``build/llr_symmetric/views``    as release 1.0, byte for byte
+1.1 GHz grade ``build/grade_1100mhz/views``    as release 1.0, from release 1.2 on
 ============= ================================ =========================================
 
-A top router can reach the grade's pins through their openings. The releases'
-pins lie under the obstruction, which a router that honours it cannot enter.
+The old form left every pin under the obstruction, which a top router that
+honours it cannot enter. No layout changed, and every other view of releases
+1.0 and 1.1 is the same file as before (run ``signoff-13``). A checkout of
+``f06f882`` or ``c5a24e8`` still builds the old form.
 
 11. Release 1.3
 ===============
@@ -484,17 +492,15 @@ STATUS bit 3 read the FALLBACK flag. Both keep the grade's outline, pins,
 supply pins, macros, clocks and port budgets, so section 10 holds for them.
 Their views are given in the following table.
 
-============= ============================ ================================================
-Build         Views                        Abstract and timing
-============= ============================ ================================================
-Base          ``build/spares/views``       The grade's open abstract, each signal pin's
-                                           layer open from the pin to the die's edge.
-                                           Timing views of the base's own layout
-ECO           none of its own              The base's abstract serves, because no cell or
-                                           pin moves and every change lies under the
-                                           blocked area. The base's timing views do not
-                                           hold the ECO's paths
-============= ============================ ================================================
+============= ================================ ============================================
+Build         Views                            Abstract and timing
+============= ================================ ============================================
+Base          ``build/spares/views``           The grade's open abstract, each signal pin's
+                                               layer open from the pin to the die's edge.
+                                               Timing views of the base's own layout
+ECO           ``build/status_fallback/views``  Its own, from the ECO's database (section
+                                               11.3). The LEF is the base's byte for byte
+============= ================================ ============================================
 
 ``make spares-views`` writes the base's views in the set and formats of
 section 2, and ``make spares-views-check`` reads them back. The read-back times
@@ -505,17 +511,10 @@ inputs are tied low, and their flops are in the scan chains, which are 13
 flops longer each on ``clk`` and 14 on ``ring_clk`` than the grade's (section 7,
 and *Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*, section 2.4).
 
-The ECO has no hand-off views of its own in this release. Its build holds the
-DEF, the GDS, the netlist and the SPEF (``build/status_fallback/layout`` and
-``build/status_fallback/final``), which a chip-level run can read instead of
-the base's. The ECO changes no port's timing budget, and its own paths end
-at registers inside the block. Its taps lengthen a few port paths, which the
-base's timing views do not show. At SS, with the router's extraction,
-``llr_evt_flags[3]`` keeps 274.6 ps against the base's 278.9 ps,
-``ring_in_data[3]`` 5,647 ps against 5,735 ps, and ``scan_out[2]`` to
-``scan_out[4]`` 5.7 ps less than in the base. No other port loses more than
-3.1 ps. The ECO taps no net of the ``fft_first`` input path
-(*Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*, section 3.5).
+Release 1.3.1 gives the ECO hand-off views of its own (section 11.3) and
+gives the ports whose timing it changes from its timing models (section
+11.4). Before it, the ECO had none, and a chip-level run had to read the
+ECO's DEF, GDS, netlist and SPEF from its build folders.
 
 The ECO is signed off. Its setup at SS is 0.05 ps better than the base's and
 its hold at FF 0.005 ps worse, both within the 1 ps that its sign-off allows
@@ -537,3 +536,183 @@ status mirror has carried it, as it reads bit 2 and the slot count. The block
 has no register that tells the ECO from the base, so firmware that runs on
 both must learn the build from the chip, and must not take a 0 in bit 3 on a
 block without the ECO to mean that no slot fell back.
+
+11.3 Views of the metal-only ECO
+--------------------------------
+
+``make fallback-views`` writes the ECO's views into
+``build/status_fallback/views/`` from the ECO's own database, in the set and
+formats of section 2.1, with two reports beside them. ``make
+fallback-views-check`` reads them back as section 2.4 describes: it times both
+modes on the ECO's netlist, SPEF and SDC, and routes a top onto all 423 pins
+through the openings. Each file is given with its caveats in the following
+table. The caveats of section 2.1 hold as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Contents
+     - Caveats
+   * - ``mawenzi_pdcch.gds``
+     - The ECO's routed layout, with the commit's date.
+     - The base's mask set serves for every layer but M1 to M4 and V1 to V3
+       (``mawenzi_pdcch_changes.rpt``).
+   * - ``mawenzi_pdcch.lef``
+     - The abstract, equal to the base's byte for byte. ``make
+       fallback-views`` stops on any difference.
+     - None beyond the base's.
+   * - ``mawenzi_pdcch_ss.lib``, ``mawenzi_pdcch_tt.lib``,
+       ``mawenzi_pdcch_ff.lib``
+     - Timing models from the ECO's own extraction, each written in a
+       session of its own corner.
+     - The extraction is the router's, as for every build's views. Sign-off
+       extracts again, and its goals judged the ECO's setup and hold.
+   * - ``mawenzi_pdcch.v``, ``mawenzi_pdcch_physical.v``
+     - The ECO's routed netlists. The 21 spares that the ECO took now carry
+       logic, and the 759 others stay tied off.
+     - None beyond the base's.
+   * - ``mawenzi_pdcch.spef``
+     - The parasitics of the ECO's layout, extracted by the ECO stage.
+     - One extraction serves SS, TT and FF.
+   * - ``mawenzi_pdcch_func.sdc``, ``mawenzi_pdcch_shift.sdc``
+     - Plain SDC of both modes, written from the committed constraints on the
+       ECO's layout.
+     - The committed constraints choose each clock's reference register on
+       the layout that they time. On the ECO's, the new wires' coupling moves
+       the mean clock arrival by 0.003 ps on ``clk`` and 0.025 ps on
+       ``ring_clk``, and other registers are chosen than in the base's SDC
+       (section 11.4).
+   * - ``vt_mix.rpt``
+     - Cells and area by threshold voltage.
+     - None.
+   * - ``mawenzi_pdcch_changes.rpt``
+     - The change report: each spare used, with its island, kind, master, Vt
+       and place, each net added or rewired with its layers in the base and
+       in the ECO, and the masks that differ from the base's.
+     - A chip taped out with the base needs the seven masks M1, V1, M2, V2,
+       M3, V3 and M4 made again.
+   * - ``mawenzi_pdcch_spares.rpt``
+     - The spare inventory after the ECO: each island's free cells by kind
+       and Vt, with the used ones marked.
+     - The next metal-only ECO starts from it, on the ECO's database.
+   * - ``README.txt``
+     - The list of the files with their sizes and caveats.
+     - None.
+
+11.4 Port timing of the ECO
+---------------------------
+
+``make fallback-port-models`` times each port of the base's and of the ECO's
+timing models at SS (setup) and FF (hold) in the same way. Each model stands in
+a top whose ports meet its pins and is timed with the base's functional
+hand-off SDC. The model holds no register, so each port delay counts from the
+arrival of the SDC's reference register on the base's netlist and SPEF. Every
+port whose slack changed by 0.1 ps or more is given in the following table,
+from the report ``build/status_fallback/checks/port_models.rpt`` of run
+``signoff-13``. The other 354 timed ports are unchanged.
+
+======================== ========== ========== ========== ========
+Port                     Check      Base (ps)  ECO (ps)   Change
+======================== ========== ========== ========== ========
+``ring_in_data[3]``      Setup, SS  5735.2     5647.1     -88.12
+``llr_evt_flags[3]``     Setup, SS  260.3      250.0      -10.29
+``llr_rsp_data[85]``     Setup, SS  250.5      246.0      -4.47
+``llr_rsp_data[55]``     Setup, SS  249.3      245.0      -4.32
+``fft_slot[5]``          Setup, SS  147.6      145.1      -2.53
+``llr_evt_addr[2]``      Setup, SS  249.8      248.6      -1.26
+``ring_in_data[8]``      Setup, SS  5734.9     5733.8     -1.10
+``ring_in_data[34]``     Setup, SS  4943.4     4942.5     -0.92
+``llr_rsp_data[54]``     Setup, SS  231.1      230.3      -0.83
+``ring_in_data[13]``     Setup, SS  5743.9     5743.2     -0.75
+``ring_in_data[35]``     Setup, SS  4942.5     4941.7     -0.74
+``ring_in_data[6]``      Setup, SS  5750.8     5750.1     -0.69
+``ring_in_data[33]``     Setup, SS  4929.0     4928.4     -0.66
+``ring_in_data[32]``     Setup, SS  4927.0     4926.3     -0.65
+``ring_in_data[44]``     Setup, SS  4691.4     4690.8     -0.64
+``ring_in_data[46]``     Setup, SS  4859.9     4859.3     -0.64
+``ring_in_data[42]``     Setup, SS  4577.3     4576.7     -0.64
+``ring_in_data[43]``     Setup, SS  4638.3     4637.7     -0.64
+``ring_in_data[47]``     Setup, SS  4886.4     4885.8     -0.64
+``ring_in_data[40]``     Setup, SS  4501.0     4500.3     -0.63
+``ring_in_data[41]``     Setup, SS  4503.5     4502.9     -0.63
+``ring_in_data[45]``     Setup, SS  4786.0     4785.4     -0.63
+``ring_in_valid``        Setup, SS  4851.7     4851.1     -0.63
+``ring_in_data[0]``      Setup, SS  5746.2     5745.6     -0.56
+``ring_in_data[36]``     Setup, SS  4963.2     4962.7     -0.54
+``ring_in_data[37]``     Setup, SS  4958.7     4958.1     -0.54
+``ring_in_data[38]``     Setup, SS  4956.3     4955.7     -0.54
+``ring_in_data[39]``     Setup, SS  4957.5     4957.0     -0.54
+``ring_in_data[18]``     Setup, SS  5788.1     5787.6     -0.49
+``ring_in_data[14]``     Setup, SS  5745.2     5744.7     -0.44
+``llr_req_addr[2]``      Setup, SS  278.0      277.6      -0.43
+``ring_in_data[2]``      Setup, SS  5723.0     5722.7     -0.36
+``ring_in_data[12]``     Setup, SS  5731.7     5731.3     -0.35
+``llr_evt_flags[0]``     Setup, SS  241.3      241.1      -0.28
+``llr_release``          Setup, SS  179.9      179.7      -0.28
+``llr_evt_addr[5]``      Setup, SS  267.5      267.2      -0.27
+``llr_evt_addr[1]``      Setup, SS  260.8      260.5      -0.26
+``llr_evt_addr[7]``      Setup, SS  251.7      251.4      -0.26
+``llr_evt_addr[6]``      Setup, SS  262.0      261.7      -0.26
+``llr_evt_addr[3]``      Setup, SS  256.8      256.6      -0.20
+``llr_evt_valid``        Setup, SS  265.2      265.0      -0.20
+``llr_evt_flags[1]``     Setup, SS  260.7      260.5      -0.20
+``llr_evt_kind[1]``      Setup, SS  253.2      253.1      -0.19
+``llr_evt_addr[0]``      Setup, SS  269.9      269.7      -0.19
+``llr_evt_id[6]``        Setup, SS  261.0      260.8      -0.19
+``llr_evt_flags[2]``     Setup, SS  261.5      261.3      -0.18
+``llr_evt_id[7]``        Setup, SS  262.8      262.6      -0.18
+``llr_evt_id[0]``        Setup, SS  251.5      251.3      -0.15
+``ring_in_data[22]``     Setup, SS  5785.9     5785.7     -0.14
+``ring_in_data[19]``     Setup, SS  5782.8     5782.6     -0.14
+``ring_in_data[21]``     Setup, SS  5773.6     5773.5     -0.14
+``ring_in_data[17]``     Setup, SS  5782.3     5782.2     -0.14
+``llr_evt_id[5]``        Setup, SS  253.9      253.8      -0.14
+``ring_out_data[0]``     Setup, SS  5767.6     5767.5     -0.14
+``ring_in_data[20]``     Setup, SS  5789.8     5789.6     -0.13
+``ring_in_data[31]``     Setup, SS  5799.4     5799.3     -0.13
+``fft_ready``            Setup, SS  55.9       55.8       -0.12
+``llr_req_addr[6]``      Setup, SS  267.5      267.4      -0.11
+``ring_in_data[28]``     Setup, SS  5843.7     5843.6     -0.11
+``ring_out_data[17]``    Setup, SS  5771.9     5771.8     -0.11
+``ring_out_data[25]``    Setup, SS  5762.1     5762.0     -0.10
+``ring_in_data[15]``     Setup, SS  5741.3     5741.5     +0.21
+``ring_in_data[11]``     Setup, SS  5749.4     5749.7     +0.30
+``fft_first``            Hold, FF   36.8       36.7       -0.11
+``llr_evt_addr[6]``      Hold, FF   33.8       33.9       +0.10
+``llr_evt_addr[1]``      Hold, FF   34.2       34.3       +0.10
+``llr_evt_addr[7]``      Hold, FF   37.8       37.9       +0.10
+``llr_evt_addr[5]``      Hold, FF   31.8       31.9       +0.10
+``llr_evt_flags[0]``     Hold, FF   41.6       41.7       +0.11
+``ring_in_data[34]``     Hold, FF   18.8       18.9       +0.11
+``fft_valid``            Hold, FF   32.9       33.1       +0.17
+``llr_req_addr[2]``      Hold, FF   25.9       26.1       +0.19
+``ring_in_data[4]``      Hold, FF   19.1       19.4       +0.32
+``llr_rsp_data[54]``     Hold, FF   47.0       47.3       +0.35
+``llr_evt_addr[2]``      Hold, FF   39.0       39.5       +0.49
+``fft_slot[5]``          Hold, FF   40.9       42.1       +1.20
+``llr_rsp_data[55]``     Hold, FF   39.2       40.9       +1.71
+``llr_rsp_data[85]``     Hold, FF   38.5       40.3       +1.75
+``llr_evt_flags[3]``     Hold, FF   35.1       38.3       +3.18
+``ring_in_data[3]``      Hold, FF   18.9       42.2       +23.30
+======================== ========== ========== ========== ========
+
+``ring_in_data[3]`` passes the STATUS read's new spares on its way to
+``ring_out_data[3]`` of the next ring node, and keeps 5.6 ns of its 10 ns
+period. ``llr_evt_flags[3]`` drives the event bit's spare flop and inverter
+besides its own load, and loses 10.3 ps of its 260 ps. The others change by
+coupling to the new wires. The same comparison at the router's extraction,
+inside ``make fallback-eco``, gives the same changes within 0.3 ps and stops
+the ECO when a port loses more than 10 ps, or a tenth of its slack where that
+is more (run ``fallback-ports-1``).
+
+The figures count from the base's reference registers. The ECO's own SDC
+(section 11.3) counts its port delays from ``u_scheduler.prep_unit[6]`` on
+``clk`` and ``u_ring_node.ring_out_data[29]`` on ``ring_clk``, in place of the
+base's ``g_lane[0].u_lane.rho_im_q[10]`` and ``u_ring_node.live_fields[100]``.
+Their clock paths share another part of the tree with each port register, so
+the ECO's netlist timed with its own SDC reads every output of a clock 1.7 to
+11.4 ps better than with the base's, with no change on the path itself (run
+``fallback-ports-1``). A top that compares the ECO with the base should use the
+table above.

@@ -462,21 +462,28 @@ A tap also loads the path through its net to a port, which no sign-off goal
 judges and which the base's timing views do not show. The ECO stage therefore
 times every port's setup slack at SS in the base and in the ECO, and stops
 when a port loses more than 10 ps, or a tenth of its slack where that is more
-(``flow/port_slack.tcl``). The ports that lose more than 3 ps are given in the
-following table (run ``fallback-10``, router extraction).
+(``flow/port_slack.tcl``). Both sides count the port delays from the base's
+reference registers, as the base's constraints resolved them. The ports that
+change by 1 ps or more are given in the following table (run
+``fallback-ports-1``, router extraction).
 
 ===================== =============== =============== ==========================================
 Port                  Base (ps)       ECO (ps)        Cause
 ===================== =============== =============== ==========================================
-``llr_evt_flags[3]``  278.9           274.6           The event bit's taps on the port's net
 ``ring_in_data[3]``   5,735.1         5,647.0         The STATUS read's gates before
                                                       ``ring_out_data[3]``
-``scan_out[2..4]``    148.1 to 233.2  142.3 to 227.4  Chains through the spare flops whose QN
-                                                      nets grew
+``llr_evt_flags[3]``  278.9           268.3           The event bit's taps on the port's net
+``llr_rsp_data[85]``  269.1           264.6           Coupling to the register's QN net
+``llr_rsp_data[55]``  267.9           263.6           Coupling to the register's QN net
+``fft_slot[5]``       147.4           144.9           Coupling to a new wire
+``llr_evt_addr[2]``   268.4           267.2           Coupling to the register's QN net
+``ring_in_data[8]``   5,734.8         5,733.7         Coupling to a new wire
 ===================== =============== =============== ==========================================
 
-157 of the 204 outputs gain 2 to 11 ps at the router's extraction, for a cause
-that was not traced, and ``fft_slot[5]`` loses 3.1 ps.
+Run ``fallback-10`` first gave ``llr_evt_flags[3]`` 4.3 ps and 157 outputs 2
+to 11 ps of gain, because each side chose its own reference register and the
+ECO's coupling moved the choice. The ECO's timing models give the same changes
+within 0.3 ps (release 1.3.1, section 7).
 
 The holding bit crosses from ``clk`` to ``ring_clk`` in the status mirror's
 transfer, as the RTL's holding register does, and the sign-off configuration
@@ -525,7 +532,7 @@ fallback-9  The flag cleared by the rise of ``cfg_fetch``, one cycle   rejected
             Setup +17.3 ps at the router, +25.133 ps at sign-off, but
             the event bit's taps slowed ``llr_evt_flags[3]`` by 173 ps
 fallback-10 The event bit taken from the port's net behind its         adopted
-            buffer, which costs the port 4.3 ps, and a check of every
+            buffer, which costs the port 10.6 ps, and a check of every
             port's slack against the base. Setup +25.467 ps at
             sign-off
 =========== ========================================================== ==========
@@ -662,14 +669,121 @@ Static drop                         2.13 %                    2.13 %
 - The ECO stage's own timing reads the router's extraction, which misjudges
   the ``fft_first`` path. An ECO on an input path must be judged by sign-off's
   slack and goals checks. The STATUS ECO taps none of that path.
-- The port check also reads the router's extraction. It found 157 of the 204
-  outputs 2 to 11 ps faster in the ECO, for a cause that was not traced, and
-  ``llr_evt_flags[3]`` 4.3 ps slower than the base's timing views give it.
+- The port check reads the router's extraction. The ECO's timing models give
+  the same port changes within 0.3 ps (section 7).
 - The spare Vt rests on an assumed ECO delay of 110 ps in RVT and 80 ps in
   LVT. An ECO longer than three gates, or on an island's worst paths, can
   need more than its island gives, and only the ECO's own timing shows it.
 - An ECO can use only the base's clocks and ports. Seven islands (14 flops)
   serve ``ring_clk``, all at the ring node.
-- The ECO has no hand-off views of its own. The base's abstract serves it,
-  because cells and pins are unchanged, but the base's timing views do not
-  show the ECO's paths (*Mawenzi-PDCCH integration notes*, section 11).
+
+7. Release 1.3.1
+================
+
+Release 1.3.1 changes no layout. It gives the ECO hand-off views of its own,
+with a change report and a spare inventory, gives every port that the ECO
+changes from its timing models, and opens the pins in the abstracts of
+releases 1.0 and 1.1. Release 1.3.1 is commit ``8db7261``.
+
+7.1 Views of the ECO
+--------------------
+
+``make fallback-views`` writes the ECO's views into
+``build/status_fallback/views/`` from the ECO stage's database and SPEF, with
+the base's settings and the grade's constraints, in the set and formats of
+the other builds (*Mawenzi-PDCCH integration notes*, section 11.3). Each
+timing model is written in a session of its own corner. The ECO's LEF equals
+the base's byte for byte (77,311 bytes), because the ECO moves no cell or pin
+and the abstract holds only the outline, the pins and the obstructions, and
+``make fallback-views`` stops on any difference. ``make fallback-views-check``
+read the views back in run ``signoff-13``, as the following lines give. The
+timing parts read the slow corner, where the base's views give the same
+functional figures and +4,501.1 ps of shift setup.
+
+::
+
+    func: mawenzi_pdcch_func.sdc on 423 ports and 57468 cells, 61558 nets with every loaded
+          one in the SPEF (723 drivers without load), 2 clocks propagated, setup +17.3 ps, hold +29.1 ps
+    shift: mawenzi_pdcch_shift.sdc on 423 ports and 57468 cells, 61558 nets with every loaded
+          one in the SPEF (723 drivers without load), 2 clocks propagated, setup +4500.5 ps, hold +29.1 ps
+    abstract: LEF 147.204 x 234.360 um, 423 signal pins (west 139, east 165, north 100, south 19)
+          as in the netlist and the Liberty at ss, tt, ff, VDD and VSS on M9, M1 to M9 blocked
+          except the pin openings on M4 and M5, every pin reached through its opening, top routed
+          to all 423 nets
+    PASS views_check: func, shift, abstract read back from build/status_fallback/views
+
+7.2 Change report and spare inventory
+-------------------------------------
+
+``flow/eco_reports.py`` writes both reports from the base's and the ECO's DEFs,
+the edit list, the mapping, the plan and the comparison's report, and checks
+each against the others. The change report measures the masks shape by shape
+on every net that differs. It gives M1, V1, M2, V2, M3, V3 and M4, so a chip
+taped out with the base needs those seven masks made again, and keeps the
+front-end layers, V0 and every layer from V4 up. It lists the 21 spares used
+in islands i20, i32, i36, i40 and i41, and the 36 nets added or rewired: 16
+new, 14 tapped and 6 routed again whole. The spare inventory gives each of
+the 52 islands with its free cells by kind and Vt, as the following table
+totals them.
+
+======== ======== ======== ======== ========
+Vt       Islands  Cells    Used     Free
+======== ======== ======== ======== ========
+RVT      8        120      11       109
+LVT      4        60       2        58
+SLVT     40       600      8        592
+All      52       780      21       759
+======== ======== ======== ======== ========
+
+The tie cell of each island is not counted. The reports' script stops on an
+input that it cannot read or parse and on any disagreement between its
+inputs, and it was seen to stop on an edit list that names a spare no island
+holds (``make fallback-reports-bad-input``).
+
+7.3 Ports
+---------
+
+The ECO stage's port check had found 157 of the 204 outputs 1.7 to 11.4 ps
+faster in the ECO. The committed constraints count every port delay from the
+register whose clock arrival lies nearest the mean, and each side chose its
+own. The ECO's wires add coupling to 51 clock nets, which moved the mean
+arrival by 0.003 ps on ``clk`` and 0.025 ps on ``ring_clk`` and chose other
+registers, so every port of a clock moved by the change in the pessimism
+removed against the reference (run ``fallback-ports-1``). The ECO is now timed
+with the base's constraints as the base's run resolved them. Seven ports
+change by 1 ps or more (section 3.5), and the check still stops a base whose
+``llr_evt_flags[3]`` was raised by 50 ps.
+
+``make fallback-port-models`` times the ports of the ECO's and the base's
+timing models in the same way, at SS for setup and at FF for hold. 66 ports
+change by 0.1 ps or more, and the integration notes list every one
+(section 11.4). The models' changes equal the router's within 0.3 ps.
+
+7.4 Abstracts of releases 1.0 and 1.1
+-------------------------------------
+
+Releases 1.0 and 1.1 had an abstract that blocks every layer over the whole
+die, the pins included, and a top router that honours that obstruction may not
+reach a pin. They now have the grade's form, with each signal pin's layer open
+from the pin to the die's edge and every other place blocked. The form is the
+setting ``abstract_pin_access`` of ``flow/settings.tcl``, which only the view
+script and the read-back read, now ``open`` for every build. The read-backs
+route a top onto all 423 pins through the openings and measure the wires
+against the obstruction, and a filled opening fails them. A checkout of
+``f06f882`` or ``c5a24e8`` still builds the old abstract.
+
+7.5 Sign-off
+------------
+
+``make signoff`` on a clean clone of ``8db7261`` passed all 62 steps in 1 h
+15 min, and all five configurations gave SIGNOFF PASS (run ``signoff-13``).
+The five ECO DEFs have run ``signoff-11``'s MD5s, and every view of the four
+earlier builds equals that run's, except the LEFs of releases 1.0 and 1.1,
+whose obstruction section is now the grade's, and the views' READMEs. The
+ECO's sign-off figures are those of section 5. On that build the release
+runs of all five configurations gave SIGNOFF PASS with nothing open and caught
+all 35 planted faults, among them a filled pin opening in the views of
+releases 1.0 and 1.1 and of the ECO (run ``releases-3``). The first cut
+of the release, commit ``bc7bcdf``, differed only in the notes of three
+builds' views and gave the same results (runs ``signoff-12`` and
+``releases-2``).

@@ -87,4 +87,8 @@ signoff-fallback-4 e6e52f5   signoff +25.5        0          +9.7      0        
 signoff-11         17d4c76   signoff +25.5        0          +9.7      0          0     7,684        clean make signoff, five configurations, 74 min, all SIGNOFF PASS
 releases-1         17d4c76   signoff +25.5        0          +9.7      0          0     7,684        ``--release`` of all five, SIGNOFF PASS, faults 32 of 32
 fallback-ports-1   9a61ab6   eco     +17.3        0          +10.0     -          -     7,684        working tree, port check on the base's reference registers, ports of the timing models
+signoff-12         bc7bcdf   signoff +25.5        0          +9.7      0          0     7,684        first cut of release 1.3.1, clean make signoff, 62 steps, 76 min, all SIGNOFF PASS
+releases-2         bc7bcdf   signoff +25.5        0          +9.7      0          0     7,684        ``--release`` of all five, SIGNOFF PASS, faults 35 of 35
+signoff-13         8db7261   signoff +25.5        0          +9.7      0          0     7,684        release 1.3.1, clean make signoff, 62 steps, 75 min, all SIGNOFF PASS
+releases-3         8db7261   signoff +25.5        0          +9.7      0          0     7,684        release 1.3.1, ``--release`` of all five, SIGNOFF PASS, faults 35 of 35
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================

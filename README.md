@@ -9,7 +9,8 @@ flat ASAP7 block (`mawenzi_pdcch`) with nine `fakeram_256x128` macros and a
 1.0 GHz at the slow corner, and release 1.2 adds a speed grade of release 1.1
 at 1.1 GHz with the same outline and pins. Release 1.3 lays the grade out again
 with islands of spare cells, a base for metal-only ECOs, and makes STATUS bit 3
-(FALLBACK) on it in metal alone.
+(FALLBACK) on it in metal alone. Release 1.3.1 gives that ECO hand-off views of
+its own and opens the pins in the abstracts of releases 1.0 and 1.1.
 
 <img src="doc/layout_spares.png" alt="Routed base of release 1.3 with its 52 spare islands marked, written by make spares-spare-picture" width="260">
 
@@ -40,6 +41,78 @@ measured a figure, the last column names it. Release 1.0's figures are release
 | Power | not bounded | 81.2 mW on the workload at TT, 61.4 mW of it macros (estimate) | 90.3 mW, 67.4 mW of it macros (estimate) | signoff-9 |
 | ECO size (release 1.1) | at most 20 cells added, none moved or removed, at most 40 nets rerouted | 4 cells added, 0 moved, 0 removed, 17 nets rerouted | - | signoff-9 (frozen) |
 | ECO timing (release 1.1) | setup at SS and hold at FF at most 1 ps below release 1.0's | setup +40.9 ps, hold +10.3 ps, both unchanged | - | signoff-9 |
+
+## Release 1.3.1
+
+Release 1.3.1 changes no layout. It gives the metal-only ECO hand-off views of
+its own and opens the pins in the abstracts of releases 1.0 and 1.1, so that
+chip integration can take every signed-off build
+([doc/release_1_3.rst](doc/release_1_3.rst), section 7; integration notes,
+sections 10 and 11).
+
+- **Views of the ECO.** `make fallback-views` writes the ECO's views from its
+  own database into `build/status_fallback/views`, in the set and formats of
+  the other builds, and checks that its LEF equals the base's byte for byte.
+  Beside them stand a change report (the 21 spares used with their islands,
+  masters, Vt and places, the 36 nets added or rewired with their layers, and
+  the masks M1 to M4 and V1 to V3 that a chip taped out with the base needs
+  again) and the spare inventory after the ECO, 759 free cells in 52 islands.
+  `make fallback-views-check` times both modes on the ECO's netlist and
+  routes a top onto all 423 pins through the openings.
+- **Ports of the ECO.** `make fallback-port-models` times every port of the
+  ECO's timing models and of the base's in the same way, at SS and FF. 66
+  ports change by 0.1 ps or more, `ring_in_data[3]` by 88 ps and
+  `llr_evt_flags[3]` by 10.3 ps, and the integration notes list them all
+  (section 11.4). The ECO stage's port check had found 157 outputs 2 to 11 ps
+  faster, because each side chose its own reference register at the mean clock
+  arrival and the ECO's coupling moved that choice. It now times the ECO with
+  the base's constraints as resolved, and still stops a raised base (run
+  `fallback-ports-1`).
+- **Open-pin abstracts.** Releases 1.0 and 1.1 now have the grade's abstract
+  form, each signal pin open on its layer from the pin to the die's edge and
+  every other place blocked, because a top router that honours the old
+  obstruction may not reach a pin. It is one setting of the view script, now
+  set for every build. Their read-backs route a top onto all 423 pins through
+  the openings and measure the wires. A checkout of `f06f882` or `c5a24e8`
+  still builds the old abstract.
+- **Faults.** A filled pin opening joins the faults of releases 1.0 and 1.1 and
+  of the ECO.
+- **Run records.** Every run that a document cites has one row in
+  `runs/README.rst` and one record, which `make runs-check` holds in CI.
+
+The views that each build hands over are given in the following table. Every
+build has the same set of files, which the integration notes describe
+(section 2.1).
+
+| Build | `make` target | Folder | Abstract | Beside the views |
+|---|---|---|---|---|
+| Release 1.0 | `views` | `build/views` | open at the pins since 1.3.1 | - |
+| Release 1.1 | `llr-views` | `build/llr_symmetric/views` | open at the pins since 1.3.1 | - |
+| 1.1 GHz grade | `grade-views` | `build/grade_1100mhz/views` | open at the pins | - |
+| Base with spare cells | `spares-views` | `build/spares/views` | open at the pins | - |
+| Metal-only ECO | `fallback-views` | `build/status_fallback/views` | the base's, byte for byte | change report, spare inventory |
+
+Release 1.3.1 is commit `8db7261`. The commits after it change only this
+file, `doc/` and `runs/`. Release 1.1's patched copy takes in the whole of
+`doc/`, so a build of a later commit builds release 1.1 and the builds after
+it again, though none of their stages reads a document. `make signoff` on a
+clean clone of `8db7261`, with an empty home folder, rebuilt all five
+configurations, wrote every build's views and ran the own checks and sign-off
+runs: 62 steps passed and none failed, in 1 h 15 min, and all five gave
+SIGNOFF PASS (run `signoff-13`). No layout changed. The ECO DEFs of
+releases 1.0 and 1.1, the grade, the base and the ECO have run `signoff-11`'s
+MD5s (`ba9cf851`, `7919bb7e`, `5451ef00`, `4ccbbbea`, `93c7bf75`), and every
+view of the four earlier builds equals that run's byte for byte, the GDS files
+with their date records masked, except the two releases' LEFs and the views'
+READMEs. On that build, `signoff run ... --release` gave SIGNOFF PASS with
+nothing open for all five configurations and caught every planted fault: 12
+of release 1.0, 4 of release 1.1, 10 of the grade, 5 of the base and 4 of the
+ECO, the three filled pin openings among them (run `releases-3`). A dry run of
+CI from a clean clone gave `20 passed, 0 failed` in 4 min 57 s. The first cut, commit `bc7bcdf`, whose views' notes of
+the grade, the base and the ECO lacked the paragraph on the abstracts, gave
+the same results in all 62 steps of its clean `make signoff` (run
+`signoff-12`) and in its five release runs, with all 35 faults caught (run
+`releases-2`).
 
 ## Release 1.3
 
@@ -135,8 +208,8 @@ removed or moved and at most 40 nets rerouted.
   `f06f882` or `c5a24e8` fails only that check, on the grade's limits file
   (checked with `signoff lock`).
 
-Release 1.3 is commit `17d4c76`, and the commits after it touch only this
-file, `doc/`, `runs/` and `tools/README.rst`. `make signoff` on a clean clone of
+Release 1.3 is commit `17d4c76`, and the commits after it up to `9a61ab6`
+touch only this file, `doc/`, `runs/` and `tools/README.rst`. `make signoff` on a clean clone of
 `17d4c76`, with an empty home folder, rebuilt all five configurations and ran
 their own checks and sign-off runs side by side: 58 steps passed and none
 failed, in 1 h 14 min, and all five gave SIGNOFF PASS (run `signoff-11`).
@@ -255,8 +328,9 @@ from commit `3b2a1a2`, with one change since that left the netlist as it was (ru
 `runs/README.rst` lists every run.
 
 Chip integration takes the block from `make views`, `make llr-views` for
-release 1.1, `make grade-views` for the 1.1 GHz grade or `make spares-views`
-for the base with spare cells, and the integration notes
+release 1.1, `make grade-views` for the 1.1 GHz grade, `make spares-views`
+for the base with spare cells or `make fallback-views` for the metal-only ECO,
+and the integration notes
 ([doc/integration.rst](doc/integration.rst)), which give each view with its
 caveats, the pin map, the supply pins and the feed that the drop figure assumes,
 clock insertion delay and port timing at SS and FF, the resets, scan and the ring
@@ -268,20 +342,23 @@ Open, or thin. Nothing is on the pending list, and no check fails:
   a different worst path and saw at most 1 ps where sign-off saw 1.4 to 5.4 ps
   on the `fft_first` input path (design review, risk 42). Sign-off's slack and
   goals decide. The adopted ECO taps none of that path.
-- The ECO's port check reads the router's extraction too. The ECO makes
-  `llr_evt_flags[3]` 4.3 ps and `ring_in_data[3]` 88 ps slower than the base's
-  timing views give them (of 275 ps and 5.6 ns of slack), and 157 of the 204
-  outputs 2 to 11 ps faster, for a cause that was not traced (design review,
-  risk 43).
+- The ECO's port check reads the router's extraction too, and its timing models
+  give the same changes within 0.3 ps. The ECO makes `llr_evt_flags[3]` 10.3 ps
+  and `ring_in_data[3]` 88 ps slower in its models (of 260 ps and 5.7 ns of
+  slack), and 64 other ports change by 0.1 to 4.5 ps (integration notes,
+  section 11.4; design review, risk 43).
+- The ECO's hand-off SDC chooses other reference registers than the base's,
+  as the committed constraints do on its layout, so its output budgets read 1.7
+  to 11.4 ps better than the base's for the same paths (design review, risk 46).
 - The spare plan's Vt rests on an assumed ECO delay of 110 ps in RVT and 80 ps
   in LVT against the placement's slack, and 40 of the 52 islands came out
   SLVT.
 - A tapped net gets a new branch from its driver and keeps its wiring, but a
   net that loses pins and lies wholly on M1 to M4 (the used islands' tie nets
   and the D net of `ring_out_data[3]`) is routed again whole on M1 to M4.
-- The ECO has no hand-off views of its own. The base's abstract serves it, but
-  the base's timing views do not show the ECO's paths (integration notes,
-  section 11).
+- The ECO's views, like every build's, rest on the router's extraction, and
+  its change report takes the split of new, tapped and rerouted nets from the
+  ECO stage's plan, which it checks against both DEFs.
 - A fault's copy of a project over 3 GB, as this one now is with five builds,
   holds no built file of over 1 MB that the fault does not name. Every
   configuration's layout faults now name theirs and run their checks with
@@ -304,11 +381,10 @@ Open, or thin. Nothing is on the pending list, and no check fails:
   SS. At TT and FF single port slacks differ from the committed constraints' by
   up to 14.2 ps (integration notes, section 2.1).
 - The view read-back does not read the physical netlist or the GDS.
-- The LEF of releases 1.0 and 1.1 blocks every layer over the whole die, the
-  pins included. The read-back's small top routed to all 423 pins through it,
-  but the router reports no violation for a wire over an obstruction, so a top
-  router that honours the blockage may not reach them. The grade's LEF leaves
-  each pin open on its layer, and its read-back measures the wires itself.
+- A checkout of `f06f882` or `c5a24e8` still builds releases 1.0 and 1.1 with
+  the closed abstract of those releases, which blocks every layer over the
+  whole die, pins included. Since release 1.3.1 every build's LEF leaves each
+  pin open on its layer, and every read-back measures the wires itself.
 - make signoff runs the steps of its configurations side by side, three at a
   time and at most two sign-off runs at once (`SIGNOFF_JOBS`, `SIGNOFF_RUNS`),
   with each step's log in `build/signoff_logs`. The stage stamps and the
@@ -351,8 +427,10 @@ case check, the base's and the ECO's lock, design and bench checks with the
 FALLBACK unit tests, their mutants and the failures expected on release 1.1's
 RTL, then the flow through global placement and scan stitching, the
 equivalence check of the placed netlist against the RTL, the sign-off command's
-early check on the stitched DEF and the floorplan check. It ends with a line
-such as `19 passed, 0 failed`, after about 7 minutes on this machine.
+early check on the stitched DEF, the floorplan check and the runs check, which
+holds every run that a document cites to one row in `runs/README.rst` and one
+record. It ends with a line such as `20 passed, 0 failed`, after about 5
+minutes on this machine.
 
 `make signoff` rebuilds every stage of release 1.0 from synthesis through routing
 and the post-route ECO to the GDS and the hand-off views, release 1.1's patched
@@ -368,8 +446,11 @@ release 1.0's checks in the grade's build), the base's (the grade's checks in
 its build and the spare check) and the ECO's (the FALLBACK unit tests and
 mutants, the failures expected on release 1.1, latency and reset on the patched
 RTL, scan shift and the bench run on the ECO's netlist, the comparison with the
-base and its bad inputs, and the spare check on the ECO's database). It ends
-with the count of steps passed and its time. `make views`, `make llr-views` and `make grade-views` write the hand-off
+base and its bad inputs, the spare check on the ECO's database, the read-back of
+the ECO's views, the reports' and the port check's bad inputs, and the port
+slacks of the ECO's timing models against the base's). It ends with the count
+of steps passed and its time. `make views`, `make llr-views`, `make
+grade-views`, `make spares-views` and `make fallback-views` write the hand-off
 views, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) describe them. `make
 handoff-report`, `make unit-map`, `make placement-picture` and `make worst-paths`
