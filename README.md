@@ -108,9 +108,10 @@ READMEs. On that build, `signoff run ... --release` gave SIGNOFF PASS with
 nothing open for all five configurations and caught every planted fault: 12
 of release 1.0, 4 of release 1.1, 10 of the grade, 5 of the base and 4 of the
 ECO, the three filled pin openings among them (run `releases-3`). A dry run of
-CI from a clean clone gave `20 passed, 0 failed` in 4 min 57 s. The first cut, commit `bc7bcdf`, whose views' notes of
-the grade, the base and the ECO lacked the paragraph on the abstracts, gave
-the same results in all 62 steps of its clean `make signoff` (run
+CI from a clean clone of `6b8658f`, the documents' commit after it, gave `20
+passed, 0 failed` in 4 min 47 s. The first cut, commit `bc7bcdf`, whose views'
+notes of the grade, the base and the ECO lacked the paragraph on the abstracts,
+gave the same results in all 62 steps of its clean `make signoff` (run
 `signoff-12`) and in its five release runs, with all 35 faults caught (run
 `releases-2`).
 
