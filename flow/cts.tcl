@@ -147,12 +147,13 @@ puts "Clock tree: [llength $macro_clock_pins] macro clock pins held back"
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
+# The root buffer, buffer list, skew target and clustering are settings
 clock_tree_synthesis \
-  -root_buf                     BUFx12_ASAP7_75t_L \
-  -buf_list                     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew                     30 \
-  -sink_clustering_size         24 \
-  -sink_clustering_max_diameter 40
+  -root_buf                     $cts_root_buffer \
+  -buf_list                     $cts_buffers \
+  -max_skew                     $cts_max_skew \
+  -sink_clustering_size         $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
 
 hold_spare_flops
 estimate_parasitics -placement

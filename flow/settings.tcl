@@ -87,6 +87,17 @@ set place_density    0.60
 set place_seed       1
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Root buffer, buffer masters, skew target in ps and sink clustering of the
+# register trees. A build's own settings file may set its own.
+set cts_root_buffer       BUFx12_ASAP7_75t_L
+set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew          30
+set cts_cluster_size      24
+set cts_cluster_diameter  40
+
+# ----------------------------------------------------------------------------
 # Threshold voltages
 # ----------------------------------------------------------------------------
 # The margin in ps by stage of the rule in flow/vt_rule.tcl, which alone
