@@ -159,3 +159,68 @@ sign-off configuration of release 1.1 is
 ``signoff/mawenzi_pdcch_llr_symmetric.toml``. It includes the same locked limits
 and the same modes, crossings, scan and power as release 1.0's, and adds the
 frozen check and the ECO's goals.
+
+``make signoff`` runs release 1.1's own checks beside its sign-off run. They are
+its unit test, the failures expected on release 1.0, the case file comparison,
+latency and reset on the patched RTL, and the clock report, scan shift, Vt mix,
+netlist reset and read-back of its build. Release 1.1 has no floorplan check of
+its own (section 8). ``make ci`` runs release 1.1's lock, design and bench
+checks on the patched copy with its unit test, the failures expected on release
+1.0's RTL and the comparison of the case files.
+
+7. Release history
+==================
+
+Release 1.1 is commit ``c5a24e8``. The current checkout rebuilds it unchanged
+with ``make llr-gds llr-views``, and a checkout of ``c5a24e8`` rebuilds it as it
+was. The change was made as an ECO, as the requirements ask for a change after
+the freeze, so the release 1.0 RTL, tests and scripts stay in the checkout as
+they were and make still rebuilds release 1.0's layout byte for byte. The
+patched RTL is synthesized as the equivalence reference (section 2), and
+``flow/llr_symmetric.tcl`` adds one NOR4 and one AO21 for each of the two LLR
+registers, beside them, and reroutes only the nets that it touched (section 3).
+
+``make signoff`` on a clean checkout of ``c5a24e8`` with an empty home folder
+rebuilt release 1.0, whose ECO DEF equals run ``signoff-7``'s byte for byte, and
+then release 1.1. It ran the own checks of both builds and gave SIGNOFF PASS for
+both configurations in 48 minutes (run ``signoff-8``). ``signoff run
+signoff/mawenzi_pdcch_llr_symmetric.toml --release`` on that build gave SIGNOFF
+PASS with nothing open, and its three planted faults were caught (run
+``release-2``).
+
+At the LLR port the code ``100000`` (-32) is never read, and nothing else
+changes at any port. The integration notes (section 9) say what changed in the
+views, which ``make llr-views`` writes into ``build/llr_symmetric/views/``.
+
+The release closed the following items.
+
+- Sign-off's mutant draw catches 30 of 30, and 20 of 20 in control logic, in
+  both configurations. The testbench gained a bundle slot whose data REs put a
+  reconstruction sum just below a rounding boundary, and a STATUS read timed on
+  the status mirror's capture edge (*Testbench of the demodulator*, section 6).
+- Release 1.1's unit test and testbench fail on release 1.0's RTL and netlist
+  and pass on release 1.1's. Every run's case files differ from release 1.0's
+  only where -32 became -31, 394 of the workload's 25,920 LLRs.
+
+Later clean runs rebuilt release 1.1 with the same ECO DEF (MD5 ``7919bb7e``),
+in runs ``signoff-9``, ``signoff-11`` and ``signoff-13``. Release 1.3.1 gave it
+the open-pin abstract of the grade (release 1.3 datasheet, section 7.4), and a
+checkout of ``c5a24e8`` still builds the closed one, which blocks every layer
+over the whole die, pins included. The release runs of run ``releases-1``
+caught its 3 faults, and those of run ``releases-3`` its 4, a filled pin
+opening among them.
+
+8. Open items
+=============
+
+- Release 1.1's own checks leave out the floorplan check. It measures the
+  placed DEF's density before fill, which the ECO does not change, and on a
+  routed DEF every band reads full.
+- The functional ECO stage times the shift mode from the functional constraints
+  with ``scan_en`` at 1, so its own shift figures are read at the 1 ns period.
+  Sign-off times both modes with their own constraints.
+- The reconstruction stage's unit mutant sets bit 2 of ``low_q[2]``, while the
+  survivor of sign-off's earlier draw was bit 2 of ``low_q[1]``. The testbench
+  now catches both.
+- The open items of release 1.0 hold for release 1.1 too (release 1.0
+  datasheet, section 6).

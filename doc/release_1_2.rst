@@ -260,3 +260,59 @@ and 1.1 unchanged and then the grade, ran every build's own checks and gave
 SIGNOFF PASS for all three configurations (run ``signoff-9``). The release run
 of the grade's configuration on that build passed with nothing open and caught
 all ten planted faults (run ``release-grade-2``).
+
+The report targets of release 1.0 (``make handoff-report``, ``make unit-map``,
+``make placement-picture``, ``make worst-paths`` and ``make path-classes``)
+each have a ``grade-`` twin. ``make ci`` runs the grade's lock, design and bench
+checks and its case check.
+
+8. Release history
+==================
+
+Release 1.2 is commit ``f502d36``, and the four commits after it touched only
+the README, ``doc/`` and ``runs/``. The grade needed no patch of its own, so
+``eco/grade_1100mhz/`` stays empty (section 2), and its pins, floorplan, macros
+and power grid are release 1.0's. The Vt rule closed the clock on synthesis's
+own structure at 56.0 % utilization (run ``grade-3``), after the baseline had
+missed 909 ps by 30 ps at placement on lane paths (run ``grade-1``) and RVT
+synthesis had met the clock at 57.8 % (run ``grade-2``), so neither the
+floorplan nor the RTL was changed (section 3). In this release the grade's
+abstract alone left each signal pin open on its layer, and the releases'
+abstracts were unchanged (integration notes, section 10). Release 1.3.1 later
+gave releases 1.0 and 1.1 the same form.
+
+``signoff/mawenzi_pdcch_1100mhz.toml`` includes the grade's locked limits, and
+its frozen check against release 1.0's ECO DEF keeps the ports, pins, pin order
+and outline. The modes now stand in each configuration, no longer in the common
+file.
+
+``make signoff`` on a clean checkout of ``f502d36`` with an empty home folder
+rebuilt release 1.0, whose ECO DEF equals run ``signoff-7``'s byte for byte,
+release 1.1, whose ECO DEF equals run ``signoff-8``'s, and then the grade. It
+ran every build's own checks and gave SIGNOFF PASS for all three configurations
+in 84 minutes (run ``signoff-9``). Release 1.0's and 1.1's views equal those of
+``signoff-8``'s build byte for byte, except the dates in the GDS files. ``signoff
+run signoff/mawenzi_pdcch_1100mhz.toml --release`` on that build gave SIGNOFF
+PASS with nothing open, and its ten planted faults were caught (run
+``release-grade-2``).
+
+Later clean runs rebuilt the grade with the same ECO DEF (MD5 ``5451ef00``), in
+runs ``signoff-10``, ``signoff-11`` and ``signoff-13``, and the release runs of
+runs ``releases-1`` and ``releases-3`` caught its ten faults.
+
+9. Open items
+=============
+
+- The grade keeps 24.2 ps of setup at SS and 10.1 ps of hold at FF, the ECO
+  stage's margin. The rule sets the Vt coarsely at placement, where one round
+  took 27,960 cells to LVT and a later one took 10,375 back.
+- The static drop is 2.13 % on VSS, at the same row by the clock root as
+  release 1.0's, against the 3 % limit.
+- The equivalence check of ``make equiv`` runs on release 1.0's placed netlist
+  only. Sign-off's equivalence and RTL checks passed on the grade.
+- The grade's layout faults assume a build that is up to date with its
+  checkout, as ``make signoff`` leaves it. In a stale build make rebuilds the
+  damaged files in each fault's copy before the check reads them, and a release
+  run on such a build missed six faults (run ``release-grade-1``).
+- The open items of release 1.0 hold for the grade too (release 1.0 datasheet,
+  section 6).

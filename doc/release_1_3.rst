@@ -606,6 +606,13 @@ Check                             Result
                                   the 21 spares used named as used
 ================================= ===================================================
 
+Since release 1.3.1 the ECO's own checks in ``make signoff`` also take in the
+read-back of its views, the bad inputs of the reports and of the port check,
+and the port slacks of its timing models against the base's (section 7).
+``make ci`` runs the base's and the ECO's lock, design and bench checks, with
+the FALLBACK unit tests, their mutants and the failures expected on release
+1.1's RTL.
+
 5. Sign-off
 ===========
 
@@ -666,16 +673,46 @@ Static drop                         2.13 %                    2.13 %
 6. Open items
 =============
 
-- The ECO stage's own timing reads the router's extraction, which misjudges
-  the ``fft_first`` path. An ECO on an input path must be judged by sign-off's
-  slack and goals checks. The STATUS ECO taps none of that path.
+- The ECO stage's own timing reads the router's extraction, which timed a
+  different worst path and saw at most 1 ps where sign-off saw 1.4 to 5.4 ps on
+  the ``fft_first`` input path (design review, risk 42). An ECO on an input path
+  must be judged by sign-off's slack and goals checks. The STATUS ECO taps none
+  of that path.
 - The port check reads the router's extraction. The ECO's timing models give
-  the same port changes within 0.3 ps (section 7).
+  the same port changes within 0.3 ps (section 7). They make
+  ``llr_evt_flags[3]`` 10.3 ps and ``ring_in_data[3]`` 88 ps slower (of 260 ps
+  and 5.7 ns of slack), and 64 other ports change by 0.1 to 4.5 ps (integration
+  notes, section 11.4; design review, risk 43).
+- The ECO's hand-off SDC chooses other reference registers than the base's, as
+  the committed constraints do on its layout, so its output budgets read 1.7 to
+  11.4 ps better than the base's for the same paths (design review, risk 46).
 - The spare Vt rests on an assumed ECO delay of 110 ps in RVT and 80 ps in
-  LVT. An ECO longer than three gates, or on an island's worst paths, can
-  need more than its island gives, and only the ECO's own timing shows it.
+  LVT against the placement's slack, and 40 of the 52 islands came out SLVT.
+  An ECO longer than three gates, or on an island's worst paths, can need more
+  than its island gives, and only the ECO's own timing shows it.
+- A tapped net gets a new branch from its driver and keeps its wiring, but a
+  net that loses pins and lies wholly on M1 to M4 (the used islands' tie nets
+  and the D net of ``ring_out_data[3]``) is routed again whole on M1 to M4.
+- The ECO's views, like every build's, rest on the router's extraction, and its
+  change report takes the split of new, tapped and rerouted nets from the ECO
+  stage's plan, which it checks against both DEFs.
 - An ECO can use only the base's clocks and ports. Seven islands (14 flops)
   serve ``ring_clk``, all at the ring node.
+- A fault's copy of a project over 3 GB, as this one is with five builds, holds
+  no built file of over 1 MB that the fault does not name. Every
+  configuration's layout faults name theirs and run their checks with
+  ``CHECK_ONLY=1``, which leaves out the checks' build prerequisites (run
+  ``faults-needs-1``), so they read the damaged files as they stand.
+- The layout faults assume a build that is up to date with its checkout.
+- ``make signoff`` runs the steps of its configurations side by side, three at
+  a time and at most two sign-off runs at once (``SIGNOFF_JOBS``,
+  ``SIGNOFF_RUNS``), with each step's log in ``build/signoff_logs``. The stage
+  stamps and the patched copies are safe against a second make in one build
+  folder, but two ``grade-*`` targets given to one ``make -j`` still start two
+  makes in the grade's build. A step whose build failed is not run and counts as
+  failed.
+- The open items of release 1.0 hold for both builds too (release 1.0
+  datasheet, section 6).
 
 7. Release 1.3.1
 ================
@@ -786,4 +823,150 @@ all 35 planted faults, among them a filled pin opening in the views of
 releases 1.0 and 1.1 and of the ECO (run ``releases-3``). The first cut
 of the release, commit ``bc7bcdf``, differed only in the notes of three
 builds' views and gave the same results (runs ``signoff-12`` and
+``releases-2``).
+8. Release history
+==================
+
+8.1 Release 1.3
+---------------
+
+Release 1.3 added the base and the ECO beside releases 1.0, 1.1 and 1.2, which
+stay as they are. The base is the 1.1 GHz grade laid out again on the same RTL
+copy, constraints, case files, outline and pins, with the islands of section 2
+placed by the written rule in ``flow/spare_plan.tcl`` (settings in
+``flow/spares.tcl``). The ECO's RTL, model, unit tests, documents and testbench
+changes are patches in ``eco/status_fallback/``, applied after release 1.1's to
+a copy. The flag is cleared by the rise of ``cfg_fetch`` and reads the delayed
+event bit in that cycle, so it reads as a flag cleared by the slot start itself
+while no ECO net lies on the ``fft_first`` input path (section 3.1).
+
+Both sign-off configurations include the 1.1 GHz grade's locked limits. The
+base's ``[frozen]`` table keeps the ports, pins, pin order and outline of
+release 1.0's ECO DEF. The ECO's keeps, against the base's ECO DEF, the same
+cells in the same places with the fill (``base_layers``), the ports, pins, pin
+order and outline, and every shape on M5 to M9 and V4 to V8, and its goals allow
+no cell added, removed or moved and at most 40 nets rerouted.
+
+The base's figures come from run ``spares-signoff-3`` and the ECO's from run
+``signoff-fallback-4``, both on working builds, whose ECO DEFs the clean run
+``signoff-11`` rebuilt byte for byte and whose figures it gave again. The work
+of the release is summed up below.
+
+- **Base signed off.** SIGNOFF PASS with 29 checks (run ``spares-signoff-3``,
+  ``--record``), with setup +25.4 ps at SS and hold +9.7 ps at FF, 90.5 mW,
+  2.13 % static drop, SLVT 9.7 % and RVT 72.0 % of the cells, 8 chains that
+  shift through every spare flop, a latency of 17 cycles and a slot of 22,860.
+  Its own checks, the views' read-back and the spare check pass.
+- **ECO signed off.** SIGNOFF PASS with 29 checks (run ``signoff-fallback-4``,
+  ``--record``), the frozen check, equivalence with the patched RTL's netlist,
+  crossings and every goal among them. Its bench run (``fallback``) fails on the
+  base's netlist and passes on the ECO's. Setup at SS is +25.5 ps against the
+  base's +25.4 ps, and hold at FF +9.7 ps as in the base. Four earlier mappings
+  cleared the flag by the slot start itself, and every net that carries the
+  start lies on the ``fft_first`` input path, the base's worst at sign-off,
+  where a new branch cost 1.4 to 5.4 ps (runs ``fallback-5`` to
+  ``fallback-8``). The flag's clear from the rise of ``cfg_fetch`` keeps the
+  ECO off that path (run ``fallback-9``), and taking the event bit behind the
+  output port's buffer keeps ``llr_evt_flags[3]`` within 10.6 ps of the base,
+  against a tenth of its 279 ps of slack (runs ``fallback-10`` and
+  ``fallback-ports-1``).
+- **make signoff side by side.** The stages' input stamps and the patched
+  copies are safe against a second make in one build folder, and ``make
+  signoff`` runs the five configurations' builds, own checks and sign-off runs
+  side by side (three steps at a time, at most two sign-off runs), with each
+  step's log in ``build/signoff_logs``. Every GDS now carries the commit's
+  date.
+- **Testbench out of the lock.** The lock holds the two limits files only. A
+  checkout of ``f502d36`` passes the lock check beside today's lock, and one of
+  ``f06f882`` or ``c5a24e8`` fails only that check, on the grade's limits file
+  (checked with ``signoff lock``).
+
+Release 1.3 is commit ``17d4c76``, and the commits after it up to ``9a61ab6``
+touch only the README, ``doc/``, ``runs/`` and ``tools/README.rst``. ``make
+signoff`` on a clean clone of ``17d4c76``, with an empty home folder, rebuilt
+all five configurations and ran their own checks and sign-off runs side by side.
+58 steps passed and none failed, in 1 h 14 min, and all five gave SIGNOFF PASS
+(run ``signoff-11``). Release 1.0's, 1.1's, the grade's and the base's ECO DEFs
+equal run ``signoff-10``'s byte for byte, and so do their views, the GDS files
+with their date records masked. On that build, ``signoff run ... --release``
+gave SIGNOFF PASS with nothing open for all five configurations, and caught
+every planted fault, 11 of release 1.0, 3 of release 1.1, 10 of the grade, 5 of
+the base and 3 of the ECO (run ``releases-1``). An earlier cut of release 1.3,
+commit ``f978d7e``, held an ECO that missed its setup goal by 0.44 ps (run
+``signoff-10``).
+
+8.2 Release 1.3.1
+-----------------
+
+Release 1.3.1 changes no layout. It gives the ECO hand-off views of its own and
+opens the pins in the abstracts of releases 1.0 and 1.1, so that chip
+integration can take every signed-off build (section 7; integration notes,
+sections 10 and 11). Its changes are listed below.
+
+- **Views of the ECO.** ``make fallback-views`` writes the ECO's views from its
+  own database into ``build/status_fallback/views``, in the set and formats of
+  the other builds, and checks that its LEF equals the base's byte for byte.
+  Beside them stand a change report (the 21 spares used with their islands,
+  masters, Vt and places, the 36 nets added or rewired with their layers, and
+  the masks M1 to M4 and V1 to V3 that a chip taped out with the base needs
+  again) and the spare inventory after the ECO, 759 free cells in 52 islands.
+  ``make fallback-views-check`` times both modes on the ECO's netlist and routes
+  a top onto all 423 pins through the openings.
+- **Ports of the ECO.** ``make fallback-port-models`` times every port of the
+  ECO's timing models and of the base's in the same way, at SS and FF. 66 ports
+  change by 0.1 ps or more, ``ring_in_data[3]`` by 88 ps and
+  ``llr_evt_flags[3]`` by 10.3 ps, and the integration notes list them all
+  (section 11.4). The ECO stage's port check had found 157 outputs 2 to 11 ps
+  faster, because each side chose its own reference register at the mean clock
+  arrival and the ECO's coupling moved that choice. It now times the ECO with
+  the base's constraints as resolved, and still stops a raised base (run
+  ``fallback-ports-1``).
+- **Open-pin abstracts.** Releases 1.0 and 1.1 now have the grade's abstract
+  form, because a top router that honours the old obstruction may not reach a
+  pin. It is one setting of the view script, now set for every build. Their
+  read-backs route a top onto all 423 pins through the openings and measure
+  the wires. A checkout of ``f06f882`` or ``c5a24e8`` still builds the old
+  abstract.
+- **Faults.** A filled pin opening joins the faults of releases 1.0 and 1.1 and
+  of the ECO.
+- **Run records.** Every run that a document cites has one row in the table of
+  implementation runs and one record, which ``make runs-check`` holds in CI.
+
+The views that each build hands over are given in the following table. Every
+build has the same set of files, which the integration notes describe (section
+2.1).
+
+============= ======================= =============================== ============================ ==============================
+Build         Target                  Folder                          Abstract                     Beside the views
+============= ======================= =============================== ============================ ==============================
+Release 1.0   ``make views``          ``build/views``                 open at the pins since 1.3.1 -
+Release 1.1   ``make llr-views``      ``build/llr_symmetric/views``   open at the pins since 1.3.1 -
+1.1 GHz grade ``make grade-views``    ``build/grade_1100mhz/views``   open at the pins             -
+Base          ``make spares-views``   ``build/spares/views``          open at the pins             -
+ECO           ``make fallback-views`` ``build/status_fallback/views`` the base's, byte for byte    change report, spare inventory
+============= ======================= =============================== ============================ ==============================
+
+Release 1.3.1 is commit ``8db7261``, and the two commits after it, ``6b8658f``
+and ``4c41b2a``, changed only the README, ``doc/`` and ``runs/``. Release 1.1's
+patched copy takes in the whole of ``doc/``, so a build of a later commit builds
+release 1.1 and the builds after it again, though none of their stages reads a
+document. ``make signoff`` on a clean clone of ``8db7261``, with an empty home
+folder, rebuilt all five configurations, wrote every build's views and ran the
+own checks and sign-off runs. 62 steps passed and none failed, in 1 h 15 min,
+and all five gave SIGNOFF PASS (run ``signoff-13``). No layout changed. The ECO
+DEFs of releases 1.0 and 1.1, the grade, the base and the ECO have run
+``signoff-11``'s MD5s (``ba9cf851``, ``7919bb7e``, ``5451ef00``, ``4ccbbbea``
+and ``93c7bf75``), and every view of the four earlier builds equals that run's
+byte for byte, the GDS files with their date records masked, except the two
+releases' LEFs and the views' READMEs.
+
+On that build, ``signoff run ... --release`` gave SIGNOFF PASS with nothing open
+for all five configurations and caught every planted fault, 12 of release 1.0,
+4 of release 1.1, 10 of the grade, 5 of the base and 4 of the ECO, the three
+filled pin openings among them (run ``releases-3``). A dry run of CI from a
+clean clone of ``6b8658f``, the documents' commit after it, gave ``20 passed,
+0 failed`` in 4 min 47 s. The first cut, commit ``bc7bcdf``, whose views' notes
+of the grade, the base and the ECO lacked the paragraph on the abstracts, gave
+the same results in all 62 steps of its clean ``make signoff`` (run
+``signoff-12``) and in its five release runs, with all 35 faults caught (run
 ``releases-2``).

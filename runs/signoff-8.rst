@@ -50,7 +50,7 @@ own check of release 1.1 passed, among them::
     PASS views_check: func, shift, abstract read back from build/llr_symmetric/views
 
 Release 1.1 has no floorplan check of its own, for the reason given in the
-README. Two earlier starts of this run, at ``fa22d2a`` and ``b9cb179``, were
+release 1.1 datasheet (section 8). Two earlier starts of this run, at ``fa22d2a`` and ``b9cb179``, were
 stopped. The first showed that make signoff did not build release 1.1's
 synthesis, which its size, equivalence and gate-level checks read. The second
 was stopped when run ``faults-llr-1`` found the stage fault's miss.
