@@ -128,3 +128,35 @@ timeout $(RESET_NETLIST_TIMEOUT) poppy sim --top mawenzi_pdcch_tb --threads $(TO
   $(4)/fakeram_256x128.sv $(2) $(4)/mawenzi_pdcch_tb.sv +test=$(3) +cases=$(5) +period_ns=0.909 \
   > $(1)/$(3).log 2>&1
 endef
+
+# ----------------------------------------------------------------------------
+# One testbench run with the port tracer
+# ----------------------------------------------------------------------------
+# The tracer is bound into the design's top and writes DIR/NAME.trace. The
+# simulator's exit goes to DIR/NAME.status, and the caller judges it with the
+# log and the trace. A run that outlasts the time-out is killed, which leaves
+# its trace without the end line.
+TRACE_TIMEOUT := 600
+
+# $(call trace_simulation,DIR,NAME,RTL,PLUSARGS)
+define trace_simulation
+rm -f $(1)/$(2).log $(1)/$(2).trace $(1)/$(2).status; \
+timeout $(TRACE_TIMEOUT) poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(3) \
+  tb/fakeram_256x128.sv tb/mawenzi_pdcch_tb.sv tests/trace/port_trace.sv $(4) +port_trace=$(1)/$(2).trace \
+  > $(1)/$(2).log 2>&1; \
+echo $$? > $(1)/$(2).status
+endef
+
+# ----------------------------------------------------------------------------
+# One testbench run with the clock-gate monitor
+# ----------------------------------------------------------------------------
+# tests/gates/gate_duty.sv is bound to every clock gate wrapper, and each
+# instance appends its open cycles to DIR/gate_duty.txt when the run ends.
+# The caller judges the log, which ends with the testbench's verdict line.
+# $(call gate_duty_simulation,DIR,RUN,RTL,PLUSARGS)
+define gate_duty_simulation
+rm -f $(1)/gate_duty.txt; \
+poppy sim --top mawenzi_pdcch_tb --threads $(TOOL_THREADS) -v $(SEQ_MODEL) $(3) tests/gates/gate_duty.sv \
+  tb/fakeram_256x128.sv tb/mawenzi_pdcch_tb.sv +test=$(2) +gate_duty=$(1)/gate_duty.txt $(4) \
+  > $(1)/$(2).log 2>&1
+endef
