@@ -159,6 +159,7 @@ runs-check:
 CI_STEPS := signoff-ci unit-check unit-mutants llr-signoff-ci llr-unit-check llr-unpatched-check \
             llr-saturation-check grade-signoff-ci grade-cases-check spares-signoff-ci \
             fallback-signoff-ci fallback-unit-check fallback-unit-mutants fallback-unpatched-check \
+            power-signoff-ci power-cases-check power-unit-check \
             place stitch equiv early check-floorplan runs-check
 
 ci:
@@ -197,6 +198,7 @@ include flow/status_fallback_layout.mk
 include flow/fallback_reports.mk
 include flow/fallback_views.mk
 include flow/fallback_port_models.mk
+include flow/power.mk
 
 # ----------------------------------------------------------------------------
 # Checks of the routed block and of the RTL
@@ -243,11 +245,13 @@ reset-netlist-check: $(call built,$(ECO_DONE))
 # ----------------------------------------------------------------------------
 # Each unit test runs on its module alone. unit-mutants applies each mutant's
 # sed script to a copy of one RTL file and passes only if the matching test
-# fails on the copy.
+# fails on the copy. UNIT_RTL_DIR is the folder of the RTL files under test,
+# which a build on a patched copy names.
+UNIT_RTL_DIR     ?= rtl
 UNIT_DIR         := $(CHECK_DIR)/unit
-CLOCK_GATE_UNIT  := -v $(SEQ_MODEL) rtl/mz_clock_gate.sv
-RING_NODE_UNIT   := rtl/mz_pkg.sv rtl/mz_sync.sv rtl/mz_ring_node.sv
-RECONSTRUCT_UNIT := rtl/mz_reconstruct.sv
+CLOCK_GATE_UNIT  := -v $(SEQ_MODEL) $(UNIT_RTL_DIR)/mz_clock_gate.sv
+RING_NODE_UNIT   := $(addprefix $(UNIT_RTL_DIR)/,mz_pkg.sv mz_sync.sv mz_ring_node.sv)
+RECONSTRUCT_UNIT := $(UNIT_RTL_DIR)/mz_reconstruct.sv
 
 # The script must change exactly one line, so that a script that no longer
 # matches the RTL fails here instead of testing the unchanged file.
@@ -270,9 +274,9 @@ unit-check:
 	@$(call unit_simulation,$(UNIT_DIR),reconstruct,$(RECONSTRUCT_UNIT))
 
 unit-mutants:
-	@$(call unit_mutant,clock_gate_test_enable,clock_gate,rtl/mz_clock_gate.sv,$(CLOCK_GATE_UNIT))
-	@$(call unit_mutant,ring_node_status_ack,ring_node,rtl/mz_ring_node.sv,$(RING_NODE_UNIT))
-	@$(call unit_mutant,reconstruct_low_bit,reconstruct,rtl/mz_reconstruct.sv,$(RECONSTRUCT_UNIT))
+	@$(call unit_mutant,clock_gate_test_enable,clock_gate,$(UNIT_RTL_DIR)/mz_clock_gate.sv,$(CLOCK_GATE_UNIT))
+	@$(call unit_mutant,ring_node_status_ack,ring_node,$(UNIT_RTL_DIR)/mz_ring_node.sv,$(RING_NODE_UNIT))
+	@$(call unit_mutant,reconstruct_low_bit,reconstruct,$(UNIT_RTL_DIR)/mz_reconstruct.sv,$(RECONSTRUCT_UNIT))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -368,4 +372,4 @@ llr-signoff-run:
 	signoff run $(LLR_SIGNOFF) -j 4 --out $(LLR_DIR)/signoff
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route eco final lib checks views view_work signoff signoff_logs llr_symmetric grade_1100mhz spares status_fallback copies.lock $(TOP).png)
+	rm -rf $(addprefix $(BUILD_DIR)/,stamps synth floorplan place equiv signoff-early signoff-ci stitch cts route eco final lib checks views view_work signoff signoff_logs llr_symmetric grade_1100mhz spares status_fallback power copies.lock $(TOP).png)

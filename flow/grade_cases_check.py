@@ -1,20 +1,21 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# grade_cases_check.py  -  the grade's bench reads release 1.1's case files
+# grade_cases_check.py  -  a build's bench reads release 1.1's case files
 # ----------------------------------------------------------------------------
-"""Check that the 1.1 GHz grade is judged on release 1.1's case files.
+"""Check that a build on release 1.1 is judged on release 1.1's case files.
 
-Fails unless:
-  - every bench run of the grade's design description reads CASES through
+The build is the 1.1 GHz grade unless --build names another, which the
+verdict line names. Fails unless:
+  - every bench run of the build's design description reads CASES through
     +cases, and CASES is the bench's only data folder;
   - CASES holds a folder for each run, with the same file names as the
     release 1.0 case folder RELEASE_CASES;
   - CASES differs from RELEASE_CASES, and only in LLR and alternative LLR
     files, so that it is release 1.1's and not release 1.0's;
-  - no grade patch touches the model, the vector generator, a case file or
-    the bench.
+  - no patch of the build touches the model, the vector generator, a case
+    file or the bench.
 
-usage: grade_cases_check.py GRADE_JSON CASES RELEASE_CASES [PATCH ...]
+usage: grade_cases_check.py [--build NAME] DESIGN_JSON CASES RELEASE_CASES [PATCH ...]
 """
 
 import json
@@ -29,10 +30,17 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    build = "grade"
+    if arguments[:1] == ["--build"]:
+        if len(arguments) < 2:
+            sys.exit(__doc__)
+        build = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 3:
         sys.exit(__doc__)
-    design_path, cases, release_cases = sys.argv[1:4]
-    patches = sys.argv[4:]
+    design_path, cases, release_cases = arguments[:3]
+    patches = arguments[3:]
 
     with open(design_path) as handle:
         bench = json.load(handle)["bench"]
@@ -80,7 +88,7 @@ def main():
 
     print(f"PASS grade_cases: {len(runs)} bench runs read {cases}; "
           f"{len(differing)} of its {compared} case files are release 1.1's LLRs, the rest equal release 1.0's; "
-          f"{len(patches)} grade patches leave the model, cases and bench alone")
+          f"{len(patches)} {build} patches leave the model, cases and bench alone")
 
 
 if __name__ == "__main__":
