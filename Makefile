@@ -187,6 +187,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/analysis.mk
 include flow/llr_symmetric.mk
+include flow/power_trace.mk
 include flow/llr_layout.mk
 include flow/llr_views.mk
 include flow/metal_eco.mk
@@ -199,6 +200,7 @@ include flow/fallback_reports.mk
 include flow/fallback_views.mk
 include flow/fallback_port_models.mk
 include flow/power.mk
+include flow/power_report.mk
 
 # ----------------------------------------------------------------------------
 # Checks of the routed block and of the RTL
