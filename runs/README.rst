@@ -91,4 +91,5 @@ signoff-12         bc7bcdf   signoff +25.5        0          +9.7      0        
 releases-2         bc7bcdf   signoff +25.5        0          +9.7      0          0     7,684        ``--release`` of all five, SIGNOFF PASS, faults 35 of 35
 signoff-13         8db7261   signoff +25.5        0          +9.7      0          0     7,684        release 1.3.1, clean make signoff, 62 steps, 75 min, all SIGNOFF PASS
 releases-3         8db7261   signoff +25.5        0          +9.7      0          0     7,684        release 1.3.1, ``--release`` of all five, SIGNOFF PASS, faults 35 of 35
+power-1            385dac1   power   -            -          -         -          -     -            working tree, release 1.1's power at TT from ``signoff-13``, 19.80 mW of standard cells
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================
