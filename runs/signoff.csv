@@ -47,6 +47,23 @@ mawenzi_pdcch_llr_symmetric,slot_lane_cycles,22860
 mawenzi_pdcch_llr_symmetric,synth_cells,49209
 mawenzi_pdcch_llr_symmetric,timed_endpoints,36984
 mawenzi_pdcch_llr_symmetric,wire_length_um,413752
+mawenzi_pdcch_power,bench_lanes,1
+mawenzi_pdcch_power,bench_slot_cycles,23116
+mawenzi_pdcch_power,cell_area_um2,7544.45
+mawenzi_pdcch_power,core_area_um2,33679.2
+mawenzi_pdcch_power,die_area_um2,34498.7
+mawenzi_pdcch_power,excepted_endpoints,904
+mawenzi_pdcch_power,exceptions,15
+mawenzi_pdcch_power,hold_slack_ns,0.0095
+mawenzi_pdcch_power,max_delays_ns,11
+mawenzi_pdcch_power,period_ns,1
+mawenzi_pdcch_power,power_mw,73.4839
+mawenzi_pdcch_power,setup_slack_ns,0.034022
+mawenzi_pdcch_power,slot_lane_cycles,22860
+mawenzi_pdcch_power,standard_cell_power_mw,12.0906
+mawenzi_pdcch_power,synth_cells,49238
+mawenzi_pdcch_power,timed_endpoints,37096
+mawenzi_pdcch_power,wire_length_um,421868
 mawenzi_pdcch_spares,bench_lanes,1
 mawenzi_pdcch_spares,bench_slot_cycles,23116
 mawenzi_pdcch_spares,cell_area_um2,7683.85
