@@ -153,3 +153,34 @@ needs   = ["build/power/views/mawenzi_pdcch.v", "build/power/views/mawenzi_pdcch
            "build/power/views/mawenzi_pdcch.lef", "build/power/views/mawenzi_pdcch_*.lib"]
 says    = "FAIL views_check: abstract: pins under the M4 obstruction (1): fft_first"
 release = true
+
+# ----------------------------------------------------------------------------
+# Faults of the power build's own checks
+# ----------------------------------------------------------------------------
+# The trace check must see llr_evt_valid one cycle late on the power build's
+# side alone, so the fault edits the power build's copy after it is made
+# and the check reads the copies as they stand.
+[[fault]]
+name    = "trace_event_late"
+build   = "make power-source && sed -i -f tests/trace/llr_evt_valid_delay.sed build/power/src/rtl/mz_events.sv"
+command = "make power-trace-check CHECK_ONLY=1 TRACE_ONLY=workload"
+says    = "FAIL port_trace: workload: first difference at clk edge"
+release = true
+
+# The clock-gate report must stop on a gate whose output reaches no register
+[[fault]]
+name    = "clock_gate_cut"
+build   = "make power-source && BUILD_DIR=build/power python3 tests/faults/damage_build.py clock_gate_cut"
+command = "make power-clock-gates CHECK_ONLY=1"
+needs   = ["build/power/eco/mawenzi_pdcch.v"]
+says    = "drives no register"
+release = true
+
+# The unit tests run on the power build's copy, which the patch must reach
+[[fault]]
+name    = "reconstruct_low_bit"
+patch   = "tests/faults/reconstruct_low_bit.patch"
+build   = "make power-source && patch -R --dry-run -p1 -s -F 0 -d build/power/src < tests/faults/reconstruct_low_bit.patch"
+command = "make power-unit-check"
+says    = "FAIL reconstruct:"
+release = true

@@ -326,6 +326,16 @@ def late_port_register(text):
     return resistive_branch(text, "u_events.llr_evt_valid$_SDFF_PP0_", "CLK", 400.0)
 
 
+def clock_gate_cut(text):
+    """Moves the output of the netlist's first clock gate onto a net of its own."""
+    for start, end, cell, name, pins in instances(text):
+        if cell.startswith("ICG") and "GCLK" in pins:
+            block = text[start:end]
+            cut = re.sub(r"\.GCLK\([^()]*\)", ".GCLK(gate_cut)", block, count=1)
+            return text[:start] + cut + text[end:]
+    raise DamageError("no clock gate in the netlist")
+
+
 # ----------------------------------------------------------------------------
 # Generated design description
 # ----------------------------------------------------------------------------
@@ -348,6 +358,7 @@ FAULTS = {
     "weak_macro_branch":    [(SPEF, weak_macro_branch)],
     "late_port_register":   [(SPEF, late_port_register)],
     "release_1_0_cases":    [(DESIGN, release_1_0_cases)],
+    "clock_gate_cut":       [(NETLIST, clock_gate_cut)],
     "eco_wire_m5":          [(ECO_DEF, eco_wire_on_m5)],
     "spare_input_on_tie":   [(ECO_NETLIST, eco_spare_input_on_tie)],
     "spare_vt_swapped":     [(ECO_DEF, used_spare_vt_swapped)],
