@@ -122,3 +122,17 @@ power.after  := release
 power.build  := power-gds power-views
 power.checks  = $(POWER_SIGNOFF_STEPS)
 power.run    := power-signoff-run
+
+# ----------------------------------------------------------------------------
+# Port timing against release 1.1
+# ----------------------------------------------------------------------------
+# The ECO's port comparison of timing models, run on the power build's views
+# against release 1.1's, both timed with release 1.1's hand-off SDC
+POWER_MODEL_RPT := $(POWER_DIR)/checks/port_models.rpt
+
+.PHONY: power-port-models
+
+power-port-models:
+	+@$(MAKE) --no-print-directory fallback-port-models FALLBACK_VIEW_DIR=$(POWER_DIR)/views \
+	  SPARES_VIEW_DIR=$(LLR_DIR)/views FALLBACK_MODEL_WORK=$(POWER_DIR)/checks/port_models \
+	  FALLBACK_CHECKS=$(POWER_DIR)/checks FALLBACK_MODEL_RPT=$(POWER_MODEL_RPT)
