@@ -6,8 +6,9 @@
 
 .PHONY: power-baseline power-report-bad-input power-clock-gates power-clock-gates-bad-input
 
-# Steps of make signoff in the power build's group
-POWER_EXTRA_CHECKS += power-clock-gates power-clock-gates-bad-input
+# Step of make signoff in the power build's group. The bad input makes the
+# report first, so one step runs both, and two makes never share its folder.
+POWER_EXTRA_CHECKS += power-clock-gates-bad-input
 
 # ----------------------------------------------------------------------------
 # Power baseline
