@@ -476,3 +476,125 @@ with its outcome (done, open or accepted) and where it is settled.
      - The ECO stage times the ECO with the router's extraction, which differs from sign-off's. On an input path with little slack the two can disagree by more than the 1 ps allowance.
      - Accepted. The router's extraction saw 1.0 ps lost in run ``fallback-6`` and none in run ``fallback-7``, where sign-off saw 5.4 ps and 1.44 ps on the ``fft_first`` path. Sign-off's goals are the judge. The flag is now cleared by the fetch request's rise, which keeps the ECO off that path, and sign-off's goals pass (runs ``fallback-10`` and ``signoff-fallback-4``).
      - Runs ``fallback-6`` to ``fallback-10``
+
+6. Review of release 1.4
+========================
+
+6.1 Risks of the power build
+----------------------------
+
+Release 1.4 (*Mawenzi-PDCCH release 1.4: power recovery*) is release 1.1 with
+56 bank gates below the four unit gates, laid out again at 1.0 GHz on the same
+outline and pins. The following table keeps the risks that the new gates and
+the new layout bring, each with the run or check that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Risk
+     - Outcome
+     - Covered by
+   * - 49
+     - high
+     - A gate's enable arrives late at SS, because the gate's clock is ahead of its registers' and the enable's logic is new.
+     - Enables come from registers through a few gates. The clock-gating checks stay timed, and nothing is excepted for them (15 exceptions on 904 endpoints, as in release 1.1). Setup at SS is +34.0 ps over 37,096 endpoints, against 36,984 in release 1.1.
+     - Sign-off slack check and its setup goal at SS, exceptions check (run ``power-4``)
+   * - 50
+     - high
+     - Hold fails at FF between registers beside new gates, whose branches are short and clocked apart.
+     - Hold at FF is +9.5 ps, after the 10 ps hold uncertainty, on a scan hop from ``u_estimator.gains`` to ``u_estimator.u_solver.gain_slots`` behind two bank gates. The ECO stage's repair left +10.1 ps at the router's extraction.
+     - Sign-off slack check and its hold goal at FF, gate-level runs of the bench (run ``power-4``)
+   * - 51
+     - high
+     - A new gate does not pass the clock in shift, so a chain breaks or loses an edge.
+     - Every gate takes ``scan_en`` as its test enable. The 8 chains shift through every register in 1,379 cycles on the final netlist. The wrapper passes every edge with the test enable high, and a test enable stuck high fails its unit test.
+     - ``make power-scan-check``, ``make power-unit-check``, ``make power-unit-mutants``, shift setup at SS (+4.55 ns, run ``power-4``)
+   * - 52
+     - medium
+     - A reset of one clock domain alone leaves a gated bank without the edges that clear it.
+     - Every enable is ORed with its unit's synchronized reset, so gated flops see edges in reset. The bench's core and ring reset runs pass on the RTL and at gate level, and their port traces equal release 1.1's.
+     - Runs ``core_reset`` and ``ring_reset`` of the bench, four-state reset checks on the RTL and the final netlist, trace check (run ``power-4``)
+   * - 53
+     - medium
+     - The saving is overstated, because the power excludes glitches and the macros' figure rests on an estimated Liberty.
+     - Accepted. Release 1.1 and release 1.4 are compared at the same corner, activity source, loads and drivers, so both leave out glitches alike. Glitches fall in the logic, which changed by 0.10 mW. The macros take 61.393 mW in both, stated as an unchanged estimate, and the macro goal is a guard only.
+     - Sign-off power check and its notes, macro goal, runs ``power-1`` and ``power-4``
+   * - 54
+     - medium
+     - The activity covers too few pins, so the power misses part of the netlist.
+     - 100 % of the 233,740 pins are annotated, against at least 95 %, and the list of unannotated pins is empty.
+     - Sign-off power check, item ``annotated`` (run ``power-4``)
+   * - 55
+     - high
+     - A gate or the narrowed load adds a cycle between the RE-buffer read and the LLR write, which would move every LLR write and event a cycle later.
+     - No register stage is added or removed. The path takes at most 17 cycles, and every output port's trace equals release 1.1's at every edge in all 12 bench runs. The workload takes 78,098.3 ns, as in release 1.1.
+     - ``make power-latency-check``, ``make power-trace-check`` and its bad input, workload goal (run ``power-4``)
+   * - 56
+     - medium
+     - Register arrays written from blocks on different gated clocks are read as memories with write ports on several clocks, which sign-off's RTL check cannot map.
+     - Seen in run ``power-3`` on the candidate queue's entries and the lane's ``info_fifo``. Each entry is now a register of its own in its generate block, the port traces are unchanged, and the RTL check passes all 7 items.
+     - Sign-off RTL check, runs ``power-3`` and ``power-4``
+   * - 57
+     - medium
+     - The new tree moves the insertion delay and the port timing that a chip budgeted for release 1.1.
+     - The mean register arrival on ``clk`` is 17.5 ps earlier at SS, the ``fft_*`` inputs need 55.3 ps more setup, and the port register skew is 16.1 ps against its limit of 50 ps. Every port budget is met, and the integration notes give the figures against release 1.1's.
+     - ``make power-handoff-report``, ``make power-port-models``, sign-off clock check, *Mawenzi-PDCCH integration notes*, section 12
+
+6.2 Review of the power recovery plan
+-------------------------------------
+
+The plan of release 1.4 was reviewed once before the work began, against the
+requirements, the locked limits, the released project and the macro's
+Liberty. The following table keeps its findings, each with its outcome (done
+or accepted) and where it is settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 33 33 23
+
+   * - #
+     - Severity
+     - Finding
+     - Outcome
+     - Where
+   * - P1
+     - high
+     - The macros' 61.39 mW is 36.0 mW stated in the locked limits, 24.2 mW of clock-pin energy with no condition on the chip enable and 1.16 mW of leakage, so fewer accesses change nothing. A gated macro clock would credit about 20 mW that a real SRAM would not save and would cut the macro lead branches. Standard-cell leakage is about 0.05 mW, so the Vt mix is no power measure.
+     - Done. The macros' clocks are release 1.1's, the macro goal is a guard only, and macro enables and Vt were dropped as power measures. The macros take 61.393 mW in both releases, the lead passes, and the Vt bars are kept.
+     - Macro goal, clock report, runs ``power-1`` and ``power-4``
+   * - P2
+     - high
+     - "No cycle timing at any port changes" had no check that can pass. A paired proof fails once held operands change register contents, an unpaired one is likely undecided, and the bench compares values, not cycles.
+     - Done. The trace check records every output at each ``clk`` and ``ring_clk`` edge of every bench run on both RTLs and finds them identical. It fails at ``clk`` edge 10,337 on an output one cycle late. No equivalence proof against release 1.1 is claimed.
+     - ``make power-trace-check``, ``make power-trace-bad-input``, fault ``trace_event_late``, run ``power-4``
+   * - P3
+     - medium
+     - The plan allowed 18 cycles from RE-buffer read to LLR write, which moves every LLR write and event a cycle later, and a goal of one core period on ``workload_ns`` either fails or passes a changed block.
+     - Done. Exactly 17 cycles, ``workload_ns`` within half a core period of release 1.1's as a guard, and the trace check as the proof.
+     - Own latency check, workload goal, trace check (run ``power-4``)
+   * - P4
+     - medium
+     - The clock tree stage set its root buffer, buffer list, skew target and clustering as literals, so a build's settings could not change the tree, and an edit there put the five earlier builds' MD5s at risk.
+     - Done. Commit ``385dac1`` turned the literals into settings with the same defaults, and a clean ``make signoff`` rebuilt the five ECO DEFs with their MD5s and every view byte-equal, the GDS files with their date records masked. The power build states its own in ``flow/power.tcl``, still release 1.0's values.
+     - Run ``signoff-14``
+   * - P5
+     - medium
+     - Release 1.1's copy patches the whole of ``doc/``, and its last documents hunk and the ECO's documents patch read the specification's end and section 8.1, which new clocking text in the checkout would break.
+     - Done. The build's text of section 8.3 is a documents patch on its own copy, and the checkout's specification is unchanged where those patches read it.
+     - ``eco/power/2-documents.patch``, runs ``power-4`` and ``signoff-16`` (TBD-1.4)
+
+Checked and found sound: the standard-cell formula ``power_mw -
+macro_power_mw``, in which the stated 36 mW cancels; the slot goal's 1,140
+cycles of margin; the bench unchanged since release 1.1; the grade's case-file
+check as a precedent; the frozen check against release 1.0's ECO DEF;
+``scan_en`` held by case analysis in both modes, so that new gates need no
+exception; scan stitching through clock-gate cells; the wrapper's reset OR;
+mutants that only open a gate replaced by the sign-off command's proof; the
+floorplan check's 1 % of utilization room for new gates; the time of CI and of
+``make signoff`` with a sixth build; and the Vt bars. A fifth less
+standard-cell power had to come from register clocking and the tree, 15.0 of
+19.8 mW, which the baseline measured before anything changed (run
+``power-1``).

@@ -716,3 +716,64 @@ the ECO's netlist timed with its own SDC reads every output of a clock 1.7 to
 11.4 ps better than with the base's, with no change on the path itself (run
 ``fallback-ports-1``). A top that compares the ECO with the base should use the
 table above.
+
+12. Release 1.4
+===============
+
+12.1 Build and views
+--------------------
+
+Release 1.4 (*Mawenzi-PDCCH release 1.4: power recovery*) is release 1.1 with
+finer clock gating, laid out again at 1.0 GHz. Its function, outline, pins,
+supply pins, macros, scan chains, port budgets and the cycle timing of every
+port are those of release 1.1, so it replaces release 1.1 in a chip without
+change at the pins, and sections 1 to 9 hold for it. Its standard cells take
+12.09 mW on the workload at TT against release 1.1's 19.80 mW.
+
+``make power-views`` writes its views into ``build/power/views/`` in the set
+and formats of section 2.1, and ``make power-views-check`` reads them back. The
+abstract has the open form of section 10, and every other view is the build's
+own, from its own netlist and extraction. The build is signed off (run
+``power-4``), and the clean rebuild of all six configurations is run
+``signoff-16``, pending (TBD-1.4).
+
+12.2 What differs from release 1.1
+----------------------------------
+
+The new netlist has its own clock tree, which moves the clock insertion delay
+and the port timing. The release 1.4 datasheet gives both at SS and FF beside
+release 1.1's, in the form of sections 3.2 and 4.2 (*Mawenzi-PDCCH release
+1.4: power recovery*, section 6). The changes that a top is most likely to
+meet are given in the following table (run ``power-4``).
+
+=================================== ================ ================
+Figure at SS                        Release 1.1      Release 1.4
+=================================== ================ ================
+``clk`` registers, mean insertion   264.2 ps         246.7 ps
+``clk`` macros, mean insertion      216.6 ps         203.6 ps
+``ring_clk`` registers, mean        90.7 ps          91.7 ps
+``fft_*`` inputs, setup             143.1 ps         198.4 ps
+``llr_req_ready``, clock-to-out max 481.0 ps         525.8 ps
+Port register skew                  6.9 ps           16.1 ps
+=================================== ================ ================
+
+The port register skew lies within the 50 ps of the limits, and every port
+budget is met. ``make power-port-models`` times each port of both releases'
+timing models with release 1.1's hand-off SDC, and 420 of 421 timed ports
+change by 0.1 ps or more, by 53.4 ps at most on a functional port
+(``fft_first``). Those delays count from release 1.1's reference register,
+which in release 1.4 sits behind a bank gate, so part of each change reflects
+that choice. The build's own SDC names its own reference registers
+(``u_estimator.u_solver.gain_slots[152]`` and ``u_ring_node.cfg_data[206]``),
+and the same caveats as section 2.1 hold for it.
+
+12.3 Clock gates
+----------------
+
+The netlist holds 60 ``ICG`` cells where release 1.1 has 4: the four unit
+gates and 56 bank gates, with 7,439 of the 8,557 registers behind a gate. Each
+gate's test enable is ``scan_en``, so every gate passes the clock in shift and
+the 8 chains shift as in section 7. Each enable is ORed with the synchronized
+reset of its unit, so the reset behaviour of section 3.4 holds. The
+gates are ordinary cells of the netlist, timed in both modes, and a top needs
+no constraint for them. The macros' clock pins stay on the ungated clock.

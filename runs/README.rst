@@ -16,8 +16,9 @@ stage does not produce or that the run did not keep. ``signoff.csv`` beside this
 file is written by the sign-off command's ``--record`` option, release 1.0's rows
 from the run
 ``signoff-5``, release 1.1's from ``signoff-llr-2``, the 1.1 GHz grade's from
-``signoff-grade-1``, the base with spare cells' from ``spares-signoff-3`` and the
-metal-only ECO's from ``signoff-fallback-4``, and its record check holds
+``signoff-grade-1``, the base with spare cells' from ``spares-signoff-3``, the
+metal-only ECO's from ``signoff-fallback-4`` and the power build's from
+``power-4``, and its record check holds
 later runs to it. A routed run after the ECO stage gives the ECO's
 figures, and a hold figure in parentheses is sign-off's own. The runs of the
 1.1 GHz grade (``grade-*``) and of release 1.3's base (``spares-*``) and ECO
@@ -92,4 +93,11 @@ releases-2         bc7bcdf   signoff +25.5        0          +9.7      0        
 signoff-13         8db7261   signoff +25.5        0          +9.7      0          0     7,684        release 1.3.1, clean make signoff, 62 steps, 75 min, all SIGNOFF PASS
 releases-3         8db7261   signoff +25.5        0          +9.7      0          0     7,684        release 1.3.1, ``--release`` of all five, SIGNOFF PASS, faults 35 of 35
 power-1            385dac1   power   -            -          -         -          -     -            working tree, release 1.1's power at TT from ``signoff-13``, 19.80 mW of standard cells
+power-2            385dac1   signoff +30.9        0          +9.7      -          0     7,392        working tree, release 1.1 laid out again, 20.23 mW, FAIL on its goal and record only
+power-3            53c13e9   signoff +11.7        0          +9.5      -          -     -            working tree, 60 gates, 12.44 mW, partial run, rtl ERROR on arrays read as memories
+power-4            53c13e9   signoff +34.0        0          +9.5      -          0     7,544        working tree, fixed arrays, ``--record``, SIGNOFF PASS, 12.09 mW of standard cells
+signoff-14         385dac1   signoff +25.5        0          +9.7      0          0     7,684        clean make signoff, five configurations, 62 steps, 98 min, all SIGNOFF PASS, views unchanged
+signoff-15         23973e0   signoff -            -          -         -          -     -            first make signoff of release 1.4, stopped after 73 steps: the clock-gate report and its bad input shared a folder
+signoff-16         8d68cd1   signoff TBD-1.4      TBD-1.4    TBD-1.4   TBD-1.4    -     TBD-1.4      clean make signoff, six configurations, pending (TBD-1.4)
+releases-4         8d68cd1   signoff TBD-1.4      TBD-1.4    TBD-1.4   TBD-1.4    -     TBD-1.4      ``--release`` of all six, pending (TBD-1.4)
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================
