@@ -584,7 +584,7 @@ or accepted) and where it is settled.
      - medium
      - Release 1.1's copy patches the whole of ``doc/``, and its last documents hunk and the ECO's documents patch read the specification's end and section 8.1, which new clocking text in the checkout would break.
      - Done. The build's text of section 8.3 is a documents patch on its own copy, and the checkout's specification is unchanged where those patches read it.
-     - ``eco/power/2-documents.patch``, runs ``power-4`` and ``signoff-16`` (TBD-1.4)
+     - ``eco/power/2-documents.patch``, runs ``power-4`` and ``signoff-16``
 
 Checked and found sound: the standard-cell formula ``power_mw -
 macro_power_mw``, in which the stated 36 mW cancels; the slot goal's 1,140

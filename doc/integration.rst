@@ -734,8 +734,11 @@ change at the pins, and sections 1 to 9 hold for it. Its standard cells take
 and formats of section 2.1, and ``make power-views-check`` reads them back. The
 abstract has the open form of section 10, and every other view is the build's
 own, from its own netlist and extraction. The build is signed off (run
-``power-4``), and the clean rebuild of all six configurations is run
-``signoff-16``, pending (TBD-1.4).
+``power-4``), and a clean ``make signoff`` of commit ``8d68cd1`` rebuilt all
+six configurations with SIGNOFF PASS for each (run ``signoff-16``). The clean
+rebuild of the release commit and the release runs on its build (run
+``releases-4``) are recorded in ``runs/``, and the README gives their
+verdicts.
 
 12.2 What differs from release 1.1
 ----------------------------------

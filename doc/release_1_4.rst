@@ -33,9 +33,11 @@ Build       Folder           Targets      Sign-off configuration
 Release 1.4 ``build/power``  ``power-*``  ``signoff/mawenzi_pdcch_power.toml``
 =========== ================ ============ ==========================================
 
-The build is signed off on a working tree (run ``power-4``). The clean ``make
-signoff`` of all six configurations is run ``signoff-16`` and the release runs
-are run ``releases-4``, and their results are pending (TBD-1.4).
+The build is signed off on a working tree (run ``power-4``), and a clean
+``make signoff`` of commit ``8d68cd1`` gave SIGNOFF PASS for all six
+configurations (run ``signoff-16``). The clean ``make signoff`` of the release
+commit and the release runs on its build (run ``releases-4``) are recorded in
+``runs/``, and the README gives their verdicts.
 
 2. Sources and settings
 =======================
@@ -442,15 +444,20 @@ pin-compatible with release 1.1. It plants 13 faults, the ten of release
 1.0's checks on the build and the three of section 8.
 
 Run ``power-4`` gave SIGNOFF PASS with 28 checks and ``--record``, on a working
-tree without a lock folder, so its lock check did not apply. The clean ``make
-signoff`` of all six configurations (run ``signoff-16``) and the release runs
-with every planted fault (run ``releases-4``) are pending (TBD-1.4).
+tree without a lock folder, so its lock check did not apply. A clean ``make
+signoff`` of commit ``8d68cd1`` gave SIGNOFF PASS for all six configurations,
+with the five earlier ECO DEFs and views unchanged and the power build's equal
+to run ``power-4``'s (run ``signoff-16``). One of its 78 steps, the base's
+sign-off run, was killed for memory beside two release runs and passed when
+run again alone in the same build. That build and the release runs begun on it
+were lost when the machine's cache folder, which held the build folder, was
+emptied. The clean ``make signoff`` of the release commit and the
+release runs on its build with every planted fault (run ``releases-4``) are
+recorded in ``runs/``, and the README gives their verdicts.
 
 11. Open items
 ==============
 
-- Clean sign-off and release runs of all six configurations, pending
-  (TBD-1.4).
 - The power excludes glitches, because the activity comes from a run without
   cell delays, as in release 1.1's sign-off. The macros' figure is an estimate
   from the stated power and the Liberty's clock-pin energy.
