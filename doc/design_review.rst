@@ -573,7 +573,7 @@ or accepted) and where it is settled.
    * - P3
      - medium
      - The plan allowed 18 cycles from RE-buffer read to LLR write, which moves every LLR write and event a cycle later, and a goal of one core period on ``workload_ns`` either fails or passes a changed block.
-     - Done. Exactly 17 cycles, ``workload_ns`` within half a core period of release 1.1's as a guard, and the trace check as the proof.
+     - Done. Exactly 17 cycles, ``workload_ns`` within half a core period of release 1.1's as a guard, and the trace check as the evidence over the 12 bench runs; no proof is claimed.
      - Own latency check, workload goal, trace check (run ``power-4``)
    * - P4
      - medium

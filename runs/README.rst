@@ -99,5 +99,6 @@ power-4            53c13e9   signoff +34.0        0          +9.5      -        
 signoff-14         385dac1   signoff +25.5        0          +9.7      0          0     7,684        clean make signoff, five configurations, 62 steps, 98 min, all SIGNOFF PASS, views unchanged
 signoff-15         23973e0   signoff -            -          -         -          -     -            first make signoff of release 1.4, stopped after 73 steps: the clock-gate report and its bad input shared a folder
 signoff-16         8d68cd1   signoff +34.0        0          +9.5      0          0     7,544        clean make signoff, six configurations, 78 steps, 89 min, all SIGNOFF PASS (the base's run again alone after a kill for memory), build lost after
-releases-4         8d68cd1   signoff TBD-1.4      TBD-1.4    TBD-1.4   TBD-1.4    -     TBD-1.4      ``--release`` of all six, pending (TBD-1.4)
+signoff-17         23bb7e8   signoff +34.0        0          +9.5      0          0     7,544        release 1.4, clean make signoff, six configurations, 78 steps, 103 min, all SIGNOFF PASS, ECO DEFs unchanged
+releases-4         23bb7e8   signoff +34.0        0          +9.5      0          0     7,544        release 1.4, ``--release`` of all six, SIGNOFF PASS, faults 48 of 48
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================
