@@ -76,8 +76,8 @@ empty build folder, passed all 78 steps in 1 h 42 min and gave SIGNOFF PASS for
 all six configurations, with the six ECO DEFs of runs `signoff-13` and `power-4`
 (run `signoff-17`). The release runs on that build gave SIGNOFF PASS with
 nothing open for all six, and caught all 48 planted faults (run `releases-4`).
-The commit after it adds these records, this README and one sentence of the
-design review. An earlier clean `make signoff` of `8d68cd1` had also passed (run
+The two commits after it add these records, this README and one sentence of
+the design review. An earlier clean `make signoff` of `8d68cd1` had also passed (run
 `signoff-16`), but its build was lost before its release runs ended. Release
 1.3.1 (`8db7261`) changed no layout and gave the ECO views of its own (runs
 `signoff-13` and `releases-3`). Chip integration takes a build's views and the
@@ -146,7 +146,7 @@ earlier RTL, then the flow through global placement and scan stitching with the
 equivalence check of the placed netlist, the early check, the floorplan check
 and the runs check, which holds every run that a document cites to one row and
 one record in `runs/`. It ends with a line such as `23 passed, 0 failed`, after
-about 9 minutes on this machine.
+about 11 minutes on this machine.
 
 `make signoff` rebuilds all six builds from synthesis to the GDS and the
 hand-off views, runs each build's own checks and sign-off run side by side, and
