@@ -60,6 +60,7 @@ module mawenzi_pdcch (
   logic         slot_abort;
   logic         proc_start;
   logic         proc_done;
+  logic         slot_given;
   logic         slot_busy;
 
   // RE buffer ports
@@ -194,6 +195,7 @@ module mawenzi_pdcch (
     .slot_abort  (slot_abort),
     .proc_start  (proc_start),
     .proc_done   (proc_done),
+    .slot_given  (slot_given),
     .ingest_evt  (ingest_evt),
     .slot_busy   (slot_busy),
     .core_status (core_status)
@@ -306,6 +308,9 @@ module mawenzi_pdcch (
     .llr_evt_addr  (llr_evt_addr),
     .llr_evt_flags (llr_evt_flags)
   );
+
+  // A SLOT event at the port, which opens the slot's LLRs to a release
+  assign slot_given = llr_evt_valid && llr_evt_kind == mz_pkg::EVT_SLOT;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;

@@ -40,8 +40,8 @@ module mz_cfg_core (
   );
 
   // A request cut short by a core reset can still sit in the ring node's
-  // synchronizer, so no request is raised until more than four ring cycles
-  // after reset.
+  // synchronizer, so neither handshake raises a request until more than four
+  // ring cycles after reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       holdoff <= 6'd48;
@@ -109,7 +109,10 @@ module mz_cfg_core (
     .q   (st_ack_sync)
   );
 
-  assign st_load = !rst && !st_req && !st_ack_sync;
+  // After a core reset the word waits out the same hold-off as the
+  // configuration request, because the ring node can still be sampling the
+  // word of a request that the reset cut short.
+  assign st_load = !rst && !st_req && !st_ack_sync && holdoff == 6'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

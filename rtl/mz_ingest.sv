@@ -23,6 +23,7 @@ module mz_ingest (
   output logic          slot_abort,
   output logic          proc_start,
   input  logic          proc_done,
+  input  logic          slot_given,
   output mz_pkg::evt_t  ingest_evt,
   output logic          slot_busy,
   output logic [8:0]    core_status
@@ -41,6 +42,8 @@ module mz_ingest (
 
   state_t         state;
   logic           released;
+  logic           event_due;
+  logic           release_open;
   logic [7:0]     slot_count;
   logic           accept;
   logic           last_position;
@@ -149,6 +152,7 @@ module mz_ingest (
   endfunction
 
   assign accept    = fft_valid && fft_ready;
+  assign release_open = !event_due || slot_given;
   assign config_ok = check_config(slot_cfg);
   assign last_position = (position_sc == 4'd11) && (position_rb == last_rb) && (position_sym == last_sym);
 
@@ -183,7 +187,7 @@ module mz_ingest (
             cfg_fetch <= 1'b1;
             slot_busy <= 1'b1;
           end else begin
-            fft_ready <= released || llr_release;
+            fft_ready <= released || (llr_release && release_open);
           end
         end
         FETCH: begin
@@ -255,9 +259,22 @@ module mz_ingest (
       endcase
       // Outside idle the flag is already set or must stay clear, so a release
       // there is ignored, also in the cycle that takes the last RE.
-      if (llr_release && state == IDLE) begin
+      if (llr_release && state == IDLE && release_open) begin
         released <= 1'b1;
       end
+    end
+  end
+
+  // Processing ends for the decoder when the slot's SLOT event is at the
+  // port, which the event queue gives one or more cycles after proc_done.
+  // Until then a release is ignored.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_due <= 1'b0;
+    end else if (state == PROCESS && proc_done) begin
+      event_due <= 1'b1;
+    end else if (slot_given) begin
+      event_due <= 1'b0;
     end
   end
 

@@ -381,7 +381,9 @@ module mz_lane #(
   llr_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     llr.valid == data_tag_history_q[mz_pkg::LANE_LLR_LAT-1]);
 
+  // The lane clock is gated, so the history can reach back past a short reset
   tag_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    tag_valid |-> !$past(tag_valid, 1) && !$past(tag_valid, 2) && !$past(tag_valid, 3));
+    tag_valid && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) |->
+      !$past(tag_valid, 1) && !$past(tag_valid, 2) && !$past(tag_valid, 3));
 
 endmodule

@@ -186,8 +186,10 @@ module mz_packer
   one_beat_per_cycle: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     $onehot0(beat_valids));
 
+  // The gate closes one edge after a reset, so the history of the gated
+  // clock can reach back past a short reset to a word that it cancelled.
   word_written_in_time: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
-    $past(word_end, 2) |-> write_valid && write_addr == $past(end_addr, 2));
+    !$past(rst, 1) && !$past(rst, 2) && $past(word_end, 2) |-> write_valid && write_addr == $past(end_addr, 2));
 
   no_read_on_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(write_valid && read_valid && write_addr[8] == read_addr[8]));

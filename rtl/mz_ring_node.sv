@@ -58,6 +58,7 @@ module mz_ring_node (
   logic                cfg_req_sync;
   logic                handshake_idle;
   logic                st_req_sync;
+  logic                st_stale;
   logic [8:0]          core_status;
   logic [31:0]         read_value;
   logic [47:0]         forward;
@@ -175,10 +176,21 @@ module mz_ring_node (
     end
   end
 
+  // A request raised before or during a ring reset carries a word loaded
+  // before it, so it is acknowledged without a capture and the next request
+  // is taken.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      st_stale <= 1'b1;
+    end else if (!st_req_sync) begin
+      st_stale <= 1'b0;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       core_status <= '0;
-    end else if (st_req_sync && !st_ack) begin
+    end else if (st_req_sync && !st_ack && !st_stale) begin
       core_status <= st_data_async;
     end
   end

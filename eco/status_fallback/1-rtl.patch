@@ -14,7 +14,7 @@ and the ring node returns it as STATUS bit 3. Applied with patch -p1 to a copy
 of the release 1.1 sources.
 
 diff --git a/rtl/mawenzi_pdcch.sv b/rtl/mawenzi_pdcch.sv
-index 27eabe6..64e9db9 100644
+index 5a7a3e8..408a16b 100644
 --- a/rtl/mawenzi_pdcch.sv
 +++ b/rtl/mawenzi_pdcch.sv
 @@ -50,8 +50,8 @@ module mawenzi_pdcch (
@@ -28,25 +28,25 @@ index 27eabe6..64e9db9 100644
  
    // Slot control
    mz_pkg::cfg_t slot_cfg;
-@@ -61,6 +61,8 @@ module mawenzi_pdcch (
-   logic         proc_start;
+@@ -62,6 +62,8 @@ module mawenzi_pdcch (
    logic         proc_done;
+   logic         slot_given;
    logic         slot_busy;
 +  logic         slot_started;
 +  logic         slot_fallback;
  
    // RE buffer ports
    logic         wr_valid;
-@@ -195,6 +197,8 @@ module mawenzi_pdcch (
-     .proc_start  (proc_start),
+@@ -197,6 +199,8 @@ module mawenzi_pdcch (
      .proc_done   (proc_done),
+     .slot_given  (slot_given),
      .ingest_evt  (ingest_evt),
 +    .slot_started (slot_started),
 +    .fallback    (slot_fallback),
      .slot_busy   (slot_busy),
      .core_status (core_status)
    );
-@@ -300,6 +304,8 @@ module mawenzi_pdcch (
+@@ -302,6 +306,8 @@ module mawenzi_pdcch (
      .ingest_evt    (ingest_evt),
      .sched_evt     (sched_evt),
      .pack_evt      (pack_evt),
@@ -56,7 +56,7 @@ index 27eabe6..64e9db9 100644
      .llr_evt_kind  (llr_evt_kind),
      .llr_evt_id    (llr_evt_id),
 diff --git a/rtl/mz_cfg_core.sv b/rtl/mz_cfg_core.sv
-index 4d55e1e..cf8af73 100644
+index b11883b..b7da04d 100644
 --- a/rtl/mz_cfg_core.sv
 +++ b/rtl/mz_cfg_core.sv
 @@ -7,13 +7,13 @@ module mz_cfg_core (
@@ -122,12 +122,12 @@ index f3182dc..e0dd64f 100644
      count + arrivals - 3'(pop) <= 3'(DEPTH));
  
 diff --git a/rtl/mz_ingest.sv b/rtl/mz_ingest.sv
-index 88b066c..436405d 100644
+index e98194f..cab9e47 100644
 --- a/rtl/mz_ingest.sv
 +++ b/rtl/mz_ingest.sv
-@@ -24,8 +24,10 @@ module mz_ingest (
-   output logic          proc_start,
+@@ -25,8 +25,10 @@ module mz_ingest (
    input  logic          proc_done,
+   input  logic          slot_given,
    output mz_pkg::evt_t  ingest_evt,
 +  output logic          slot_started,
 +  input  logic          fallback,
@@ -137,7 +137,7 @@ index 88b066c..436405d 100644
  );
  
    typedef enum logic [2:0] {
-@@ -46,6 +48,7 @@ module mz_ingest (
+@@ -49,6 +51,7 @@ module mz_ingest (
    logic           last_position;
    logic           config_ok;
    logic           config_valid;
@@ -145,7 +145,7 @@ index 88b066c..436405d 100644
  
    // Stream position of the next beat
    logic [3:0]     position_sc;
-@@ -276,7 +279,22 @@ module mz_ingest (
+@@ -293,7 +296,22 @@ module mz_ingest (
      config_valid <= config_ok;
    end
  
@@ -170,7 +170,7 @@ index 88b066c..436405d 100644
    // ==========================================================================
    // Beat register and stream position, free clock
 diff --git a/rtl/mz_ring_node.sv b/rtl/mz_ring_node.sv
-index 7a293a0..da270be 100644
+index a670010..b7da7a1 100644
 --- a/rtl/mz_ring_node.sv
 +++ b/rtl/mz_ring_node.sv
 @@ -13,7 +13,7 @@ module mz_ring_node (
@@ -182,16 +182,16 @@ index 7a293a0..da270be 100644
  );
  
    // Frame operations
-@@ -58,7 +58,7 @@ module mz_ring_node (
-   logic                cfg_req_sync;
+@@ -59,7 +59,7 @@ module mz_ring_node (
    logic                handshake_idle;
    logic                st_req_sync;
+   logic                st_stale;
 -  logic [8:0]          core_status;
 +  logic [9:0]          core_status;
    logic [31:0]         read_value;
    logic [47:0]         forward;
  
-@@ -214,6 +214,7 @@ module mz_ring_node (
+@@ -226,6 +226,7 @@ module mz_ring_node (
          read_value[0]    = cfg_data.valid;
          read_value[1]    = pending;
          read_value[2]    = core_status[8];
