@@ -195,10 +195,16 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 apply_vt_rule eco
 
-# Hold cells of the slower threshold voltages, to keep SLVT down
+# Hold cells of the slower threshold voltages, to keep SLVT down. The
+# weakest hold buffer is left out, because one placed away from its load
+# drove a routed wire past the slew limit. A hold buffer goes only on the
+# loads that miss hold, so setup is not judged here but after the ECO.
 set fast_cells [get_lib_cells */*_ASAP7_75t_SL]
+set weak_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
 set_dont_use $fast_cells
-repair_timing -hold -hold_margin $hold_margin
+set_dont_use $weak_cells
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+unset_dont_use $weak_cells
 unset_dont_use $fast_cells
 apply_vt_rule eco
 vt_rule_release
