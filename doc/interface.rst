@@ -213,10 +213,11 @@ The FFT, descriptor and LLR request ports are valid and ready pairs. A transfer
 takes place at a rising edge of ``clk`` at which both are high. The source holds
 its data and valid until the transfer, and may raise valid at any time. The one
 exception is a descriptor of a slot that has ended. Once the SLOT event of its slot
-has been given (normal, ABORTED or NO_CONFIG), the search-space unit lowers
-``cand_valid`` without a transfer and drops the rest of that slot's list. The block
-may lower ready in any cycle, so a source must not rely on ready staying high. No
-ready is high while the logic behind it is in reset.
+has been given (normal, ABORTED or NO_CONFIG), or a core reset has abandoned the
+slot, the search-space unit lowers ``cand_valid`` without a transfer and drops the
+rest of that slot's list. The block may lower ready in any cycle, so a source must
+not rely on ready staying high. No ready is high while the logic behind it is in
+reset.
 
 The LLR response, the events and the ring output have no back-pressure. The ring
 input has no ready, and the node takes every valid frame.
@@ -235,7 +236,8 @@ A slot shows the following sequence at the ports.
    taken with it. ``fft_ready`` is low from the next cycle.
 3. The core fetches the committed configuration from the ring node (section 4.3).
    If the set is usable (section 5.5), ``cand_ready`` rises and, once the DMRS
-   sequences are prepared, ``fft_ready`` rises again.
+   sequences are prepared, ``fft_ready`` rises again at most 128 cycles after
+   ``cand_ready``.
 4. The remaining REs of the CORESET are accepted. After the last one,
    ``fft_ready`` stays low.
 5. The block processes the slot and gives its events (section 3.5), ending with a
@@ -314,12 +316,13 @@ where ``i = 2d`` is the I part and ``i = 2d + 1`` the Q part of data RE ``d``, a
 the data REs are the subcarriers 0, 2, 3, 4, 6, 7, 8, 10 and 11 of the REG in that
 order. A positive LLR means that the bit is more likely 0.
 
-A request accepted in cycle ``n`` is answered in cycle ``n + 3``, with
-``llr_rsp_valid`` high for that one cycle and the word on ``llr_rsp_data``. Requests
-may be accepted in consecutive cycles, and the responses then follow in the same
-order in consecutive cycles. Any address can be read at any time outside reset. The
-buffers are not cleared by either reset, so a word that the current slot has not yet
-written returns what it held before.
+A request whose valid and ready are high in cycle ``n``, and which the edge that
+ends cycle ``n`` takes, is answered in cycle ``n + 3``, with ``llr_rsp_valid`` high
+for that one cycle and the word on ``llr_rsp_data``. Requests may be accepted in
+consecutive cycles, and the responses then follow in the same order in consecutive
+cycles. Any address can be read at any time outside reset. The buffers are not
+cleared by either reset, so a word that the current slot has not yet written
+returns what it held before.
 
 3.5 Events
 ----------
@@ -369,15 +372,16 @@ The 6-bit descriptor id is given in bits 5 to 0 of ``llr_evt_id``, with bits 7 a
 
 The events of a complete slot come in the following order.
 
-1. A REJECTED event follows each rejected descriptor within a few cycles. Its
-   position among the other events of the slot is free.
+1. A REJECTED event follows each rejected descriptor within 8 cycles of the later
+   of the descriptor's acceptance and the last processing event given before it.
+   Its position among the other events of the slot is free.
 2. The BUNDLE event follows the write of the last word of the main region.
 3. With wideband granularity, the CANDIDATE events of the queued candidates follow
    in queue order, each after the write of the candidate's last word.
 4. With narrowband granularity there is no candidate pass. Each queued descriptor
    gets its CANDIDATE event after the BUNDLE event. Those queued before the BUNDLE
-   event follow it in queue order, and later ones follow soon after they are
-   queued.
+   event follow it in queue order, and later ones follow within 16 cycles of the
+   later of their acceptance and the event before them.
 5. The SLOT event comes last, once ``cand_last`` has been accepted and every
    CANDIDATE event of the slot has been given.
 
@@ -433,7 +437,8 @@ The registers are listed in the following table. Bits that no field covers read
 as 0 and ignore writes. Writes to STATUS or to an address that is not listed are
 ignored, and reads of an unlisted address return 0. A field holds whatever is
 written to it. The ranges in brackets are those that the core accepts when it
-captures the set (section 5.5).
+captures the set (section 5.5). ``rb_start`` and ``n_shift`` above 274 are not
+checked and must not be committed, and the slot's LLRs are then undefined.
 
 .. list-table::
    :header-rows: 1
@@ -616,18 +621,20 @@ An abort discards the whole list of the aborted slot. This includes a descriptor
 accepted in the cycle of the aborting beat or in the cycle after it, and a REJECTED
 event that has not been given by then. The ABORTED SLOT event is the only answer to
 those descriptors, and the bench accepts either outcome for a REJECTED event due
-within two cycles of the aborting beat.
+within two cycles of the aborting beat. When given, such a REJECTED event can
+follow the ABORTED SLOT event by up to four cycles, and it precedes every event of
+the next slot.
 
 5.4 First beat inside a CORESET
 -------------------------------
 
 A beat with ``fft_first`` at beat 1 or later of a CORESET aborts that slot. A SLOT
-event flagged ABORTED is given with the aborted slot's number, the candidate queue
-is cleared and the window closes. The beat is taken as beat 0 of a new slot, with
-its own ``fft_slot``, and that slot's configuration fetch starts at once. An
-aborted slot never starts processing and leaves the release flag alone. Words that
-it wrote into the RE buffers are overwritten by the new slot and are not visible at
-the ports.
+event flagged ABORTED is given within 8 cycles of the aborting beat, with the
+aborted slot's number, the candidate queue is cleared and the window closes. The
+beat is taken as beat 0 of a new slot, with its own ``fft_slot``, and that slot's
+configuration fetch starts at once. An aborted slot never starts processing and
+leaves the release flag alone. Words that it wrote into the RE buffers are
+overwritten by the new slot and are not visible at the ports.
 
 5.5 Slot before the first commit
 --------------------------------
@@ -647,7 +654,7 @@ The captured set is not usable when any of the following holds:
 Such a slot ends with a SLOT event flagged NO_CONFIG, carrying its slot number, and
 the core returns to idle. No LLR word is written, the candidate window does not
 open and the release flag is left as it was. The flag was set when the slot
-started, so ``fft_ready`` rises again, one cycle before the event appears at the
+started, so ``fft_ready`` rises again, two cycles before the event appears at the
 port. The remaining beats of the CORESET are then accepted and discarded as beats
 without ``fft_first``.
 

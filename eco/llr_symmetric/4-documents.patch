@@ -6,10 +6,10 @@ data RE formula and the LLR word format change, and the freeze section notes
 the RTL change.
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index d50bf8c..6376afb 100644
+index 9ea198b..8359c6d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -312,7 +312,9 @@ Words        Contents
+@@ -314,7 +314,9 @@ Words        Contents
  A word holds the 18 LLRs of one REG. LLR ``i`` occupies bits ``6i + 5`` to ``6i``,
  where ``i = 2d`` is the I part and ``i = 2d + 1`` the Q part of data RE ``d``, and
  the data REs are the subcarriers 0, 2, 3, 4, 6, 7, 8, 10 and 11 of the REG in that
@@ -18,10 +18,10 @@ index d50bf8c..6376afb 100644
 +never holds the code ``100000`` (-32). A positive LLR means that the bit is more
 +likely 0.
  
- A request accepted in cycle ``n`` is answered in cycle ``n + 3``, with
- ``llr_rsp_valid`` high for that one cycle and the word on ``llr_rsp_data``. Requests
+ A request whose valid and ready are high in cycle ``n``, and which the edge that
+ ends cycle ``n`` takes, is answered in cycle ``n + 3``, with ``llr_rsp_valid`` high
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b0df834..8e65e4e 100644
+index 08b6e40..e17f81a 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -219,7 +219,7 @@ Cycles Stage
@@ -73,7 +73,7 @@ index b0df834..8e65e4e 100644
  
  7. Floorplan
  ============
-@@ -604,3 +607,6 @@ After the freeze the RTL changed once, on the sign-off RTL comparison's report
+@@ -633,3 +636,6 @@ After the freeze the RTL changed once, on the sign-off RTL comparison's report
  element, so that their registers keep names that the comparison can pair, and the
  packer's assembly register lost the twelve bits of data RE 8, which were never
  read. The synthesized netlist is the same as before.

@@ -6,10 +6,10 @@ each case of slot end and reset, and the testbench's STATUS check after each
 SLOT event. The specification's crossing section names the new field.
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6376afb..eb20046 100644
+index 8359c6d..26a4de6 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -502,7 +502,7 @@ captures the set (section 5.5).
+@@ -507,7 +507,7 @@ checked and must not be committed, and the slot's LLRs are then undefined.
     * - 0x11
       - STATUS
       - read only: committed valid [0], commit pending [1], core busy [2],
@@ -18,7 +18,7 @@ index 6376afb..eb20046 100644
       - 0
  
  Registers 0x00 to 0x0B are the live registers. A write takes effect for the next
-@@ -536,11 +536,61 @@ reaches the next slot. Section 5.2 gives the slot that a commit reaches.
+@@ -541,11 +541,61 @@ reaches the next slot. Section 5.2 gives the slot that a commit reaches.
  
  STATUS bits 1 and 0 show the ring node's own state. Bit 2 is high from the
  acceptance of a slot's first beat to its SLOT event, and bits 15:8 count the SLOT
@@ -85,7 +85,7 @@ index 6376afb..eb20046 100644
  
  Each transfer is a four-phase handshake. The core loads its state into a holding
  register and raises the request in the same ``clk`` cycle, and holds both until it
-@@ -692,8 +742,8 @@ time, in either domain alone. The effect of each is given in the following table
+@@ -699,8 +749,8 @@ time, in either domain alone. The effect of each is given in the following table
         ``cand_ready``, ``llr_req_ready``, ``llr_rsp_valid`` and ``llr_evt_valid``
         are low, and a response or event still in flight is lost. The descriptor
         queue is cleared and the release flag is set. The STATUS mirror keeps its last
@@ -96,7 +96,7 @@ index 6376afb..eb20046 100644
         live, pending and committed sets are kept. A configuration transfer in
         progress is dropped on the core side, and the ring node returns to idle
         when it sees the request fall. After the reset the core raises no new
-@@ -749,7 +799,9 @@ A testbench checks each slot as follows.
+@@ -756,7 +806,9 @@ A testbench checks each slot as follows.
  2. No other event arrives.
  3. After the SLOT event, reading every expected LLR word through the LLR port
     returns exactly the expected word, three cycles after each accepted request.
@@ -108,10 +108,10 @@ index 6376afb..eb20046 100644
  The expected words and events come from the reference model for the configuration
  that the slot receives. Where this datasheet leaves the outcome free, the model
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 8e65e4e..9fb4120 100644
+index e17f81a..16bad0a 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -478,8 +478,8 @@ a four-phase request or acknowledge, with the data held stable from request to
+@@ -507,8 +507,8 @@ a four-phase request or acknowledge, with the data held stable from request to
  acknowledge and sampled only when the synchronized handshake says so. There are two
  handshakes. The configuration transfer carries the committed set from the ring node
  to the core at each slot start. The status mirror repeatedly carries the core's busy
