@@ -347,6 +347,12 @@ static void build_core_reset(run_t *run)
     add_desc(s, 2, 0, 3);
     add_desc(s, 1, 3, 4);
     close_list(s);
+
+    // Core resets of one and two cycles in processing, each followed by the
+    // slot again
+    s = add_slot(run, coreset(6, 1, 1, 2, 3, 1), 204);
+    add_desc(s, 1, 0, 5);
+    close_list(s);
 }
 
 static void build_ring_reset(run_t *run)
