@@ -249,11 +249,12 @@ reset-netlist-check: $(call built,$(ECO_DONE))
 # sed script to a copy of one RTL file and passes only if the matching test
 # fails on the copy. UNIT_RTL_DIR is the folder of the RTL files under test,
 # which a build on a patched copy names.
-UNIT_RTL_DIR     ?= rtl
-UNIT_DIR         := $(CHECK_DIR)/unit
-CLOCK_GATE_UNIT  := -v $(SEQ_MODEL) $(UNIT_RTL_DIR)/mz_clock_gate.sv
-RING_NODE_UNIT   := $(addprefix $(UNIT_RTL_DIR)/,mz_pkg.sv mz_sync.sv mz_ring_node.sv)
-RECONSTRUCT_UNIT := $(UNIT_RTL_DIR)/mz_reconstruct.sv
+UNIT_RTL_DIR         ?= rtl
+UNIT_DIR             := $(CHECK_DIR)/unit
+CLOCK_GATE_UNIT      := -v $(SEQ_MODEL) $(UNIT_RTL_DIR)/mz_clock_gate.sv
+RING_NODE_UNIT       := $(addprefix $(UNIT_RTL_DIR)/,mz_pkg.sv mz_sync.sv mz_ring_node.sv)
+RECONSTRUCT_UNIT     := $(UNIT_RTL_DIR)/mz_reconstruct.sv
+STATUS_CROSSING_UNIT := $(addprefix $(UNIT_RTL_DIR)/,mz_pkg.sv mz_sync.sv mz_cfg_core.sv mz_ring_node.sv)
 
 # The script must change exactly one line, so that a script that no longer
 # matches the RTL fails here instead of testing the unchanged file.
@@ -274,6 +275,7 @@ unit-check:
 	@$(call unit_simulation,$(UNIT_DIR),clock_gate,$(CLOCK_GATE_UNIT))
 	@$(call unit_simulation,$(UNIT_DIR),ring_node,$(RING_NODE_UNIT))
 	@$(call unit_simulation,$(UNIT_DIR),reconstruct,$(RECONSTRUCT_UNIT))
+	@$(call unit_simulation,$(UNIT_DIR),status_crossing,$(STATUS_CROSSING_UNIT))
 
 unit-mutants:
 	@$(call unit_mutant,clock_gate_test_enable,clock_gate,$(UNIT_RTL_DIR)/mz_clock_gate.sv,$(CLOCK_GATE_UNIT))

@@ -77,12 +77,32 @@ module mawenzi_pdcch_tb;
   localparam int COMMIT_EDGE_FIRST   = 2;
   localparam int COMMIT_EDGE_LAST    = 9;
   localparam real STATUS_AGE_NS      = 120.0;
+  localparam int  CORE_RESET_POLLS   = 16;
+
+  // Core resets of one and two cycles in processing, in cycles after the last
+  // RE, and the cycles from each to the next slot
+  localparam int PULSE_DELAYS [16] = '{158, 159, 160, 161, 194, 195, 196, 197,
+                                      254, 255, 256, 257, 290, 291, 292, 293};
+  localparam int RESTART_CYCLES    = 60;
+
+  // Release pulses placed in cycles ahead of the SLOT event, and the cycles
+  // after the event in which fft_ready must stay low
+  localparam int EARLY_LEADS [3]     = '{1, 2, 0};
+  localparam int RELEASE_HOLD_CYCLES = 20;
 
   // Status mirror transfers, in ring cycles
   localparam real RING_PERIOD_NS  = 10.0;
   localparam int  MIRROR_PERIOD   = 6;
   localparam int  MIRROR_NEW_EDGE = 4;
   localparam int  MIRROR_POLLS    = 24;
+
+  // Ring reset around a slot's first beat, in ring cycles, the STATUS reads
+  // after it, and the margin for the ports' view of the core state
+  localparam int  RING_RESET_CYCLES      = 20;
+  localparam int  RING_RESET_BEAT_CYCLES = 4;
+  localparam int  RING_RESET_POLLS       = 30;
+  localparam real RING_RESET_EXIT_NS     = 3.0 * RING_PERIOD_NS;
+  localparam real STATE_MARGIN_NS        = 5.0;
 
   typedef struct packed {
     logic [1:0] kind;
@@ -414,6 +434,15 @@ module mawenzi_pdcch_tb;
   int  abort_beat_cycle = -1;
   int  slot_ends        = 0;
   int  slot_end_cycle   [0:255];
+  bit  slot_open        = 1'b0;
+
+  // Busy bit and slot count as the ports show them, with the time of each change
+  typedef struct {
+    real        ns;
+    logic [8:0] value;
+  } state_change_t;
+
+  state_change_t state_history [$];
 
   received_t received [$];
 
@@ -475,6 +504,7 @@ module mawenzi_pdcch_tb;
   always @(posedge clk) begin : core_monitor
     bit        reset_certain;
     bit        reset_recent;
+    bit        reset_over;
     bit        accepted;
     event_t    observed;
 
@@ -482,6 +512,10 @@ module mawenzi_pdcch_tb;
     // two-flop synchronizer one cycle of margin.
     reset_certain = reset_low_run >= 4;
     reset_recent  = since_reset_low <= 6;
+
+    // A reset of any length has acted by the third sample after its last low
+    // one, so the models restart there after a pulse too short to be certain.
+    reset_over = since_reset_low == 2 && rst_n;
 
     if (cycle > CYCLE_LIMIT)
       fail("watchdog: the run did not finish");
@@ -502,12 +536,15 @@ module mawenzi_pdcch_tb;
                        fft_ready, cand_ready, llr_req_ready));
       if (llr_evt_valid)
         fail("event during core reset");
+    end
+    if (reset_certain || reset_over) begin
       released_model  = 1'b1;
       release_checked = 1'b1;
       processing      = 1'b0;
       window_allowed  = 1'b0;
       beat_slot       = -1;
       slot_ends       = 0;
+      slot_open       = 1'b0;
     end
 
     // FFT port
@@ -521,6 +558,7 @@ module mawenzi_pdcch_tb;
         beat_count = 1;
         first_beat_cycle[drive_slot] = cycle;
         window_allowed = processes(drive_slot);
+        slot_open = 1'b1;
       end else if (beat_slot >= 0)
         beat_count++;
       if (beat_slot >= 0 && beat_count == info(beat_slot, INFO_N_RE) && processes(beat_slot)) begin
@@ -563,6 +601,7 @@ module mawenzi_pdcch_tb;
         queued_slot_ends++;
         slot_ends = (slot_ends + 1) % 256;
         slot_end_cycle[observed.id] = cycle;
+        slot_open = 1'b0;
       end
     end
 
@@ -616,6 +655,8 @@ module mawenzi_pdcch_tb;
     end
     if (reset_certain)
       core_settled = 1'b1;
+    if (state_history.size() == 0 || state_history[$].value != {slot_open, 8'(slot_ends)})
+      state_history.push_back('{ns: $realtime, value: {slot_open, 8'(slot_ends)}});
   end
 
   // ==========================================================================
@@ -1053,7 +1094,8 @@ module mawenzi_pdcch_tb;
   // REJECTED events may stand anywhere among the others, which keep their order.
   // The optional ones of a cut-short slot may each arrive once or not at all.
   function automatic bit events_match(int k, int option, bit rejected_only,
-                                      received_t taken [$], output string why);
+                                      received_t taken [$], output string why,
+                                      input bit prefix_only = 1'b0);
     event_t ordered  [$];
     event_t rejected [$];
     event_t optional [$];
@@ -1105,11 +1147,11 @@ module mawenzi_pdcch_tb;
         position++;
       end
     end
-    if (position < ordered.size()) begin
+    if (position < ordered.size() && !prefix_only) begin
       why = $sformatf("missing event %s", event_text(ordered[position]));
       return 1'b0;
     end
-    if (rejected.size() > 0) begin
+    if (rejected.size() > 0 && !prefix_only) begin
       why = $sformatf("missing event %s", event_text(rejected[0]));
       return 1'b0;
     end
@@ -1210,6 +1252,79 @@ module mawenzi_pdcch_tb;
     join
   endtask
 
+  // Release pulse sampled at clk edge target, driven from just after an edge,
+  // with fft_ready as that edge and the next one sample it
+  task automatic release_in_cycle(int target, output logic ready_before, output logic ready_after);
+    if (cycle > target)
+      fail($sformatf("release pulse for cycle %0d placed too late", target));
+    while (cycle < target) begin
+      @(posedge clk);
+      #(input_delay);
+    end
+    llr_release  = 1'b1;
+    ready_before = fft_ready;
+    @(posedge clk);
+    #(input_delay);
+    llr_release = 1'b0;
+    ready_after = fft_ready;
+  endtask
+
+  // Slot k sent again, once for each lead, with a single release pulse that
+  // many cycles before its SLOT event. The event's cycle is taken from the
+  // slot's previous pass. After an early pulse fft_ready must stay low until
+  // a later one, and it rises in the cycle after a pulse in the event's cycle
+  // or later.
+  task automatic early_release(int k);
+    int   span;
+    int   lead;
+    int   pulse_cycle;
+    int   event_cycle;
+    logic ready_before;
+    logic ready_after;
+
+    span = slot_end_cycle[info(k, INFO_FFT_SLOT)] - last_re_cycle[k];
+    foreach (EARLY_LEADS[i]) begin
+      lead = EARLY_LEADS[i];
+      while (fft_ready !== 1'b1)
+        @(posedge clk);
+      drive_beats(k, info(k, INFO_BEATS));
+      pulse_cycle = last_re_cycle[k] + span - lead;
+      release_in_cycle(pulse_cycle, ready_before, ready_after);
+
+      // Each value below is the one that the edge numbered cycle samples
+      if (lead > 0) begin
+        event_cycle = -1;
+        while (event_cycle < 0 || cycle <= event_cycle + RELEASE_HOLD_CYCLES) begin
+          if (event_cycle < 0 && llr_evt_valid === 1'b1 && llr_evt_kind == KIND_SLOT)
+            event_cycle = cycle;
+          if (fft_ready !== 1'b0)
+            fail($sformatf("fft_ready high in cycle %0d after one release pulse in cycle %0d, SLOT event %s",
+                           cycle, pulse_cycle,
+                           event_cycle < 0 ? "not yet given" : $sformatf("in cycle %0d", event_cycle)));
+          if (cycle > pulse_cycle + WAIT_LIMIT)
+            fail($sformatf("slot %0d: no SLOT event after the early release pulse", k));
+          @(posedge clk);
+          #(input_delay);
+        end
+
+        // A later pulse releases the slot
+        pulse_cycle = cycle;
+        release_in_cycle(pulse_cycle, ready_before, ready_after);
+      end
+
+      if (slot_end_cycle[info(k, INFO_FFT_SLOT)] != last_re_cycle[k] + span)
+        fail($sformatf("slot %0d: SLOT event in cycle %0d, expected %0d as in the previous pass",
+                       k, slot_end_cycle[info(k, INFO_FFT_SLOT)], last_re_cycle[k] + span));
+      if (ready_before !== 1'b0 || ready_after !== 1'b1)
+        fail($sformatf("fft_ready %b in cycle %0d and %b in cycle %0d with a release pulse in cycle %0d, expected 0 and 1",
+                       ready_before, pulse_cycle, ready_after, pulse_cycle + 1, pulse_cycle));
+      check_slot_events(k);
+      cand_owner = -1;
+      $display("slot %0d: release pulse in cycle E-%0d of the SLOT event %s", k, lead,
+               lead > 0 ? "ignored" : "taken");
+    end
+  endtask
+
   // Core reset that abandons slot k, with slot k+1 configured during the reset
   task automatic abandon_with_core_reset(int k);
     received_t taken [$];
@@ -1246,6 +1361,37 @@ module mawenzi_pdcch_tb;
     join_none
   endtask
 
+  // Core resets of one and two cycles in slot k's processing, each a number
+  // of cycles after the last RE and followed by slot k again 60 cycles later.
+  // The events given before the reset must begin the slot's list.
+  task automatic pulses_in_processing(int k);
+    received_t taken [$];
+    string     why;
+
+    foreach (PULSE_DELAYS[i])
+      for (int width = 1; width <= 2; width++) begin
+        while (fft_ready !== 1'b1)
+          @(posedge clk);
+        drive_beats(k, info(k, INFO_BEATS));
+        while (cycle < last_re_cycle[k] + PULSE_DELAYS[i]) begin
+          @(posedge clk);
+          #(input_delay);
+        end
+        rst_n = 1'b0;
+        cand_owner = -1;
+        repeat (width) @(posedge clk);
+        #(input_delay);
+        rst_n = 1'b1;
+        repeat (RESTART_CYCLES - width) @(posedge clk);
+        take_events(k, 1'b0, taken);
+        if (!events_match(k, 0, 1'b0, taken, why, 1'b1))
+          fail($sformatf("slot %0d cut by a core reset of %0d cycles %0d cycles after its last RE: %s",
+                         k, width, PULSE_DELAYS[i], why));
+      end
+    $display("slot %0d: %0d core resets of one and two cycles in processing", k,
+             2 * $size(PULSE_DELAYS));
+  endtask
+
   // Ring reset in the middle of slot 0, with frames from the first ring cycle after it
   task automatic ring_reset_during(int k);
     wait (first_beat_cycle[k] >= 0);
@@ -1266,6 +1412,77 @@ module mawenzi_pdcch_tb;
     ring_rst_n = 1'b1;
     ring_drain();
     ring_reset_done = 1'b1;
+  endtask
+
+  // True when the core showed the state at some time in the 120 ns up to ns.
+  // The ports show a change a few cycles from the core's own register, which
+  // the margin allows for.
+  function automatic bit state_recent(logic [8:0] value, real ns);
+    real until_ns;
+    for (int i = 0; i < state_history.size(); i++) begin
+      until_ns = i + 1 < state_history.size() ? state_history[i+1].ns : ns;
+      if (state_history[i].value == value && state_history[i].ns - STATE_MARGIN_NS <= ns
+          && until_ns + STATE_MARGIN_NS >= ns - STATUS_AGE_NS)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Ring reset with slot k's first beat accepted four ring cycles into it, so
+  // that the core's status request is held through the reset and the slot
+  // waits for the ring. STATUS is read at every ring edge from the third after
+  // the reset ends.
+  task automatic beats_in_ring_reset(int k);
+    int          rise_edge;
+    real         rise_ns;
+    bit          transferred;
+    logic [8:0]  mirror;
+    logic [31:0] status;
+
+    while (fft_ready !== 1'b1)
+      @(posedge clk);
+    @(posedge ring_clk);
+    #(input_delay);
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (RING_RESET_BEAT_CYCLES) @(posedge ring_clk);
+        drive_beats(k, info(k, INFO_BEATS));
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #(input_delay);
+        ring_rst_n = 1'b1;
+        rise_ns = $realtime;
+        rise_edge = ring_cycle;
+        status_trace = {};
+        for (int i = 0; i < RING_RESET_POLLS; i++)
+          ring_send(OP_READ, 6'd0, REG_STATUS, 32'h0, rise_edge + 1 + i);
+        ring_drain();
+      end
+    join
+
+    transferred = 1'b0;
+    foreach (status_trace[i]) begin
+      status = status_trace[i].value;
+      mirror = {status[2], status[15:8]};
+      if (mirror != '0)
+        transferred = 1'b1;
+      if (mirror == '0 && transferred)
+        fail($sformatf("STATUS %h at ring edge %0d after a ring reset, after the mirror's first transfer",
+                       status, status_trace[i].edge_index - rise_edge + 1));
+      if (mirror == '0 && status_trace[i].edge_ns > rise_ns + RING_RESET_EXIT_NS + STATUS_AGE_NS)
+        fail($sformatf("STATUS %h at ring edge %0d after a ring reset, more than %0.0f ns after the ring logic left reset",
+                       status, status_trace[i].edge_index - rise_edge + 1, STATUS_AGE_NS));
+      if (mirror != '0 && !state_recent(mirror, status_trace[i].edge_ns))
+        fail($sformatf("STATUS %h at ring edge %0d after a ring reset (%0.1f ns) shows no core state of the last %0.0f ns",
+                       status, status_trace[i].edge_index - rise_edge + 1,
+                       status_trace[i].edge_ns - rise_ns, STATUS_AGE_NS));
+    end
+    if (!transferred)
+      fail($sformatf("STATUS reads 0 at all %0d ring edges after a ring reset", status_trace.size()));
+    $display("slot %0d: first beat in a ring reset, STATUS 0 after it until the mirror's first transfer",
+             k);
   endtask
 
   // Register access through the ring, leaving the live registers as found
@@ -1457,10 +1674,15 @@ module mawenzi_pdcch_tb;
   endtask
 
   // A long core reset between slots. STATUS keeps its value during the reset
-  // and reads busy 0 and slot count 0 once the mirror has had 120 ns.
+  // and until the core's first request after it, which waits 48 core cycles,
+  // and reads busy 0 and slot count 0 once the mirror has had 120 ns. STATUS
+  // is read at every ring edge after the reset.
   task automatic status_across_reset();
-    int  count_before;
-    real rise_ns;
+    int          count_before;
+    real         rise_ns;
+    real         quiet_ns;
+    logic [8:0]  mirror;
+    logic [31:0] status;
 
     check_status_after_slot("before a long core reset");
     count_before = slot_ends;
@@ -1473,9 +1695,24 @@ module mawenzi_pdcch_tb;
     #(input_delay);
     rst_n = 1'b1;
     rise_ns = $realtime;
-    while ($realtime < rise_ns + STATUS_AGE_NS)
-      @(posedge ring_clk);
-    check_status("120 ns after a long core reset", 0, 0);
+    poll_status(CORE_RESET_POLLS);
+    ring_drain();
+
+    // The ring node captures at its third edge after the request rises
+    quiet_ns = rise_ns + REQUEST_QUIET * period_ns + 2.0 * RING_PERIOD_NS;
+    foreach (status_trace[i]) begin
+      status = status_trace[i].value;
+      mirror = {status[2], status[15:8]};
+      if (status_trace[i].edge_ns < quiet_ns && mirror != {1'b0, 8'(count_before)})
+        fail($sformatf("STATUS %h %0.1f ns after a long core reset, expected slot count %0d until %0.1f ns",
+                       status, status_trace[i].edge_ns - rise_ns, count_before, quiet_ns - rise_ns));
+      if (status_trace[i].edge_ns >= rise_ns + STATUS_AGE_NS && mirror != '0)
+        fail($sformatf("STATUS %h %0.1f ns after a long core reset, expected busy 0 and slot count 0",
+                       status, status_trace[i].edge_ns - rise_ns));
+      if (mirror != '0 && mirror != {1'b0, 8'(count_before)})
+        fail($sformatf("STATUS %h %0.1f ns after a long core reset", status,
+                       status_trace[i].edge_ns - rise_ns));
+    end
     $display("STATUS slot count %0d before and during a core reset, 0 after it", count_before);
   endtask
 
@@ -1653,8 +1890,13 @@ module mawenzi_pdcch_tb;
       join_none
     end
 
+    if (test_name == "core_reset" && k == 4)
+      pulses_in_processing(k);
+
     if (test_name == "llr_port" && k > 0 && processes(k - 1))
       overlap_release(k);
+    else if (test_name == "ring_reset" && k == 1)
+      beats_in_ring_reset(k);
     else if (test_name == "ring" && k == 1)
       beats_finding_mirror_phase(k);
     else if (test_name == "ring" && k == 3)
@@ -1686,6 +1928,8 @@ module mawenzi_pdcch_tb;
       join
     else
       finish_slot(k, defer);
+    if (test_name == "llr_port" && k == slot_count - 1)
+      early_release(k);
 
     if (status_checked)
       check_status_after_slot($sformatf("after slot %0d", k));

@@ -13,7 +13,9 @@ module ring_node_tb;
   localparam logic [1:0] OP_RESPONSE = 2'd3;
   localparam logic [7:0] REG_STATUS  = 8'h11;
 
-  localparam int CAPTURE_EDGE = 3;
+  localparam int CAPTURE_EDGE   = 3;
+  localparam int STALE_ACK_EDGE = 2;
+  localparam int STALE_EDGES    = 6;
 
   // ==========================================================================
   // Clock and the node
@@ -30,7 +32,8 @@ module ring_node_tb;
   logic         st_ack;
   logic [8:0]   st_data_async = '0;
 
-  int transfers = 0;
+  int transfers      = 0;
+  int stale_requests = 0;
 
   initial forever #(PERIOD_NS / 2.0) ring_clk = ~ring_clk;
 
@@ -121,6 +124,43 @@ module ring_node_tb;
   endtask
 
   // ==========================================================================
+  // Request held through a ring reset
+  // ==========================================================================
+  // The core raises its request early in a ring reset, which holds the
+  // acknowledge low, and keeps it high through the reset. The node
+  // acknowledges that request without a capture, so the mirror reads 0 until
+  // the next transfer. The reset lasts long enough for the request to pass
+  // the synchronizer before it ends.
+  task automatic request_across_reset(input logic [8:0] stale, input int reset_edges);
+    string moment;
+
+    @(posedge ring_clk);
+    #(INPUT_DELAY);
+    ring_rst = 1'b1;
+    @(posedge ring_clk);
+    #(INPUT_DELAY);
+    st_data_async = stale;
+    st_req_async  = 1'b1;
+    repeat (reset_edges - 1) @(posedge ring_clk);
+    #(INPUT_DELAY);
+    ring_rst = 1'b0;
+
+    for (int edge_count = 1; edge_count <= STALE_EDGES; edge_count++) begin
+      next_edge();
+      moment = $sformatf("at ring edge %0d after a ring reset of %0d edges with the request held high",
+                         edge_count, reset_edges);
+      check_status(9'h000, moment);
+      if (edge_count == STALE_ACK_EDGE && st_ack !== 1'b1)
+        fail($sformatf("acknowledge %b %s", st_ack, moment));
+      if (edge_count == STALE_ACK_EDGE)
+        st_req_async = 1'b0;
+    end
+    if (st_ack !== 1'b0)
+      fail($sformatf("acknowledge still high %0d edges after the request fell", STALE_EDGES - STALE_ACK_EDGE));
+    stale_requests++;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   // A STATUS READ with hop 0 enters at every edge from the end of the reset
@@ -141,13 +181,18 @@ module ring_node_tb;
     transfer(9'h100, 3.0, 1);
     transfer(9'h000, 7.0, 0);
 
-    $display("PASS ring_node: in %0d transfers the STATUS mirror captured at ring edge %0d after the request rose, with the acknowledge, one edge after the synchronized request",
-             transfers, CAPTURE_EDGE);
+    request_across_reset(9'h15a, 3);
+    transfer(9'h0a5, 4.0, 1);
+    request_across_reset(9'h101, 8);
+    transfer(9'h13c, 6.0, 0);
+
+    $display("PASS ring_node: in %0d transfers the STATUS mirror captured at ring edge %0d after the request rose, with the acknowledge, one edge after the synchronized request, and read 0 after %0d ring resets with the request held high",
+             transfers, CAPTURE_EDGE, stale_requests);
     $finish;
   end
 
   initial begin
-    #(100.0 * PERIOD_NS);
+    #(200.0 * PERIOD_NS);
     fail("watchdog");
   end
 
