@@ -124,3 +124,26 @@ command = "make views-check CHECK_ONLY=1"
 needs   = ["build/views/*"]
 says    = "FAIL views_check: abstract: pins under the M4 obstruction (1): fft_first; pins whose net runs into the obstruction (1): fft_first"
 release = true
+
+# Each mend of the release pulse, the status mirror and the packer assertion
+# taken back alone
+[[fault]]
+patch   = "tests/faults/release_before_slot_event.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/status_stale_capture.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/status_load_holdoff.patch"
+command = "make unit-check"
+says    = "FAIL status_crossing: holding word changed to 000"
+release = true
+
+[[fault]]
+patch   = "tests/faults/packer_past_across_reset.patch"
+fails   = "bench"
+release = true
