@@ -702,12 +702,16 @@ time, in either domain alone. The effect of each is given in the following table
        live, pending and committed sets are kept. A configuration transfer in
        progress is dropped on the core side, and the ring node returns to idle
        when it sees the request fall. After the reset the core raises no new
-       request for 48 ``clk`` cycles (more than four ``ring_clk`` cycles), so that
-       the ring node never acknowledges a request that the reset has ended.
+       request for 48 ``clk`` cycles (more than four ``ring_clk`` cycles), on
+       either handshake, so that the ring node never acknowledges a request that
+       the reset has ended and never captures a status word while it changes.
    * - ``ring_rst_n``
      - Forwarding stops (``ring_out_valid`` low) and incoming frames are lost. The
        live, pending and committed sets, the valid bit and the STATUS mirror are
-       cleared. A slot that has captured its set finishes on it. A slot whose
+       cleared. A status request that the core raised before or during the ring
+       reset is acknowledged without a capture, so the mirror's first transfer
+       after the reset carries a core state loaded after it. A slot that has
+       captured its set finishes on it. A slot whose
        transfer has not yet captured the set waits, with ``fft_ready`` low, until
        the ring reset ends, and then takes the cleared set and ends with
        NO_CONFIG. Every slot after that ends with NO_CONFIG until the host commits

@@ -94,8 +94,9 @@ The LLRs of a slot stay valid until the decoder releases them with a one-cycle
 ``llr_release`` pulse. The block keeps a release flag. It is set by reset and by a
 pulse that arrives while no slot is in its processing phase, and cleared when
 processing starts. A new slot is accepted only while the flag is set, so the next
-slot can never overwrite words that the decoder has not read. A pulse during
-processing is ignored. Slots that end as NO_CONFIG or ABORTED never start processing
+slot can never overwrite words that the decoder has not read. Processing ends in
+the cycle in which the slot's SLOT event is given at the port, so a pulse in that
+cycle sets the flag and a pulse before it is ignored. Slots that end as NO_CONFIG or ABORTED never start processing
 and leave the flag as it was.
 
 2.4 Early first beat
@@ -534,7 +535,10 @@ the clock report checks for every macro.
 
 Each reset is synchronized into its own domain by two flops and then acts
 synchronously, because ASAP7's scan flops have no asynchronous reset. Both
-handshakes return to idle when either side is reset.
+handshakes return to idle when either side is reset. After a core reset the core
+raises neither request for 48 ``clk`` cycles, and the ring node acknowledges
+without a capture a status request that was raised before or during its own
+reset, so that no word is sampled while it changes or taken from before a reset.
 
 The following table gives what a reset of one domain alone does.
 
