@@ -159,7 +159,7 @@ runs-check:
 CI_STEPS := signoff-ci unit-check unit-mutants llr-signoff-ci llr-unit-check llr-unpatched-check \
             llr-saturation-check grade-signoff-ci grade-cases-check spares-signoff-ci \
             fallback-signoff-ci fallback-unit-check fallback-unit-mutants fallback-unpatched-check \
-            power-signoff-ci power-cases-check power-unit-check \
+            power-signoff-ci power-cases-check power-unit-check power-unit-mutants \
             place stitch equiv early check-floorplan runs-check
 
 ci:

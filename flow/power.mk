@@ -113,7 +113,7 @@ power-signoff-run: $(POWER_SRC_DONE)
 	signoff run $(POWER_SIGNOFF) -j 4 --out $(POWER_DIR)/signoff
 
 power-signoff-ci: $(POWER_SRC_DONE)
-	signoff run $(POWER_SIGNOFF) --only lock,design,bench -j 8 --out $(POWER_DIR)/signoff-ci
+	signoff run $(POWER_SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(POWER_DIR)/signoff-ci
 
 # Steps of make signoff
 SIGNOFF_GROUPS += power

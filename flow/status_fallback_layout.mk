@@ -178,7 +178,7 @@ fallback-signoff-run: $(FALLBACK_SRC_DONE)
 	signoff run $(FALLBACK_SIGNOFF) -j 4 --out $(FALLBACK_DIR)/signoff
 
 fallback-signoff-ci: $(FALLBACK_SRC_DONE)
-	signoff run $(FALLBACK_SIGNOFF) --only lock,design,bench -j 8 --out $(FALLBACK_DIR)/signoff-ci
+	signoff run $(FALLBACK_SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(FALLBACK_DIR)/signoff-ci
 
 # Steps of make signoff
 FALLBACK_SIGNOFF_STEPS := fallback-unit-check fallback-unit-mutants fallback-unpatched-check \
