@@ -140,13 +140,14 @@ The synthesis, layout, simulation and equivalence tools, their versions and the
 step each runs are listed in [tools/README.rst](tools/README.rst).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design and bench checks of every build with the coverage and
-mutant checks, the unit tests and their mutants and the failures expected on
-earlier RTL, then the flow through global placement and scan stitching with the
-equivalence check of the placed netlist, the early check, the floorplan check
-and the runs check, which holds every run that a document cites to one row and
-one record in `runs/`. It ends with a line such as `23 passed, 0 failed`, after
-about 11 minutes on this machine.
+command's lock, design and bench checks of every build, and its coverage and
+mutant checks on the configurations of release 1.0, the STATUS FALLBACK ECO and
+release 1.4. It also runs the unit tests and their mutants and the failures
+expected on earlier RTL, then the flow through global placement and scan
+stitching with the equivalence check of the placed netlist, the early check,
+the floorplan check and the runs check, which holds every run that a document
+cites to one row and one record in `runs/`. It ends with a line such as
+`24 passed, 0 failed`, after about 18 minutes on this machine.
 
 `make signoff` rebuilds all six builds from synthesis to the GDS and the
 hand-off views, runs each build's own checks and sign-off run side by side, and
