@@ -609,9 +609,9 @@ Check                             Result
 Since release 1.3.1 the ECO's own checks in ``make signoff`` also take in the
 read-back of its views, the bad inputs of the reports and of the port check,
 and the port slacks of its timing models against the base's (section 7).
-``make ci`` runs the base's and the ECO's lock, design and bench checks, with
-the FALLBACK unit tests, their mutants and the failures expected on release
-1.1's RTL.
+``make ci`` runs the base's lock, design and bench checks and the ECO's lock,
+design, bench, coverage and mutant checks, with the FALLBACK unit tests, their
+mutants and the failures expected on release 1.1's RTL.
 
 5. Sign-off
 ===========

@@ -429,8 +429,8 @@ Target                              Does
 
 ``make signoff`` runs the build as a sixth group after release 1.1's, with its
 own checks, the trace check, the clock-gate report and their bad inputs, and
-``make ci`` runs its lock, design and bench checks, its case check and its
-unit tests.
+``make ci`` runs its lock, design, bench, coverage and mutant checks, its case
+check and its unit tests with their mutants.
 
 10. Sign-off
 ============
