@@ -101,4 +101,5 @@ signoff-15         23973e0   signoff -            -          -         -        
 signoff-16         8d68cd1   signoff +34.0        0          +9.5      0          0     7,544        clean make signoff, six configurations, 78 steps, 89 min, all SIGNOFF PASS (the base's run again alone after a kill for memory), build lost after
 signoff-17         23bb7e8   signoff +34.0        0          +9.5      0          0     7,544        release 1.4, clean make signoff, six configurations, 78 steps, 103 min, all SIGNOFF PASS, ECO DEFs unchanged
 releases-4         23bb7e8   signoff +34.0        0          +9.5      0          0     7,544        release 1.4, ``--release`` of all six, SIGNOFF PASS, faults 48 of 48
+mend-1             cdee5f5   eco     +10.6        0          +8.3      0          -     -            mended RTL laid out again, grade and base stop in the ECO stage on hold, fixed in ``1fa67d7``
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================
