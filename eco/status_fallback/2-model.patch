@@ -9,7 +9,7 @@ NO_CONFIG and ABORTED slots. The vectors are regenerated from the patched
 model with make -C model cases.
 
 diff --git a/model/gen_cases.c b/model/gen_cases.c
-index e0d3974..e1030c8 100644
+index 1b253c8..6b681e5 100644
 --- a/model/gen_cases.c
 +++ b/model/gen_cases.c
 @@ -209,6 +209,14 @@ static void build_two_reg(run_t *run)
@@ -50,7 +50,7 @@ index e0d3974..e1030c8 100644
          add_desc(s, 1, k, 1);
          add_desc(s, 2, 2, 2);
          close_list(s);
-@@ -353,7 +362,9 @@ static void build_ring_reset(run_t *run)
+@@ -359,7 +368,9 @@ static void build_ring_reset(run_t *run)
  {
      slot_spec_t *s;
  
@@ -60,7 +60,7 @@ index e0d3974..e1030c8 100644
      add_desc(s, 2, 0, 1);
      close_list(s);
  
-@@ -741,10 +752,11 @@ static void write_results(const char *dir, const char *run, const char *prefix,
+@@ -747,10 +758,11 @@ static void write_results(const char *dir, const char *run, const char *prefix,
      snprintf(name, sizeof name, "%s_info.hex", prefix);
      FILE *f = open_case(dir, run, name);
      int beats = spec->beats ? spec->beats : n_re;
@@ -75,7 +75,7 @@ index e0d3974..e1030c8 100644
          fprintf(f, "%08x\n", info[i]);
      close_case(f);
  
-@@ -875,10 +887,10 @@ static void write_run(const char *dir, run_t *run, uint64_t seed)
+@@ -881,10 +893,10 @@ static void write_run(const char *dir, run_t *run, uint64_t seed)
          write_results(dir, run->name, prefix, spec, n_re, n_writes, no_config, spec->alt,
                        n_optional, &result);
          printf("%-12s s%d: %3d RB x %d sym, %4d beats, %2d descriptors, %3d words, "
@@ -196,23 +196,25 @@ index cc7c9a0..3a941a1 100644
      printf("%d passed, %d failed\n", passed, failed);
      return failed != 0;
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 4302ec1..34b901c 100644
+index 3b9f813..84cd1ea 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -60,8 +60,10 @@ Folder          Slots  Content
+@@ -60,9 +60,11 @@ Folder          Slots  Content
                         slots, slot 2 with alternative results
  ``abort``       2      Slot 0 cut at beat 500, slot 1 on the same commit
- ``core_reset``  4      Normal slots, the first two disturbed by a core reset,
--                       slot 3 with alternative results
+ ``core_reset``  5      Normal slots, the first two disturbed by a core reset,
+-                       slot 3 with alternative results, slot 4 of 6 RBs by one
+-                       symbol (L = 2, R = 3, wideband) with one candidate
 -``ring_reset``  3      Slot 1 after a ring reset with no commit (NO_CONFIG)
 +                       slot 2 with identical ramps (fallback), slot 3 with
-+                       alternative results
++                       alternative results, slot 4 of 6 RBs by one symbol
++                       (L = 2, R = 3, wideband) with one candidate
 +``ring_reset``  3      Slot 0 with identical ramps (fallback), slot 1 after a
 +                       ring reset with no commit (NO_CONFIG)
  ``stalls``      2      Normal slots
  ``slot_end``    7      Slot 0 before any commit (NO_CONFIG, one beat, sent 40
                         times), slots 1 to 3 cut at beat 100 with descriptors,
-@@ -112,6 +114,9 @@ Line  Field
+@@ -113,6 +115,9 @@ Line  Field
  11    Cycles from the BUNDLE event to the rest of the list
  12    Cycles from one descriptor to the next in the rest of the list
  13    Lines of the opt file
@@ -222,7 +224,7 @@ index 4302ec1..34b901c 100644
  ====  ======================================================================
  
  A cfg file writes all twelve configuration registers (0x00 to 0x0B) and ends
-@@ -150,4 +155,16 @@ either the new set or the one committed for slot 1. The files
+@@ -151,4 +156,16 @@ either the new set or the one committed for slot 1. The files
  ``s2_alt_info.hex``, ``s2_alt_llr.hex`` and ``s2_alt_evt.hex`` hold the results
  for the set of slot 1, in the formats above. Slot 3 of the ``core_reset`` run has
  the same files for the set of slot 2. The stimulus is the same in both

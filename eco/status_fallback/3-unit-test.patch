@@ -2,14 +2,16 @@ STATUS FALLBACK bit, unit tests
 
 The ring node's unit test drives 10-bit status words, with changes of the
 FALLBACK bit alone, and checks STATUS bit 3 at every ring edge of each
-transfer. A new unit test of mz_events checks the flag in every cycle against
-the event port's flags, the slot start and the reset, with directed cases of
-set, clear, reset and a set and clear in one cycle, then random events. The
-test gives the queue the slot start one cycle late, as mz_ingest does. Each
-mutant script changes one line of mz_events or mz_ring_node, and the matching
-test must fail on it. A mutant of mz_ingest that takes the fetch request's
-level for its rise must stop the bench's workload run on the assertion that
-the rise comes one cycle after each slot start.
+transfer. The requests that it holds through a ring reset carry words with
+FALLBACK set, which must not reach STATUS. A new unit test of mz_events checks
+the flag in every cycle against the event port's flags, the slot start and the
+reset, with directed cases of set, clear, reset and a set and clear in one
+cycle, then random events. The test gives the queue the slot start one cycle
+late, as mz_ingest does. Each mutant script changes one line of mz_events or
+mz_ring_node, and the matching test must fail on it. A mutant of mz_ingest
+that takes the fetch request's level for its rise must stop the bench's
+workload run on the assertion that the rise comes one cycle after each slot
+start.
 
 diff --git a/tests/unit/events_fallback_aborted_flag.sed b/tests/unit/events_fallback_aborted_flag.sed
 new file mode 100644
@@ -375,19 +377,19 @@ index 0000000..84c521b
 +# ----------------------------------------------------------------------------
 +s/read_value\[3\]    = core_status\[9\];/read_value[3]    = 1'b0;/
 diff --git a/tests/unit/ring_node_tb.sv b/tests/unit/ring_node_tb.sv
-index ba858b8..5811813 100644
+index a579d98..2a415ff 100644
 --- a/tests/unit/ring_node_tb.sv
 +++ b/tests/unit/ring_node_tb.sv
-@@ -28,7 +28,7 @@ module ring_node_tb;
+@@ -30,7 +30,7 @@ module ring_node_tb;
    mz_pkg::cfg_t cfg_data;
    logic         st_req_async  = 1'b0;
    logic         st_ack;
 -  logic [8:0]   st_data_async = '0;
 +  logic [9:0]   st_data_async = '0;
  
-   int transfers = 0;
- 
-@@ -59,18 +59,18 @@ module ring_node_tb;
+   int transfers      = 0;
+   int stale_requests = 0;
+@@ -62,18 +62,18 @@ module ring_node_tb;
  
    // The READ frame taken at an edge leaves at that edge with the mirror as
    // it stood before it.
@@ -413,7 +415,7 @@ index ba858b8..5811813 100644
    endtask
  
    task automatic next_edge();
-@@ -84,11 +84,11 @@ module ring_node_tb;
+@@ -87,11 +87,11 @@ module ring_node_tb;
    // The core loads its word and raises the request together, away from the
    // ring clock's edges, and drops the request some edges after the
    // acknowledge rises, as its own synchronizer delays it.
@@ -428,7 +430,25 @@ index ba858b8..5811813 100644
      if (word === previous)
        fail("transfer of an unchanged word");
  
-@@ -132,16 +132,19 @@ module ring_node_tb;
+@@ -131,7 +131,7 @@ module ring_node_tb;
+   // acknowledges that request without a capture, so the mirror reads 0 until
+   // the next transfer. The reset lasts long enough for the request to pass
+   // the synchronizer before it ends.
+-  task automatic request_across_reset(input logic [8:0] stale, input int reset_edges);
++  task automatic request_across_reset(input logic [9:0] stale, input int reset_edges);
+     string moment;
+ 
+     @(posedge ring_clk);
+@@ -149,7 +149,7 @@ module ring_node_tb;
+       next_edge();
+       moment = $sformatf("at ring edge %0d after a ring reset of %0d edges with the request held high",
+                          edge_count, reset_edges);
+-      check_status(9'h000, moment);
++      check_status(10'h000, moment);
+       if (edge_count == STALE_ACK_EDGE && st_ack !== 1'b1)
+         fail($sformatf("acknowledge %b %s", st_ack, moment));
+       if (edge_count == STALE_ACK_EDGE)
+@@ -172,21 +172,24 @@ module ring_node_tb;
      ring_in_data  = {OP_READ, 6'd0, REG_STATUS, 32'd0};
  
      repeat (2) next_edge();
@@ -441,7 +461,12 @@ index ba858b8..5811813 100644
 -    transfer(9'h100, 3.0, 1);
 -    transfer(9'h000, 7.0, 0);
 -
--    $display("PASS ring_node: in %0d transfers the STATUS mirror captured at ring edge %0d after the request rose, with the acknowledge, one edge after the synchronized request",
+-    request_across_reset(9'h15a, 3);
+-    transfer(9'h0a5, 4.0, 1);
+-    request_across_reset(9'h101, 8);
+-    transfer(9'h13c, 6.0, 0);
+-
+-    $display("PASS ring_node: in %0d transfers the STATUS mirror captured at ring edge %0d after the request rose, with the acknowledge, one edge after the synchronized request, and read 0 after %0d ring resets with the request held high",
 +    check_status(10'h000, "after the ring reset");
 +
 +    // The last three words change FALLBACK alone, busy alone, FALLBACK alone
@@ -454,7 +479,12 @@ index ba858b8..5811813 100644
 +    transfer(10'h200, 4.0, 2);
 +    transfer(10'h000, 7.0, 0);
 +
-+    $display("PASS ring_node: in %0d transfers the 10-bit STATUS mirror (FALLBACK, busy, count) captured at ring edge %0d after the request rose, with the acknowledge, one edge after the synchronized request",
-              transfers, CAPTURE_EDGE);
++    request_across_reset(10'h35a, 3);
++    transfer(10'h0a5, 4.0, 1);
++    request_across_reset(10'h201, 8);
++    transfer(10'h33c, 6.0, 0);
++
++    $display("PASS ring_node: in %0d transfers the 10-bit STATUS mirror (FALLBACK, busy, count) captured at ring edge %0d after the request rose, with the acknowledge, one edge after the synchronized request, and read 0 after %0d ring resets with the request held high",
+              transfers, CAPTURE_EDGE, stale_requests);
      $finish;
    end
