@@ -71,13 +71,15 @@ $(FALLBACK_SYNTH): $(STAMPS)/fallback_synth.sha $(FALLBACK_SRC_DONE)
 # ----------------------------------------------------------------------------
 # Unit tests and their mutants
 # ----------------------------------------------------------------------------
-FALLBACK_EVENTS_UNIT := $(addprefix $(FALLBACK_SRC)/rtl/,mz_pkg.sv mz_events.sv)
-FALLBACK_RING_UNIT   := $(addprefix $(FALLBACK_SRC)/rtl/,mz_pkg.sv mz_sync.sv mz_ring_node.sv)
+FALLBACK_EVENTS_UNIT   := $(addprefix $(FALLBACK_SRC)/rtl/,mz_pkg.sv mz_events.sv)
+FALLBACK_RING_UNIT     := $(addprefix $(FALLBACK_SRC)/rtl/,mz_pkg.sv mz_sync.sv mz_ring_node.sv)
+FALLBACK_CROSSING_UNIT := $(addprefix $(FALLBACK_SRC)/rtl/,mz_pkg.sv mz_sync.sv mz_cfg_core.sv mz_ring_node.sv)
 
 fallback-unit-check: $(FALLBACK_SRC_DONE)
 	@mkdir -p $(FALLBACK_CHECKS)/unit
 	@$(call unit_simulation,$(FALLBACK_CHECKS)/unit,ring_node,$(FALLBACK_RING_UNIT),$(FALLBACK_UNIT))
 	@$(call unit_simulation,$(FALLBACK_CHECKS)/unit,events_fallback,$(FALLBACK_EVENTS_UNIT),$(FALLBACK_UNIT))
+	@$(call unit_simulation,$(FALLBACK_CHECKS)/unit,status_crossing,$(FALLBACK_CROSSING_UNIT),$(FALLBACK_UNIT))
 
 # Each script must change exactly one line, as for the release's mutants.
 # $(call fallback_mutant,MUTANT,TEST,RTL_FILE,FILES)

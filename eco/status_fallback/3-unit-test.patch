@@ -3,7 +3,9 @@ STATUS FALLBACK bit, unit tests
 The ring node's unit test drives 10-bit status words, with changes of the
 FALLBACK bit alone, and checks STATUS bit 3 at every ring edge of each
 transfer. The requests that it holds through a ring reset carry words with
-FALLBACK set, which must not reach STATUS. A new unit test of mz_events checks
+FALLBACK set, which must not reach STATUS. The test of the status crossing
+takes the 10-bit word, with FALLBACK set in the core's state before each
+reset. A new unit test of mz_events checks
 the flag in every cycle against the event port's flags, the slot start and the
 reset, with directed cases of set, clear, reset and a set and clear in one
 cycle, then random events. The test gives the queue the slot start one cycle
@@ -488,3 +490,55 @@ index a579d98..2a415ff 100644
               transfers, CAPTURE_EDGE, stale_requests);
      $finish;
    end
+diff --git a/tests/unit/status_crossing_tb.sv b/tests/unit/status_crossing_tb.sv
+index a223093..caf9d30 100644
+--- a/tests/unit/status_crossing_tb.sv
++++ b/tests/unit/status_crossing_tb.sv
+@@ -19,7 +19,7 @@ module status_crossing_tb;
+   localparam real STATUS_AGE_NS    = 120.0;
+   localparam int  SETTLE_CYCLES    = 300;
+ 
+-  localparam logic [8:0] BUSY_STATE = 9'h15a;
++  localparam logic [9:0] BUSY_STATE = 10'h35a;
+ 
+   // ==========================================================================
+   // Clocks and the two sides of the crossing
+@@ -28,7 +28,7 @@ module status_crossing_tb;
+   logic         ring_clk      = 1'b0;
+   logic         rst           = 1'b1;
+   logic         ring_rst      = 1'b1;
+-  logic [8:0]   core_status   = '0;
++  logic [9:0]   core_status   = '0;
+   logic         cfg_req;
+   logic         cfg_ack;
+   mz_pkg::cfg_t cfg_data;
+@@ -36,7 +36,7 @@ module status_crossing_tb;
+   logic         done;
+   logic         st_req;
+   logic         st_ack;
+-  logic [8:0]   st_data;
++  logic [9:0]   st_data;
+   logic         ring_out_valid;
+   logic [47:0]  ring_out_data;
+ 
+@@ -131,8 +131,9 @@ module status_crossing_tb;
+   // ==========================================================================
+   // One core reset after a request
+   // ==========================================================================
+-  // The core is busy with a slot count of 0x5A until the reset, which clears
+-  // its state. The mirror must read 0 within 120 ns after the reset ends.
++  // The core is busy, with FALLBACK set and a slot count of 0x5A, until the
++  // reset, which clears its state. The mirror must read 0 within 120 ns after
++  // the reset ends.
+   task automatic reset_after_request(input int offset, input int length);
+     real end_ns;
+ 
+@@ -148,7 +149,7 @@ module status_crossing_tb;
+     end_ns = $realtime;
+ 
+     #(STATUS_AGE_NS);
+-    if (u_ring.core_status !== 9'h000)
++    if (u_ring.core_status !== 10'h000)
+       fail($sformatf("mirror %h %0.0f ns after the reset ended, expected 0", u_ring.core_status,
+                      STATUS_AGE_NS));
+ 
