@@ -32,6 +32,16 @@ laypnr --no-guess $(if $(4),--allow $(4)) -threads $(TOOL_THREADS) -exit $(3).tc
 grep -h 'run ends' $(3)
 endef
 
+# One stage as a single command that reports failure to its caller's shell
+# instead of ending the recipe, for a stage that is tried again.
+# $(call layout_try,SCRIPT,CHECKS,LOG[,ALLOWED])
+layout_try = printf 'check_run {%s}\nsource %s\n' '$(2)' '$(1)' > $(3).tcl \
+  && laypnr --no-guess $(if $(4),--allow $(4)) -threads $(TOOL_THREADS) -exit $(3).tcl > $(3) 2>&1
+
+# The pins that the detailed router found without an access point, one a line
+# $(call shut_pins,LOG)
+shut_pins = sed -n 's/.*No access point for \([^ ]*\) (.*/\1/p' $(1)
+
 # The clock tree stage estimates wires from the kit's extraction rules, which
 # the router reads with a command of its own.
 ESTIMATE_HOOK := tools/extraction_estimates.tcl
