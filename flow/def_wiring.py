@@ -3,6 +3,7 @@
 # def_wiring.py  -  DEF wiring of a metal-only ECO: plan, splice, compare
 # ----------------------------------------------------------------------------
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -563,6 +564,7 @@ def centre(shapes):
 
 
 def plan(args):
+    shut = set(read_names(args.shut)) if args.shut and os.path.exists(args.shut) else set()
     library = Library(args.lef)
     base = Def(args.base)
     edited = Def(args.edited)
@@ -651,9 +653,11 @@ def plan(args):
                 return abs(point[0] - target[0]) + abs(point[1] - target[1])
             # The branch starts from the net's driver, whose output pin has
             # room for a second access where a small input pin often has
-            # none left beside the net's own via.
-            drivers = [pin for pin in kept if (components[pin[0]][0], pin[1]) in library.outputs]
-            anchor = min(drivers or kept, key=distance)
+            # none left beside the net's own via. A pin that the router found
+            # shut in on an earlier try is passed over for the nearest other.
+            open_pins = [pin for pin in kept if "/".join(pin) not in shut] or kept
+            drivers = [pin for pin in open_pins if (components[pin[0]][0], pin[1]) in library.outputs]
+            anchor = min(drivers or open_pins, key=distance)
             routes.append((name, "tap", gained + [anchor]))
             report.append(f"tap    {name:40s} {', '.join('/'.join(pin) for pin in gained)}"
                           f" from {anchor[0]}/{anchor[1]}, {distance(anchor) / 1000:.2f} um")
@@ -879,6 +883,7 @@ def main():
     command.add_argument("--routes", required=True)
     command.add_argument("--touched", required=True)
     command.add_argument("--report", required=True)
+    command.add_argument("--shut", help="pins that the router found shut in, one a line")
     command.add_argument("--lef", nargs="+", required=True)
 
     command = commands.add_parser("splice", help="add the routed wiring to the patched DEF")

@@ -19,14 +19,28 @@ METAL_ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(KI
 # connections routed in a scratch session with every other wire held, the
 # result spliced into the edited database, then read afresh and compared
 # with the base.
+# A branch whose starting pin the router finds shut in by the held wiring is
+# planned again from the net's nearest other pin, at most twice.
 metal-eco:
 	@mkdir -p $(METAL_ECO_DIR)
 	$(call layout_stage,flow/metal_eco_edit.tcl,,$(METAL_ECO_DIR)/edit.log)
-	$(PYTHON_EXE) flow/def_wiring.py plan --base $(METAL_ECO_BASE)/$(TOP).def \
-	  --edited $(METAL_ECO_DIR)/edited.def --out-def $(METAL_ECO_DIR)/patched.def \
-	  --routes $(METAL_ECO_DIR)/routes.txt --touched $(METAL_ECO_DIR)/touched.txt \
-	  --report $(METAL_ECO_DIR)/plan.rpt --lef $(METAL_ECO_LEFS)
-	$(call layout_stage,flow/metal_eco.tcl,,$(METAL_ECO_DIR)/route.log,$(METAL_ECO_ALLOWED))
+	rm -f $(METAL_ECO_DIR)/shut.txt
+	for attempt in 1 2 3; do \
+	  $(PYTHON_EXE) flow/def_wiring.py plan --base $(METAL_ECO_BASE)/$(TOP).def \
+	    --edited $(METAL_ECO_DIR)/edited.def --out-def $(METAL_ECO_DIR)/patched.def \
+	    --routes $(METAL_ECO_DIR)/routes.txt --touched $(METAL_ECO_DIR)/touched.txt \
+	    --report $(METAL_ECO_DIR)/plan.rpt --shut $(METAL_ECO_DIR)/shut.txt \
+	    --lef $(METAL_ECO_LEFS) || exit 1; \
+	  if $(call layout_try,flow/metal_eco.tcl,,$(METAL_ECO_DIR)/route.log,$(METAL_ECO_ALLOWED)); then \
+	    break; \
+	  fi; \
+	  pins=$$($(call shut_pins,$(METAL_ECO_DIR)/route.log)); \
+	  if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then \
+	    grep -h 'ERROR\|Error\|run ends' $(METAL_ECO_DIR)/route.log | tail -20; exit 1; \
+	  fi; \
+	  echo "metal ECO: shut in, planned again from another pin: $$pins"; \
+	  echo "$$pins" >> $(METAL_ECO_DIR)/shut.txt; \
+	done
 	$(PYTHON_EXE) flow/def_wiring.py splice --base $(METAL_ECO_BASE)/$(TOP).def \
 	  --patched $(METAL_ECO_DIR)/patched.def --routed $(METAL_ECO_DIR)/routed.def \
 	  --routes $(METAL_ECO_DIR)/routes.txt --out-def $(METAL_ECO_DIR)/spliced.def \
