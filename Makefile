@@ -98,7 +98,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC))
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
-	$(call stamp,$@,$< flow/settings.tcl flow/vt_rule.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
+	$(call stamp,$@,$< flow/settings.tcl flow/pins.def flow/vt_rule.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$@,$< flow/settings.tcl flow/place.tcl $(FUNC_SDC) $(SPARE_PLAN))

@@ -57,7 +57,9 @@ set pin_layer_vertical   M5
 
 # A DEF whose signal pins are copied, at their places, layers and sizes,
 # instead of being placed by the pin placer. Empty: the placer places them.
-set pin_source_def       ""
+# The pins of release 1.0's hand-off are kept in flow/pins.def, because the
+# placer moves them whenever the netlist changes.
+set pin_source_def       flow/pins.def
 
 # ----------------------------------------------------------------------------
 # Layers
