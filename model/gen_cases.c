@@ -238,6 +238,16 @@ static void build_fallback(run_t *run)
     s = add_slot(run, coreset(18, 2, 1, 6, 3, 1), 102);
     s->sigma = 60;
     fallback_candidates(s);
+
+    // Noise floor far above every estimate, with bits 16 to 24 set. The
+    // reciprocal keeps eight bits below the leading one, so a floor covers
+    // nine bits at most. Gains ten times the usual keep the LLRs from
+    // rounding to zero under that floor.
+    s = add_slot(run, coreset(18, 2, 1, 6, 3, 1), 103);
+    s->amplitude[0] = 11000;
+    s->amplitude[1] = 9000;
+    s->cfg.thr_noise = 0x1ff0000;
+    fallback_candidates(s);
 }
 
 static void build_candidates(run_t *run)
