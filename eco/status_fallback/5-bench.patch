@@ -16,7 +16,7 @@ with patch -p1 to a copy of the release 1.1 sources after the RTL, model, unit
 test and document patches.
 
 diff --git a/tb/README.rst b/tb/README.rst
-index 854fe5c..1be776c 100644
+index f2224ed..3673af6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -38,7 +38,9 @@ Every slot follows the same sequence unless its run says otherwise:
@@ -41,14 +41,15 @@ index 854fe5c..1be776c 100644
     * - bundles
       - Narrowband slots with L = 2, 3 and 6, interleaved and not, on 1 to 3
         symbols. In slot 5 every bundle has a data RE whose reconstruction
-@@ -72,8 +72,16 @@ Together they take about two seconds of simulation at RTL.
-      - None.
+@@ -73,8 +73,17 @@ Together they take about two seconds of simulation at RTL.
     * - fallback
       - Slots in which the determinant test, the residual test or neither
--       falls back.
+        falls back, and a slot whose noise floor (``THR_NOISE`` 0x1FF0000)
+-       lies above every noise estimate.
 -     - FALLBACK flags of the BUNDLE and CANDIDATE events.
-+       falls back. A core reset of 30 ring cycles follows slot 0 and a ring
-+       reset follows slot 1, each while STATUS FALLBACK is set.
++       lies above every noise estimate. A core reset of 30 ring cycles
++       follows slot 0 and a ring reset follows slot 1, each while STATUS
++       FALLBACK is set.
 +     - FALLBACK flags of the BUNDLE and CANDIDATE events. In each slot,
 +       STATUS FALLBACK reads 0 from 120 ns after the first beat and 1 from
 +       120 ns after the first event with FALLBACK. STATUS keeps its value
@@ -60,7 +61,7 @@ index 854fe5c..1be776c 100644
     * - candidates
       - 37 descriptors of AL 1, a list over 56 CCEs, a descriptor beyond the
         CORESET, AL 3, a null descriptor with ``cand_last``, a narrowband slot
-@@ -127,29 +135,40 @@ Together they take about two seconds of simulation at RTL.
+@@ -128,29 +137,40 @@ Together they take about two seconds of simulation at RTL.
         reset. It is then sent whole.
       - No event of an abandoned slot, except REJECTED events issued before
         the reset. Ring frames are forwarded during the core reset. The first
@@ -118,7 +119,7 @@ index 854fe5c..1be776c 100644
     * - stalls
       - Gaps of 1 to 4 cycles before about a quarter of the beats,
         descriptors and LLR reads, drawn from ``+seed`` (1 by default).
-@@ -215,6 +234,19 @@ testbench's model of the ports restarts there.
+@@ -216,6 +236,19 @@ testbench's model of the ports restarts there.
         reset acts. A frame sampled in the first three ring cycles of the ring
         reset, or in the first three after it, may be forwarded or dropped.
  
