@@ -113,6 +113,13 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# Islands passed over. On the base of release 1.5 the held wiring around the
+# islands by the ring node and the fetch register left fewer M2 to M4 tracks
+# than the ECO's new nets needed, and routing ended with 10 markers (run
+# mend-3).
+set islands_passed_over {i34 i35 i37 i38}
+set islands [lsearch -all -inline -index 0 -not -regexp $islands "^([join $islands_passed_over |])\$"]
+
 proc nearest_islands {x y clock count} {
   set ranked {}
   foreach island $::islands {
