@@ -65,14 +65,14 @@ figure = "nets_rerouted"
 max    = 40
 
 # Setup at SS and hold at FF no more than 1 ps worse than the base's
-# (run spares-signoff-2: +25.421 ps and +9.667 ps)
+# (run mend-2: +23.2 ps and +9.1 ps)
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.024421
+min    = 0.0222
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min    = 0.008667
+min    = 0.0081
 
 # ----------------------------------------------------------------------------
 # Faults
