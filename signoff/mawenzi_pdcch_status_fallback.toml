@@ -34,7 +34,7 @@ gds   = "build/status_fallback/final/mawenzi_pdcch.gds"
 # island, and crosses in the status mirror's transfer.
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_i32_flop_0"]
+from   = ["spare_i33_flop_0"]
 reason = "bit 9 of the status mirror's held word, held stable from request to acknowledge and taken on the synchronized request"
 
 # ----------------------------------------------------------------------------

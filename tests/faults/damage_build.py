@@ -211,7 +211,7 @@ def eco_wire_on_m5(text, prefix="eco_"):
     return text[:insert] + segment + text[insert:]
 
 
-def eco_spare_input_on_tie(text, instance="spare_i32_aoi22_0", pin="B2"):
+def eco_spare_input_on_tie(text, instance="spare_i33_aoi22_0", pin="B2"):
     """Puts one input of a spare that the ECO took back on its island's tie."""
     island = instance.split("_")[1]
     for start, end, cell, name, pins in instances(text):
