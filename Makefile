@@ -254,7 +254,7 @@ UNIT_DIR             := $(CHECK_DIR)/unit
 CLOCK_GATE_UNIT      := -v $(SEQ_MODEL) $(UNIT_RTL_DIR)/mz_clock_gate.sv
 RING_NODE_UNIT       := $(addprefix $(UNIT_RTL_DIR)/,mz_pkg.sv mz_sync.sv mz_ring_node.sv)
 RECONSTRUCT_UNIT     := $(UNIT_RTL_DIR)/mz_reconstruct.sv
-STATUS_CROSSING_UNIT := $(addprefix $(UNIT_RTL_DIR)/,mz_pkg.sv mz_sync.sv mz_cfg_core.sv mz_ring_node.sv)
+STATUS_CROSSING_UNIT := -v $(SEQ_MODEL) $(addprefix $(UNIT_RTL_DIR)/,mz_pkg.sv mz_sync.sv mz_clock_gate.sv mz_cfg_core.sv mz_ring_node.sv)
 
 # The script must change exactly one line, so that a script that no longer
 # matches the RTL fails here instead of testing the unchanged file.
