@@ -780,3 +780,62 @@ the 8 chains shift as in section 7. Each enable is ORed with the synchronized
 reset of its unit, so the reset behaviour of section 3.4 holds. The
 gates are ordinary cells of the netlist, timed in both modes, and a top needs
 no constraint for them. The macros' clock pins stay on the ungated clock.
+
+13. Release 1.5
+===============
+
+13.1 Builds and views
+---------------------
+
+Release 1.5 (*Mawenzi-PDCCH release 1.5: four RTL mends in every build*)
+mends four faults of the RTL in all six builds and lays each out again. Every
+build keeps its function, clock, outline, supply pins, macros, scan chains and
+port budgets, and release 1.0's signal pins at their places, layers and sizes,
+which ``flow/pins.def`` holds and the frozen check of every build that copies
+them compares with release 1.0's ECO DEF. Each build replaces the same build
+of the earlier releases in a chip without change at the pins, and sections 1
+to 12 hold for it, with the figures of this section. The base laid out again
+has 51 islands of spare cells where release 1.3's had 52, because the islands
+follow the new placement's registers; the ECO of STATUS FALLBACK uses 21
+spares in five of them.
+
+Each build writes its views as before, with the same targets, folders and
+formats. The views are the new layouts', so the clock insertion delay and
+the port timing of sections 3.2 and 4.2 move by a few picoseconds in each
+build. Every port budget is met. ``make handoff-report``, and the same
+target with the prefix ``grade-``, ``spares-`` or ``power-``, writes the
+insertion delay and port timing of release 1.0, the grade, the base and the
+power build at SS and FF in the form of those sections. Release 1.1 and the
+STATUS FALLBACK ECO keep the figures of the layouts that they change, within
+the port checks of sections 9 and 11.4.
+
+13.2 What a top sees
+--------------------
+
+The changes at the ports are those of the interface datasheet. The
+following table gives what a decoder, firmware or a testbench of the top
+meets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Behaviour
+     - Release 1.5
+   * - ``llr_release`` pulse in the cycles before the slot's SLOT event
+       reaches the port
+     - Ignored, as the interface datasheet says. ``fft_ready`` rises only
+       in the cycle after a pulse in the SLOT event's cycle or later. Earlier
+       releases took a pulse from the cycle after processing ended inside
+       the block, one or more cycles before the event.
+   * - STATUS after a ring reset
+     - 0 until the first transfer whose request rises after the reset, then
+       a core state at most 120 ns old. Earlier releases could return a core
+       state from before the reset.
+   * - STATUS after a core reset
+     - The last value for at least 48 ``clk`` cycles and two ``ring_clk``
+       cycles after the reset, then busy 0 and count 0, within 120 ns.
+       Earlier releases could capture the holding word while it changed.
+   * - Assertions of the RTL in a simulation of the top
+     - ``word_written_in_time`` and ``tag_spacing`` no longer fire after a
+       core reset of one or two cycles.

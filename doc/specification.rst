@@ -488,8 +488,8 @@ one for each 32 um square with registers and one more for each 16 um square
 with at least 12 control registers, and further islands are added until every
 register lies within 22 um of one. Each island takes one Vt, from the setup
 slack of the registers within that reach, and its flops take the clock of the
-majority of those registers. The 52 islands take 87.2 um^2, 1.13 % of the
-standard-cell area, and need no change to the outline, the macros or the
+majority of those registers. The islands take about 1.1 % of the
+standard-cell area (release 1.3's base: 52 islands, 87.2 um^2; release 1.5's: 51, 85.5 um^2), and need no change to the outline, the macros or the
 density limits above. Their kinds, places, Vts and the rules behind them are
 given in *Mawenzi-PDCCH release 1.3: spare cells and STATUS FALLBACK*
 (section 2).

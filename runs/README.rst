@@ -13,12 +13,10 @@ TNS of setup, worst hold, global-route overflow, router DRC count and standard-c
 area). The WNS of a routed run is the flow's own report after extraction, and its
 DRC count is the sign-off deck's judged markers. A dash marks a figure that the
 stage does not produce or that the run did not keep. ``signoff.csv`` beside this
-file is written by the sign-off command's ``--record`` option, release 1.0's rows
-from the run
-``signoff-5``, release 1.1's from ``signoff-llr-2``, the 1.1 GHz grade's from
-``signoff-grade-1``, the base with spare cells' from ``spares-signoff-3``, the
-metal-only ECO's from ``signoff-fallback-4`` and the power build's from
-``power-4``, and its record check holds
+file is written by the sign-off command's ``--record`` option, all six
+configurations' rows from the recorded sign-off runs of run ``mend-2`` (the
+mended RTL of release 1.5); the rows of earlier releases are in their
+commits, and its record check holds
 later runs to it. A routed run after the ECO stage gives the ECO's
 figures, and a hold figure in parentheses is sign-off's own. The runs of the
 1.1 GHz grade (``grade-*``) and of release 1.3's base (``spares-*``) and ECO
@@ -102,4 +100,8 @@ signoff-16         8d68cd1   signoff +34.0        0          +9.5      0        
 signoff-17         23bb7e8   signoff +34.0        0          +9.5      0          0     7,544        release 1.4, clean make signoff, six configurations, 78 steps, 103 min, all SIGNOFF PASS, ECO DEFs unchanged
 releases-4         23bb7e8   signoff +34.0        0          +9.5      0          0     7,544        release 1.4, ``--release`` of all six, SIGNOFF PASS, faults 48 of 48
 mend-1             cdee5f5   eco     +10.6        0          +8.3      0          -     -            mended RTL laid out again, grade and base stop in the ECO stage on hold, fixed in ``1fa67d7``
+mend-2             1c53127   signoff +35.0        0          +9.6      0          0     7,376        working tree (rows of ``signoff.csv``), mended RTL, six ``--record`` runs, figures of release 1.0, build lost
+mend-3             9858df6   eco     -            -          -         -          10    -            STATUS FALLBACK ECO on the mended base, 10 markers by the ring node, islands passed over in ``3db3f5b``
+signoff-18         f6c415a   signoff +35.0        0          +9.6      0          0     7,376        release 1.5, clean make signoff, six configurations, 76 of 78 steps, 121 min, all SIGNOFF PASS, power unit check and clock report fail
+releases-5         f6c415a   signoff +35.0        0          +9.6      0          0     7,376        release 1.5, ``--release`` of release 1.0 alone, SIGNOFF PASS, faults 16 of 16
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================

@@ -74,5 +74,29 @@ Slew violations                 0            0            2            0
 Releases 1.0 and 1.4 ended their ECO stages at 10.3 and 9.9 ps of hold and
 12.9 and 17.7 ps of setup with the changed stage. Release 1.1's ECO on the new
 release 1.0 added 4 cells and rewired 16 nets, with one other net rerouted and
-no start cell moved. The sign-off runs of these layouts are recorded in run
-``mend-2``.
+no start cell moved.
+
+3. STATUS FALLBACK ECO
+======================
+
+On the new base the metal-only ECO stopped in its scratch routing session::
+
+    [ERROR DRT-0073] No access point for _060680_/Y (INVx2_ASAP7_75t_R). 1 pins have none (INVx2_ASAP7_75t_R/Y FS: 1).
+
+The branch of the mirror's hold tap started from the driver of its net, an
+``INVx2`` output that the net's own held wiring had shut in. The plan now
+passes over a starting pin that the router finds shut in and starts from the
+net's nearest other pin, at most twice (``flow/metal_eco.mk`` and
+``flow/def_wiring.py``). With that, the ECO on this base routed clean and
+passed its comparison with the base.
+
+4. Pins
+=======
+
+Release 1.0's pins are placed by the pin placer, which chooses slots from the
+netlist's connectivity. With the mended netlist it moved 400 of the 423
+signal pins against the hand-off of every earlier release, and the grade, the
+base and the power build copy release 1.0's pins. The pins are therefore read
+from ``flow/pins.def``, which ``flow/pin_file.py`` wrote from release 1.0's
+floorplan, and every layout of this run was made again with them (run
+``mend-2``).
