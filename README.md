@@ -136,7 +136,8 @@ The following items are open or thin.
   caught, the four faults of the mends among them. The release runs of the
   other five configurations were not run in the time left, so release 1.5 is
   signed off by their sign-off runs without their planted faults.
-- CI ran in about 18 minutes against its 20-minute aim, so it has little margin.
+- CI ran in about 15 minutes (897 s, dry run of `c1b8de4`) against its
+  20-minute aim, with little margin for more steps.
 
 ## Building and signing off
 
@@ -153,7 +154,8 @@ expected on earlier RTL, then the flow through global placement and scan
 stitching with the equivalence check of the placed netlist, the early check,
 the floorplan check and the runs check, which holds every run that a document
 cites to one row and one record in `runs/`. It ends with a line such as
-`24 passed, 0 failed`, after about 18 minutes on this machine.
+`24 passed, 0 failed`, after about 15 minutes on this machine (897 s in
+the dry run of `c1b8de4` from a clean clone with an empty home folder).
 
 `make signoff` rebuilds all six builds from synthesis to the GDS and the
 hand-off views, runs each build's own checks and sign-off run side by side, and
