@@ -522,13 +522,17 @@ therefore be at least 20 ps at FF. At SS it costs the inputs' setup and gives th
 read path (218 ps from the clock, 240 ps with the view's 10 % derate) the same
 time, and both have hundreds of picoseconds to spare.
 
-The tree builds one branch for each macro and sizes it at SS to a lead of 60 ps.
-The branches are mostly long wire, whose delay does not shrink at FF as the
-register tree's cells do, so the lead at FF is 0.55 to 0.9 of that at SS, and 60 ps
-at SS keeps it above 20 ps at FF. The tree is sized on estimates from the
-extraction rules, which lie within about 20 ps of the routed figure. After routing
-the lead must lie between 40 and 80 ps at SS and be at least 20 ps at FF, which
-the clock report checks for every macro.
+The tree builds one branch for each macro and sizes it at SS to a lead of 60 ps,
+within half a delay buffer, with each arrival taken midway between its early and
+late arrival as the clock report takes it. Where a macro's branch alone cannot lead
+by 60 ps, the register side gets a buffer below the root first. The branches are
+mostly long wire, whose delay does not shrink at FF as the register tree's cells
+do, so the lead at FF is 0.55 to 1.0 of that at SS, and 60 ps at SS keeps it above
+20 ps at FF. The tree is sized on global routes timed from the extraction rules,
+on which the lead lay within 7 ps of the routed lead for every macro of the four
+laid-out builds of release 1.5 (run lead-1). After routing the lead must lie
+between 40 and 80 ps at SS and be at least 20 ps at FF, which the clock report
+checks for every macro.
 
 8.2 Resets
 ----------

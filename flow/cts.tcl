@@ -116,10 +116,8 @@ set dbu   [$block getDefUnits]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M5-M6
 set_wire_rc -clock -layer M5
 
-# The macros' branches are sized on estimates from the extraction rules,
-# through the router's hook. On the wire values alone the register tree
-# came out about 20 ps faster after routing than estimated, and so did the
-# macros' lead.
+# Estimates follow the extraction rules, through the router's hook, which
+# come closer to the routed wires than the wire values do.
 source $::env(ESTIMATE_HOOK)
 
 # ----------------------------------------------------------------------------
@@ -162,7 +160,8 @@ estimate_parasitics -placement
 # Macro clock lead
 # ----------------------------------------------------------------------------
 # Each macro is clocked about 60 ps ahead of the mean arrival at the
-# registers that feed it. Its clock pin lies at the die's edge, up to 250 um
+# registers that feed it, at SS, with arrivals taken as the clock report
+# takes them. Its clock pin lies at the die's edge, up to 250 um
 # from the clock port, so each macro gets a branch of its own from the root
 # buffer, with repeaters about every 100 um and a driver beside the pin.
 # The first repeater and the delay buffers of each branch stand 15 um from
@@ -177,8 +176,16 @@ set macro_delay_buffer   BUFx2_ASAP7_75t_R
 set macro_faster_delays  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set register_delay_cell  BUFx12_ASAP7_75t_L
 
-proc late_arrival {pin_name} {
-  get_property [get_pins $pin_name] arrival_max_rise
+# The arrival of a pin's rising clock edge at SS, midway between its early
+# and late arrival, as the clock report takes it. The late arrival alone
+# makes the lead 6 to 8 ps longer, because the registers' paths are longer
+# than the branches.
+proc edge_arrival {pin_name clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "Clock tree: no rising arrival of $clock at $pin_name"
+  }
+  expr {($early + $late) / 2.0}
 }
 
 proc has_clock_pin {inst} {
@@ -239,17 +246,24 @@ proc feeding_registers {macro clock_pin} {
   lsort -unique $clock_pins
 }
 
-proc mean_arrival {pins} {
-  expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / [llength $pins]}
+proc mean_arrival {pins clock} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { edge_arrival $pin $clock }]] / [llength $pins]}
+}
+
+proc macro_arrival {macro} {
+  edge_arrival [dict get $macro pin] [dict get $macro clock]
+}
+
+# The arrival at which a macro leads its registers by the target
+proc macro_target {macro} {
+  expr {[mean_arrival [dict get $macro registers] [dict get $macro clock]] - $::macro_clock_lead}
 }
 
 # Lead still missing at the macro that is furthest from its target
 proc lead_shortfall {macros} {
   set worst -1e9
   foreach macro $macros {
-    dict with macro {
-      set worst [expr {max($worst, [late_arrival $pin] - ([mean_arrival $registers] - $::macro_clock_lead))}]
-    }
+    set worst [expr {max($worst, [macro_arrival $macro] - [macro_target $macro])}]
   }
   return $worst
 }
@@ -297,64 +311,124 @@ foreach entry $macro_clock_pins {
   set delay_um [list \
     [expr {[lindex $root_um 0] + $offset * ([lindex $pin_um 0] - [lindex $root_um 0])}] \
     [expr {[lindex $root_um 1] + $offset * ([lindex $pin_um 1] - [lindex $root_um 1])}]]
-  lappend macros [dict create name [$macro getName] label $name pin $pin registers $registers head $head \
+  lappend macros [dict create name [$macro getName] label $name pin $pin clock $clock registers $registers head $head \
     location $delay_um stages [expr {$segments + 1}]]
 }
 
-# Repeaters that landed on a macro move out before the branches are timed
+# The branches are sized on global routes, timed from the extraction rules.
+# Placement estimates put the registers' clock 13 to 15 ps later than
+# routing does, through the register trees' long trunk nets, and the
+# macros' two-pin branches within 5 ps of routed, so that they overstate
+# the lead by up to 14 ps. Global routes give it within a few ps of the
+# routed lead. Repeaters that landed on a
+# macro move out first.
 detailed_placement
-estimate_parasitics -placement
+global_route
+estimate_parasitics -global_routing
 
 # Register side later where a macro cannot lead
 set register_stages 0
 while {[llength $macros] && [lead_shortfall $macros] > 0 && $register_stages < $macro_max_stages} {
+  global_route -start_incremental
   dict for {clock loads} $register_side {
     set root [root_buffer $clock]
     set buffer [insert_buffer -buffer_cell $register_delay_cell -load_pins [get_pins $loads] \
       -location [inst_center_um $root] -buffer_name "${clock}_register_delay" -net_name "${clock}_register_delay"]
     dict set register_side $clock [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
   }
-  estimate_parasitics -placement
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   incr register_stages
 }
 puts "Clock tree: $register_stages delay buffers below the root on the register side"
 
-# Each macro's branch up to its target
-set lead_rows {}
+# Each macro's branch up to its target, a delay buffer a round on every
+# branch that still leads by more than half its last buffer's delay
 foreach macro $macros {
-  dict with macro {
-    set target [expr {[mean_arrival $registers] - $macro_clock_lead}]
-    set step 20.0
-    set base_stages $stages
-    while {$target - [late_arrival $pin] > $step / 2 && $stages < $macro_max_stages} {
-      set before [late_arrival $pin]
-      set input [get_pins -of_objects $head -filter "direction == input"]
-      set head [insert_buffer -buffer_cell $macro_delay_buffer -load_pins $input \
-        -location $location -buffer_name "${label}_clock_delay" -net_name "${label}_clock_delay"]
-      detailed_placement
-      estimate_parasitics -placement
-      set step [expr {[late_arrival $pin] - $before}]
-      incr stages
+  set label [dict get $macro label]
+  set branch_head($label)   [dict get $macro head]
+  set branch_stages($label) [dict get $macro stages]
+  set branch_base($label)   $branch_stages($label)
+  set branch_step($label)   20.0
+}
+set growing $macros
+while {[llength $growing]} {
+  set grown {}
+  global_route -start_incremental
+  foreach macro $growing {
+    set label [dict get $macro label]
+    set arrival [macro_arrival $macro]
+    if {[macro_target $macro] - $arrival > $branch_step($label) / 2 && $branch_stages($label) < $macro_max_stages} {
+      set input [get_pins -of_objects $branch_head($label) -filter "direction == input"]
+      set branch_head($label) [insert_buffer -buffer_cell $macro_delay_buffer -load_pins $input \
+        -location [dict get $macro location] -buffer_name "${label}_clock_delay" -net_name "${label}_clock_delay"]
+      set branch_before($label) $arrival
+      incr branch_stages($label)
+      lappend grown $macro
     }
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  foreach macro $grown {
+    set label [dict get $macro label]
+    set branch_step($label) [expr {[macro_arrival $macro] - $branch_before($label)}]
+  }
+  set growing $grown
+}
 
-    # A late last delay buffer goes to a faster threshold voltage
-    if {$stages > $base_stages} {
-      foreach faster $macro_faster_delays {
-        set miss [expr {[late_arrival $pin] - $target}]
-        if {$miss <= $step / 4} break
-        set kept [get_property $head ref_name]
-        replace_cell [get_full_name $head] $faster
-        estimate_parasitics -placement
-        if {abs([late_arrival $pin] - $target) > abs($miss)} {
-          replace_cell [get_full_name $head] $kept
-          estimate_parasitics -placement
-          break
-        }
-      }
+# A late last delay buffer goes to a faster threshold voltage, and back
+# where that takes the macro further from its target
+foreach faster $macro_faster_delays {
+  set tried {}
+  global_route -start_incremental
+  foreach macro $macros {
+    set label [dict get $macro label]
+    if {$branch_stages($label) == $branch_base($label) || [info exists branch_settled($label)]} continue
+    set miss [expr {[macro_arrival $macro] - [macro_target $macro]}]
+    if {$miss <= $branch_step($label) / 4} {
+      set branch_settled($label) 1
+      continue
     }
-    lappend lead_rows [list $name $pin [llength $registers] $registers $stages]
+    set branch_kept($label) [get_property $branch_head($label) ref_name]
+    set branch_missed($label) $miss
+    replace_cell [get_full_name $branch_head($label)] $faster
+    lappend tried $macro
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set worse {}
+  foreach macro $tried {
+    set label [dict get $macro label]
+    if {abs([macro_arrival $macro] - [macro_target $macro]) > abs($branch_missed($label))} {
+      lappend worse $macro
+    }
+  }
+  if {[llength $worse]} {
+    global_route -start_incremental
+    foreach macro $worse {
+      set label [dict get $macro label]
+      replace_cell [get_full_name $branch_head($label)] $branch_kept($label)
+      set branch_settled($label) 1
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
   }
 }
+
+# Macro lead report, at SS on the global routes
+set lead_file [open $out_dir/macro_lead.rpt w]
+puts $lead_file "Macro clock lead at SS on global routes, arrivals midway between early and late"
+puts $lead_file [format "%-48s %9s %12s %12s %8s %7s" macro registers register_ps macro_ps lead_ps buffers]
+foreach macro $macros {
+  set mean [mean_arrival [dict get $macro registers] [dict get $macro clock]]
+  set arrival [macro_arrival $macro]
+  puts $lead_file [format "%-48s %9d %12.1f %12.1f %8.1f %7d" [dict get $macro name] \
+    [llength [dict get $macro registers]] $mean $arrival [expr {$mean - $arrival}] $branch_stages([dict get $macro label])]
+}
+close $lead_file
+puts [read [open $out_dir/macro_lead.rpt]]
 
 detailed_placement
 
@@ -369,18 +443,6 @@ estimate_parasitics -placement
 # The constraints hold scan_en at 0. It is left free during repair, so
 # that the scan shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
-
-# Macro lead report
-set lead_file [open $out_dir/macro_lead.rpt w]
-puts $lead_file [format "%-48s %9s %12s %12s %8s %7s" macro registers register_ps macro_ps lead_ps buffers]
-foreach row $lead_rows {
-  lassign $row name pin count registers stages
-  set mean [mean_arrival $registers]
-  set arrival [late_arrival $pin]
-  puts $lead_file [format "%-48s %9d %12.1f %12.1f %8.1f %7d" $name $count $mean $arrival [expr {$mean - $arrival}] $stages]
-}
-close $lead_file
-puts [read [open $out_dir/macro_lead.rpt]]
 
 # ----------------------------------------------------------------------------
 # Timing repair
