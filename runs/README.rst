@@ -14,10 +14,10 @@ area). The WNS of a routed run is the flow's own report after extraction, and it
 DRC count is the sign-off deck's judged markers. A dash marks a figure that the
 stage does not produce or that the run did not keep. ``signoff.csv`` beside this
 file is written by the sign-off command's ``--record`` option, all six
-configurations' rows from the recorded sign-off runs of run ``mend-2`` (the
-mended RTL of release 1.5); the rows of earlier releases are in their
-commits, and its record check holds
-later runs to it. A routed run after the ECO stage gives the ECO's
+configurations' rows from the recorded sign-off runs of run ``lead-2``
+(release 1.5 with the clock tree's lead sizing on global routes); the rows
+of earlier layouts are in their commits, and its record check holds later
+runs to it. A routed run after the ECO stage gives the ECO's
 figures, and a hold figure in parentheses is sign-off's own. The runs of the
 1.1 GHz grade (``grade-*``) and of release 1.3's base (``spares-*``) and ECO
 (``fallback-*``) are timed at 909 ps. A run on an uncommitted working tree
@@ -104,4 +104,6 @@ mend-2             1c53127   signoff +35.0        0          +9.6      0        
 mend-3             9858df6   eco     -            -          -         -          10    -            STATUS FALLBACK ECO on the mended base, 10 markers by the ring node, islands passed over in ``3db3f5b``
 signoff-18         f6c415a   signoff +35.0        0          +9.6      0          0     7,376        release 1.5, clean make signoff, six configurations, 76 of 78 steps, 121 min, all SIGNOFF PASS, power unit check and clock report fail
 releases-5         f6c415a   signoff +35.0        0          +9.6      0          0     7,376        release 1.5, ``--release`` of release 1.0 alone, SIGNOFF PASS, faults 16 of 16
+lead-1             3c10394   eco     +24.3        0          +10.0     0          -     7,546        power build, macro branches sized on global routes, leads 60.2 to 70.8 ps at SS, every build's clock report passes
+lead-2             3c10394   signoff +27.6        0          +9.3      0          0     7,374        six configurations ``--record``, all SIGNOFF PASS, ECO goals set from release 1.0 and the base
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================

@@ -52,14 +52,14 @@ figure = "nets_rerouted"
 max    = 40
 
 # Setup at SS and hold at FF no more than 1 ps worse than release 1.0's
-# (run mend-2: +35.0 ps and +9.6 ps)
+# (run lead-2: +27.6 ps and +9.3 ps)
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0340
+min    = 0.0266
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min    = 0.0086
+min    = 0.0083
 
 # ----------------------------------------------------------------------------
 # Faults

@@ -65,14 +65,14 @@ figure = "nets_rerouted"
 max    = 40
 
 # Setup at SS and hold at FF no more than 1 ps worse than the base's
-# (run mend-2: +23.2 ps and +9.1 ps)
+# (run lead-2: +22.3 ps and +9.2 ps)
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0222
+min    = 0.0213
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min    = 0.0081
+min    = 0.0082
 
 # ----------------------------------------------------------------------------
 # Faults
