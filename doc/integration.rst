@@ -801,8 +801,17 @@ spares in five of them.
 
 Each build writes its views as before, with the same targets, folders and
 formats. The views are the new layouts', so the clock insertion delay and
-the port timing of sections 3.2 and 4.2 move by a few picoseconds in each
-build. Every port budget is met. ``make handoff-report``, and the same
+the port timing of sections 3.2 and 4.2 move by a few picoseconds in
+release 1.0, the grade and the base. The power build's tree now has a
+buffer below the root on the register side, as the other builds' trees
+have, so that each macro leads its registers by 60 to 71 ps at SS (run
+``signoff-19``, ``make power-handoff-report`` on its build). Its registers
+of ``clk`` are clocked later than in release 1.4, at SS by 42.9 ps on the mean (289.6 against 246.7 ps, from 252.2 to
+324.2 ps) and at FF by 25.9 ps (177.7 against 151.8 ps), and its macros at
+SS by 22.4 ps (226.0 against 203.6 ps). A top that balanced its clock to
+release 1.4's views must balance it again to the new ones. Every port
+budget is met, since the budgets count from the mean arrival at the
+registers. ``make handoff-report``, and the same
 target with the prefix ``grade-``, ``spares-`` or ``power-``, writes the
 insertion delay and port timing of release 1.0, the grade, the base and the
 power build at SS and FF in the form of those sections. Release 1.1 and the

@@ -15,7 +15,9 @@ and lays every build out again with them. Each build keeps its function,
 clock, outline, macros and pins, so it replaces the same build of the earlier
 releases in a chip without change at the pins. The interface datasheet and
 the specification are unchanged in what they ask of the block, apart from the
-nine sentences of section 6, and the block now does what they say.
+nine sentences of section 6, and the block now does what they say. The
+specification's section 8.1 now describes how the clock tree sizes the
+macros' branches (section 4).
 
 The six builds are given in the following table with the release whose build
 each replaces.
@@ -140,7 +142,7 @@ bits 16 to 24. Bits 25 to 27 are still not covered.
 =========
 
 The mends add two registers and a few gates, and every build was laid out
-again by its own flow. Two changes of the flow came with it, both for every
+again by its own flow. Four changes of the flow came with it, all for every
 build.
 
 - Release 1.0's pins are read from ``flow/pins.def`` instead of being placed
@@ -154,58 +156,72 @@ build.
   holds setup at SS to 10 ps afterwards.
 - The metal-only ECO plans a branch again from the net's nearest other pin
   when the router finds its starting pin shut in by the held wiring.
+- The clock tree stage sizes each macro's branch on global routes timed from
+  the extraction rules, with arrivals taken midway between early and late as
+  the clock report takes them (specification, section 8.1; run ``lead-1``).
+
+The routed leads of the macros' clocks over the registers that feed them are
+given in the following table (run ``signoff-19``, equal to those of run
+``lead-1``).
+Every build's register side has one buffer below the root.
+
+=============================== ================ ================
+Build                           Lead at SS       Lead at FF
+=============================== ================ ================
+Release 1.0 and 1.1             53.1 to 70.6 ps  30.2 to 58.4 ps
+1.1 GHz grade                   50.9 to 62.5 ps  30.7 to 50.9 ps
+Base with spare cells           52.0 to 66.6 ps  34.3 to 54.1 ps
+Release 1.4, power build        60.2 to 70.8 ps  40.7 to 61.7 ps
+=============================== ================ ================
+
+The power build's register side had no such buffer before, so its registers
+of ``clk`` are now clocked 42.9 ps later at SS on the mean than in release
+1.4, and its macros 22.4 ps later (integration notes, section 13.1).
 
 The sign-off figures of the six builds are given in the following table
-(run ``signoff-18``, the clean ``make signoff`` of ``f6c415a``, whose figures
-equal those that the recorded runs of run ``mend-2`` wrote).
+(run ``signoff-19``, the clean ``make signoff`` of ``a804351``, whose figures
+equal those that the recorded runs of run ``lead-2`` wrote).
 
 =============================== ============ ========== ========== ============ =========
 Build                           Setup, SS    Hold, FF   Placed     Power, TT    IR drop
 =============================== ============ ========== ========== ============ =========
-Release 1.0                     +35.0 ps     +9.6 ps    55,028     81.5 mW      1.94 %
-Release 1.1                     +35.0 ps     +9.6 ps    55,032     81.5 mW      1.94 %
-1.1 GHz grade (909 ps)          +24.5 ps     +10.0 ps   56,650     90.2 mW      2.14 %
-Base with spares (909 ps)       +23.2 ps     +9.1 ps    58,042     90.5 mW      2.14 %
-STATUS FALLBACK ECO (909 ps)    +23.2 ps     +9.1 ps    58,042     90.6 mW      2.14 %
-Release 1.4, power build        +40.7 ps     +9.2 ps    57,227     73.9 mW      1.93 %
+Release 1.0                     +27.6 ps     +9.3 ps    55,041     81.6 mW      1.94 %
+Release 1.1                     +27.6 ps     +9.3 ps    55,045     81.6 mW      1.94 %
+1.1 GHz grade (909 ps)          +22.8 ps     +9.6 ps    57,610     90.2 mW      2.14 %
+Base with spares (909 ps)       +22.3 ps     +9.2 ps    57,646     90.5 mW      2.14 %
+STATUS FALLBACK ECO (909 ps)    +22.3 ps     +9.2 ps    57,646     90.5 mW      2.14 %
+Release 1.4, power build        +35.6 ps     +9.7 ps    57,061     73.9 mW      1.93 %
 =============================== ============ ========== ========== ============ =========
 
-The power build's standard-cell power is 12.54 mW on the workload at TT
-(goal at most 15.84 mW, release 1.1 laid out again 20.14 mW), with 61.39 mW
+The power build's standard-cell power is 12.52 mW on the workload at TT
+(goal at most 15.84 mW, release 1.1 laid out again 20.21 mW), with 61.39 mW
 of macros. The base has 51 islands of spare cells, 816 cells of 85.5 um^2
-(1.10 % of the standard-cell area), every register within 21.2 um of one;
-release 1.3's base had 52. Release 1.1's ECO added 4 cells and rerouted 16
+(1.11 % of the standard-cell area), every register within 21.8 um of one;
+release 1.3's base had 52. Release 1.1's ECO added 4 cells and rerouted 17
 nets, and the STATUS FALLBACK ECO rerouted 36 nets with no cell added, moved
-or removed.
+or removed. The ECO timing goals of both follow their new starting layouts:
+at most 1 ps below release 1.0's +27.6 ps and +9.3 ps, and below the base's
++22.3 ps and +9.2 ps (run ``lead-2``).
 
 5. Checks
 =========
 
 ``make signoff SIGNOFF_JOBS=4 SIGNOFF_RUNS=3`` ran on a clean clone of
-``f6c415a`` with an empty home folder and an empty build folder (run
-``signoff-18``), and ended::
+``a804351`` with an empty home folder and an empty build folder (run
+``signoff-19``), and ended::
 
-    76 passed, 2 failed
-    make signoff took 2 h 1 min (7289 s)
+    78 passed, 0 failed
+    make signoff took 0 h 52 min (3132 s)
 
 All six sign-off runs gave SIGNOFF PASS, with 29 checks passed for release
-1.0 and 30 for each other configuration. The two failed steps are the power
-build's:
+1.0 and 30 for each other configuration, the record check among them, and
+every own check of every build passed, the clock reports included. The
+macro leads of section 4 are those of this run's clock reports.
 
-- ``power-unit-check``: the new status crossing unit test did not compile on
-  the power build's copy, whose ``mz_cfg_core`` instantiates the clock-gate
-  wrapper, because the test's file list lacked it. The next commit adds the
-  wrapper and its cell model to the list, and the check then passed on the
-  power build's copy and on ``rtl/``.
-- ``power-clock-report``: five macros' clock lead over their input registers
-  is 33.8 to 39.9 ps at SS against the report's window of 40 to 80 ps, and one
-  is 19.6 ps at FF against at least 20 ps. Timing sign-off passes with these
-  leads. This stays open.
-
-Release 1.0's release run on that build (run ``releases-5``) gave SIGNOFF
-PASS with nothing open and caught 16 of 16 planted faults, the four of the
-mends among them. The release runs of the other five configurations were not
-run.
+No release run was made on these builds. Release 1.0's release run on its
+earlier layout of ``f6c415a`` (run ``releases-5``) gave SIGNOFF PASS with
+nothing open and caught 16 of 16 planted faults, the four of the mends among
+them.
 
 6. Documents
 ============
@@ -234,12 +250,12 @@ last, which follows the first mend, none changes the block.
 7. Open items
 =============
 
-- The power build's clock report misses its macro-lead window (section 5).
-- Only release 1.0's release run was made; the other five were not run.
+- No release run was made on the builds of run ``signoff-19`` (section 5).
 - The lanes' ``tag_spacing`` guard has no test that fails without it, and
   bits 25 to 27 of the noise floor are not covered by the bench (section 3).
-- The STATUS FALLBACK map passes over four islands by name (run ``mend-3``);
-  another base would need the list made again.
+- The STATUS FALLBACK map passes over four islands by name (run ``mend-3``).
+  On the base with the new clock tree the same list gave a clean ECO (run
+  ``lead-2``); another base may need it made again.
 - The power build's coverage misses five branches, the false arms of its
   clock gates' enables, and the release 1.0 mutant draw's one survivor, the
   clock gate's test enable stuck at 1, is caught by ``clock_gate_tb`` alone.

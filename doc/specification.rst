@@ -530,7 +530,7 @@ mostly long wire, whose delay does not shrink at FF as the register tree's cells
 do, so the lead at FF is 0.55 to 1.0 of that at SS, and 60 ps at SS keeps it above
 20 ps at FF. The tree is sized on global routes timed from the extraction rules,
 on which the lead lay within 7 ps of the routed lead for every macro of the four
-laid-out builds of release 1.5 (run lead-1). After routing the lead must lie
+laid-out builds of release 1.5 (run ``lead-1``). After routing the lead must lie
 between 40 and 80 ps at SS and be at least 20 ps at FF, which the clock report
 checks for every macro.
 

@@ -19,35 +19,36 @@ the same pins.
 ## Targets
 
 The following table gives each target of the requirements against the figures of
-every build of release 1.5, from the clean `make signoff` of commit `f6c415a`
-(run `signoff-18`), whose sign-off runs gave the figures that the recorded
-runs of run `mend-2` wrote to `runs/signoff.csv`. A check in parentheses is
+every build of release 1.5, from the clean `make signoff` of commit `a804351`
+(run `signoff-19`), whose sign-off runs gave the figures that the recorded
+runs of run `lead-2` wrote to `runs/signoff.csv`. A check in parentheses is
 the project's own check, or the sign-off check, that measured the figure. The grade, the base and the ECO are timed at
 909 ps.
 
 | Target | Requirement | 1.0 | 1.1 | 1.2 grade | 1.3 base | 1.3 ECO | 1.4 power | Run, check |
 |---|---|---|---|---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), func | 1.0 GHz, 1.1 GHz for 1.2 and 1.3 | +35.0 ps | +35.0 ps | +24.5 ps | +23.2 ps | +23.2 ps | +40.7 ps | signoff-18 |
-| Setup at SS, shift | 100 MHz | +4.90 ns | +4.90 ns | +4.54 ns | +4.55 ns | +4.55 ns | +4.93 ns | signoff-18 |
-| Hold at FF | met at every corner | +9.6 ps | +9.6 ps | +10.0 ps | +9.1 ps | +9.1 ps | +9.2 ps | signoff-18 |
-| Hold at TT, SS | met at every corner | +16.8, +28.3 ps | +16.8, +28.3 ps | +15.9, +27.2 ps | +16.5, +27.6 ps | +16.5, +27.6 ps | +16.9, +28.3 ps | signoff-18 |
-| Cells | about 50,000 | 48,798 synthesized, 55,028 placed | 48,889 synthesized from the patched RTL, 55,032 placed | 48,983 synthesized, 56,650 placed | 48,983 synthesized, 58,042 placed | the base's cells in the base's places | 49,508 synthesized from the patched RTL, 57,227 placed | signoff-18 (frozen) |
-| Utilization | 56 % at floorplan | 56.0 %, 59.9 % routed | 56.0 %, 59.9 % routed | 56.0 %, 60.7 % routed | 56.0 %, 61.2 % routed | the base's | 56.2 %, 60.5 % routed | signoff-18 (check-floorplan) |
-| Outline | die 147.204 x 234.360 um, 34,450 to 34,550 um^2 | die 34,499 um^2, core 145.04 x 232.20 um (1.601:1) | the same | the same | the same | the same | the same | signoff-18 |
-| Pins | release 1.1's, at the same places | read from `flow/pins.def`, the pins of every earlier release | ports, pins, pin order and outline unchanged | equal to release 1.0's ECO DEF | the same | equal to the base's | equal to release 1.0's ECO DEF | signoff-18 (frozen) |
-| Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | (23,116 - 256) x 1 = 22,860 | 22,860 | 22,860 | 22,860 | 22,860 | 22,860 | signoff-18 (bench workload) |
-| RE-buffer read to LLR write | at most 18 cycles | 17 cycles | 17 cycles | 17 cycles | 17 cycles | 17 cycles | 17 cycles | signoff-18 (latency checks) |
-| Port budgets | as in the requirements, scan ports in both modes (integration notes, section 4.1) | met, port-register skew 15.8 ps | met, port-register skew 15.8 ps | met, port-register skew 8.4 ps | met, port-register skew 11.0 ps | met, 53 ports change by 0.1 ps or more against the base | met, port-register skew 9.5 ps | signoff-18 (fallback-port-models) |
-| Static IR drop | within 3 % per rail | 1.94 % (VSS) | 1.94 % | 2.14 % | 2.14 % | 2.14 % | 1.93 % | signoff-18 |
-| Vt mix | SLVT <= 35 %, RVT >= 30 % | SLVT 12.7 %, RVT 66.2 %, LVT 21.1 % | the same | SLVT 6.6 %, RVT 75.6 %, LVT 17.8 % | SLVT 5.9 %, RVT 76.6 %, LVT 17.5 % | the base's cells | SLVT 12.6 %, RVT 68.0 %, LVT 19.4 % | signoff-18 (Vt checks) |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | the same | the same | the same | the same | the same | signoff-18 |
-| Scan | shift at 100 MHz | 8 chains (7 on clk, 1 on ring_clk) shift correctly | the same | the same | 8 chains shift through every spare flop | the same chains | 8 chains shift correctly | signoff-18 (scan checks) |
-| Power | not bounded | 81.5 mW on the workload at TT, 61.4 mW of it macros (estimate) | 81.5 mW | 90.2 mW, 67.4 mW of it macros | 90.5 mW | 90.6 mW | 73.9 mW, 61.4 mW of it macros (estimate) | signoff-18 |
-| Standard-cell power (1.4) | at most 15.84 mW on the workload at TT | - | 20.14 mW | - | - | - | 12.54 mW | signoff-18 (goals) |
-| Macro power and workload (1.4) | macros at most 61.40 mW, workload 78,097.8 to 78,098.8 ns | - | 61.39 mW, 78,098.3 ns | - | - | - | 61.39 mW, 78,098.3 ns | signoff-18 (goals) |
-| Spare cells | islands of the kinds a small fix needs, about 1 % of the cell area, every register within a stated reach | - | - | - | 51 islands of 16 cells, 85.5 um^2 (1.10 %), every register within 22 um (worst 21.2 um) | 21 spares used in 5 islands | - | signoff-18 (spare check) |
-| ECO size | 1.1: at most 20 cells added, none moved or removed, at most 40 nets rerouted. ECO: no cell added, removed or moved, at most 40 nets rerouted, masks above M4 unchanged | - | 4 cells added, 0 moved, 0 removed, 16 nets rerouted | - | - | 0 added, 0 removed, 0 moved, 36 nets rerouted | - | signoff-18 (frozen, goals) |
-| ECO timing | setup at SS and hold at FF at most 1 ps below those of the layout it changes | - | setup and hold equal to release 1.0's | - | - | setup +23.15 ps, hold +9.13 ps, within the goals of +22.2 and +8.1 ps | - | signoff-18 (goals) |
+| Setup at SS (0.63 V, 100 C), func | 1.0 GHz, 1.1 GHz for 1.2 and 1.3 | +27.6 ps | +27.6 ps | +22.8 ps | +22.3 ps | +22.3 ps | +35.6 ps | signoff-19 |
+| Setup at SS, shift | 100 MHz | +4.90 ns | +4.90 ns | +4.54 ns | +4.53 ns | +4.53 ns | +4.94 ns | signoff-19 |
+| Hold at FF | met at every corner | +9.3 ps | +9.3 ps | +9.6 ps | +9.2 ps | +9.2 ps | +9.7 ps | signoff-19 |
+| Hold at TT, SS | met at every corner | +16.1, +28.0 ps | +16.1, +28.0 ps | +16.0, +27.4 ps | +16.2, +27.5 ps | +16.2, +27.5 ps | +15.9, +23.3 ps | signoff-19 |
+| Cells | about 50,000 | 48,798 synthesized, 55,041 placed | 48,889 synthesized from the patched RTL, 55,045 placed | 48,983 synthesized, 57,610 placed | 48,983 synthesized, 57,646 placed | the base's cells in the base's places | 49,508 synthesized from the patched RTL, 57,061 placed | signoff-19 (frozen) |
+| Utilization | 56 % at floorplan | 56.0 %, 59.9 % routed | 56.0 %, 59.9 % routed | 56.0 %, 60.7 % routed | 56.0 %, 61.0 % routed | the base's | 56.2 %, 60.4 % routed | signoff-19 (check-floorplan) |
+| Outline | die 147.204 x 234.360 um, 34,450 to 34,550 um^2 | die 34,499 um^2, core 145.04 x 232.20 um (1.601:1) | the same | the same | the same | the same | the same | signoff-19 |
+| Pins | release 1.1's, at the same places | read from `flow/pins.def`, the pins of every earlier release | ports, pins, pin order and outline unchanged | equal to release 1.0's ECO DEF | the same | equal to the base's | equal to release 1.0's ECO DEF | signoff-19 (frozen) |
+| Worst-case slot | (slot_cycles - 256) x lanes <= 24,000 | (23,116 - 256) x 1 = 22,860 | 22,860 | 22,860 | 22,860 | 22,860 | 22,860 | signoff-19 (bench workload) |
+| RE-buffer read to LLR write | at most 18 cycles | 17 cycles | 17 cycles | 17 cycles | 17 cycles | 17 cycles | 17 cycles | signoff-19 (latency checks) |
+| Port budgets | as in the requirements, scan ports in both modes (integration notes, section 4.1) | met, port-register skew 15.1 ps | met, port-register skew 15.1 ps | met, port-register skew 9.9 ps | met, port-register skew 10.8 ps | met, 37 ports change by 0.1 ps or more against the base | met, port-register skew 11.2 ps | signoff-19 (fallback-port-models) |
+| Static IR drop | within 3 % per rail | 1.94 % (VSS) | 1.94 % | 2.14 % | 2.14 % | 2.14 % | 1.93 % | signoff-19 |
+| Vt mix | SLVT <= 35 %, RVT >= 30 % | SLVT 15.0 %, RVT 64.9 %, LVT 20.1 % | the same | SLVT 7.0 %, RVT 72.3 %, LVT 20.7 % | SLVT 7.5 %, RVT 74.8 %, LVT 17.7 % | the base's cells | SLVT 12.1 %, RVT 67.6 %, LVT 20.4 % | signoff-19 (Vt checks) |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | the same | the same | the same | the same | the same | signoff-19 |
+| Scan | shift at 100 MHz | 8 chains (7 on clk, 1 on ring_clk) shift correctly | the same | the same | 8 chains shift through every spare flop | the same chains | 8 chains shift correctly | signoff-19 (scan checks) |
+| Power | not bounded | 81.6 mW on the workload at TT, 61.4 mW of it macros (estimate) | 81.6 mW | 90.2 mW, 67.4 mW of it macros | 90.5 mW | 90.5 mW | 73.9 mW, 61.4 mW of it macros (estimate) | signoff-19 |
+| Standard-cell power (1.4) | at most 15.84 mW on the workload at TT | - | 20.21 mW | - | - | - | 12.52 mW | signoff-19 (goals) |
+| Macro power and workload (1.4) | macros at most 61.40 mW, workload 78,097.8 to 78,098.8 ns | - | 61.39 mW, 78,098.3 ns | - | - | - | 61.39 mW, 78,098.3 ns | signoff-19 (goals) |
+| Spare cells | islands of the kinds a small fix needs, about 1 % of the cell area, every register within a stated reach | - | - | - | 51 islands of 16 cells, 85.5 um^2 (1.11 %), every register within 22 um (worst 21.8 um) | 21 spares used in 5 islands | - | signoff-19 (spare check) |
+| ECO size | 1.1: at most 20 cells added, none moved or removed, at most 40 nets rerouted. ECO: no cell added, removed or moved, at most 40 nets rerouted, masks above M4 unchanged | - | 4 cells added, 0 moved, 0 removed, 17 nets rerouted | - | - | 0 added, 0 removed, 0 moved, 36 nets rerouted | - | signoff-19 (frozen, goals) |
+| ECO timing | setup at SS and hold at FF at most 1 ps below those of the layout it changes | - | setup and hold equal to release 1.0's | - | - | setup +22.26 ps, hold +9.22 ps, within the goals of +21.3 and +8.2 ps | - | signoff-19 (goals) |
+| Macro clock lead | 40 to 80 ps at SS, at least 20 ps at FF (specification, section 8.1) | 53.1 to 70.6 ps, 30.2 ps | the same | 50.9 to 62.5 ps, 30.7 ps | 52.0 to 66.6 ps, 34.3 ps | the base's tree | 60.2 to 70.8 ps, 40.7 ps | signoff-19 (clock reports) |
 
 ## Builds
 
@@ -65,13 +66,12 @@ folders, sign-off configuration and datasheet.
 | lower-power build of 1.1 | 1.4 (`23bb7e8`) | `power-*` | `build/power` | `build/power/views` | `signoff/mawenzi_pdcch_power.toml` | [doc/release_1_4.rst](doc/release_1_4.rst) |
 
 Release 1.5 ([doc/release_1_5.rst](doc/release_1_5.rst)) takes its figures
-from commit `f6c415a`: run `signoff-18`, its clean `make signoff` with an empty
-home folder, gave SIGNOFF PASS for all six configurations and passed 76 of its
-78 steps. The power build's unit check failed on a missing file of the new
-status crossing test, which the next commit adds (the check passes since, run
-alone on the power build's copy), and the power build's clock report fails its
-own window for the macros' clock lead (below, open). The commits after
-`f6c415a` change documents, records and that test's file list, and no layout. A checkout of an earlier release's commit rebuilds that release as
+from commit `a804351`: run `signoff-19`, its clean `make signoff` with an
+empty home folder, gave SIGNOFF PASS for all six configurations and passed
+all 78 of its steps. The clock tree stage sizes each macro's clock branch on
+global routes, so that every build's clock report passes (run `lead-1`).
+The commits after `a804351` change documents and records only, and no
+layout. A checkout of an earlier release's commit rebuilds that release as
 it was, with the four faults. Every build's ECO script and patch is still in
 use, run again on its new starting layout. Chip integration takes a build's
 views and the integration notes ([doc/integration.rst](doc/integration.rst)),
@@ -102,16 +102,23 @@ build keeps one of the faults. The main items closed are the following.
 - Release 1.1's symmetric LLR saturation, the 1.1 GHz grade, STATUS FALLBACK
   in metal alone, open-pin abstracts, and release 1.4's 56 bank clock gates,
   each as in its datasheet, all on the mended RTL.
+- Every macro's clock leads the registers that feed it by 40 to 80 ps at SS
+  and at least 20 ps at FF in release 1.0 and 1.1, the grade, the base and
+  the power build, whose clock reports check it; the power build's lead by
+  60.2 to 70.8 ps and at least 40.7 ps. The clock tree stage sizes the branches on
+  global routes, timed as the clock report times them (release 1.5
+  datasheet, section 4; run `lead-1`).
 
 The following items are open or thin.
 
-- Hold at FF keeps the post-route ECO's 10 ps margin and no more, and is +9.1
-  to +9.6 ps after the 10 ps uncertainty. The DRC deck covers 72 of the die's
+- Hold at FF keeps the post-route ECO's 10 ps margin and no more, and is +9.2
+  to +9.7 ps after the 10 ps uncertainty. The DRC deck covers 72 of the die's
   360 windows, and the SRAM timing, power and drop figures are estimates
   (release 1.0 datasheet, section 6).
 - The STATUS FALLBACK map passes over four islands by name, because the ECO's
-  routing did not close there on the new base (run `mend-3`). Another base
-  would need the list made again.
+  routing did not close there on the base of run `mend-3`. On the base with
+  the new clock tree the same list gave a clean ECO (run `lead-2`); another
+  base may need it made again.
 - The lanes' `tag_spacing` guard has no test that fails without it, and bits
   25 to 27 of the noise floor are still not covered by the bench (release 1.5
   datasheet, section 3).
@@ -126,16 +133,16 @@ The following items are open or thin.
   claimed: the port-trace check compares every port at every edge over the 12
   bench runs, which is evidence of unchanged cycle timing on those runs, not a
   proof (design review, risks 53 and 55).
-- The power build's clock report fails its own window for the lead of the
-  macros' clock over their input registers: five macros lead by 33.8 to
-  39.9 ps at SS against at least 40 ps, and one by 19.6 ps at FF against at
-  least 20 ps (run `signoff-18`). Sign-off's timing passes with these leads,
-  setup +40.7 ps and hold +9.2 ps, but the tree was not rebuilt to the window.
-- Only release 1.0's release run was made on the build of run `signoff-18`
-  (run `releases-5`): SIGNOFF PASS with nothing open, 16 of 16 planted faults
-  caught, the four faults of the mends among them. The release runs of the
-  other five configurations were not run in the time left, so release 1.5 is
-  signed off by their sign-off runs without their planted faults.
+- No release run was made on the builds of run `signoff-19`. Release 1.0's
+  release run on its earlier layout of `f6c415a` (run `releases-5`) gave
+  SIGNOFF PASS with nothing open and caught 16 of 16 planted faults, the
+  four faults of the mends among them. Release 1.5 is signed off by the
+  sign-off runs of `signoff-19`, which plant no faults.
+- The power build's registers of `clk` are clocked 42.9 ps later at SS on
+  the mean than in release 1.4, because its tree now has the buffer below
+  the root that the other builds' trees have. A top balanced to release
+  1.4's views must balance its clock again (integration notes, section
+  13.1).
 - CI ran in about 15 minutes (897 s, dry run of `c1b8de4`) against its
   20-minute aim, with little margin for more steps.
 
