@@ -14,7 +14,7 @@ with islands of spare cells, a base for metal-only ECOs, and makes STATUS bit 3
 mends four faults of the RTL in all six builds and lays each out again with
 the same pins.
 
-<img src="doc/layout_spares.png" alt="Routed base of release 1.5 with its 51 spare islands marked, written by make spares-spare-picture" width="260">
+<img src="doc/layout_spares.png" alt="Routed base of release 1.5 with its 51 spare islands marked, written by make spares-spare-picture on the build of run signoff-19" width="260">
 
 ## Targets
 
