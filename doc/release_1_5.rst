@@ -218,10 +218,11 @@ All six sign-off runs gave SIGNOFF PASS, with 29 checks passed for release
 every own check of every build passed, the clock reports included. The
 macro leads of section 4 are those of this run's clock reports.
 
-No release run was made on these builds. Release 1.0's release run on its
-earlier layout of ``f6c415a`` (run ``releases-5``) gave SIGNOFF PASS with
-nothing open and caught 16 of 16 planted faults, the four of the mends among
-them.
+The release runs of the six configurations on the same builds (run
+``releases-6``) each gave SIGNOFF PASS with nothing open, and caught 52 of
+52 planted faults: 16 of release 1.0, the four of the mends among them, 4 of
+release 1.1, 10 of the grade, 5 of the base, 4 of the STATUS FALLBACK ECO
+and 13 of the power build.
 
 6. Documents
 ============
@@ -250,7 +251,6 @@ last, which follows the first mend, none changes the block.
 7. Open items
 =============
 
-- No release run was made on the builds of run ``signoff-19`` (section 5).
 - The lanes' ``tag_spacing`` guard has no test that fails without it, and
   bits 25 to 27 of the noise floor are not covered by the bench (section 3).
 - The STATUS FALLBACK map passes over four islands by name (run ``mend-3``).

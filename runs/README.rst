@@ -107,4 +107,5 @@ releases-5         f6c415a   signoff +35.0        0          +9.6      0        
 lead-1             3c10394   eco     +24.3        0          +10.0     0          -     7,546        power build, macro branches sized on global routes, leads 60.2 to 70.8 ps at SS, every build's clock report passes
 lead-2             3c10394   signoff +27.6        0          +9.3      0          0     7,374        six configurations ``--record``, all SIGNOFF PASS, ECO goals set from release 1.0 and the base
 signoff-19         a804351   signoff +27.6        0          +9.3      0          0     7,374        release 1.5 with the new clock trees, clean make signoff, six configurations, 78 of 78 steps, 52 min, all SIGNOFF PASS
+releases-6         a804351   signoff +27.6        0          +9.3      0          0     7,374        release 1.5 with the new clock trees, ``--release`` of all six, SIGNOFF PASS, faults 52 of 52
 ================== ========= ======= ============ ========== ========= ========== ===== ============ ============================================

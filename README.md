@@ -102,6 +102,10 @@ build keeps one of the faults. The main items closed are the following.
 - Release 1.1's symmetric LLR saturation, the 1.1 GHz grade, STATUS FALLBACK
   in metal alone, open-pin abstracts, and release 1.4's 56 bank clock gates,
   each as in its datasheet, all on the mended RTL.
+- The release runs of all six configurations on the builds of run
+  `signoff-19` gave SIGNOFF PASS with nothing open and caught 52 of 52
+  planted faults, the four faults of the mends among them (run
+  `releases-6`).
 - Every macro's clock leads the registers that feed it by 40 to 80 ps at SS
   and at least 20 ps at FF in release 1.0 and 1.1, the grade, the base and
   the power build, whose clock reports check it; the power build's lead by
@@ -133,11 +137,6 @@ The following items are open or thin.
   claimed: the port-trace check compares every port at every edge over the 12
   bench runs, which is evidence of unchanged cycle timing on those runs, not a
   proof (design review, risks 53 and 55).
-- No release run was made on the builds of run `signoff-19`. Release 1.0's
-  release run on its earlier layout of `f6c415a` (run `releases-5`) gave
-  SIGNOFF PASS with nothing open and caught 16 of 16 planted faults, the
-  four faults of the mends among them. Release 1.5 is signed off by the
-  sign-off runs of `signoff-19`, which plant no faults.
 - The power build's registers of `clk` are clocked 42.9 ps later at SS on
   the mean than in release 1.4, because its tree now has the buffer below
   the root that the other builds' trees have. A top balanced to release
