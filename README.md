@@ -142,8 +142,9 @@ The following items are open or thin.
   the root that the other builds' trees have. A top balanced to release
   1.4's views must balance its clock again (integration notes, section
   13.1).
-- CI ran in about 15 minutes (897 s, dry run of `c1b8de4`) against its
-  20-minute aim, with little margin for more steps.
+- CI's time depends on what the tools on this machine have already seen:
+  the dry run of `dd52b28` took 402 s, that of `c1b8de4` 897 s, against the
+  20-minute aim.
 
 ## Building and signing off
 
@@ -160,8 +161,9 @@ expected on earlier RTL, then the flow through global placement and scan
 stitching with the equivalence check of the placed netlist, the early check,
 the floorplan check and the runs check, which holds every run that a document
 cites to one row and one record in `runs/`. It ends with a line such as
-`24 passed, 0 failed`, after about 15 minutes on this machine (897 s in
-the dry run of `c1b8de4` from a clean clone with an empty home folder).
+`24 passed, 0 failed`, after 7 to 15 minutes on this machine (402 s in
+the dry run of `dd52b28` from a clean clone with an empty home folder, 897 s
+in that of `c1b8de4`).
 
 `make signoff` rebuilds all six builds from synthesis to the GDS and the
 hand-off views, runs each build's own checks and sign-off run side by side, and
